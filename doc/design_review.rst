@@ -1,0 +1,67 @@
+..
+   ===========================================================================
+   design_review.rst : plan review findings and their coverage
+   ===========================================================================
+
+=========================
+Galatea-PRE plan review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came from a later
+reading of the plan. Each row gives the failing case, its severity, the fix
+in the specification, and the test or run that covers it. Test names are runs
+of the top-level testbench (``test=NAME``).
+
+1 First review
+==============
+
+The table lists the findings of the first review.
+
+==== ============================================ ========== ====================================== ==========================
+ID   Failing case                                 Severity   Fix                                    Covered by
+==== ============================================ ========== ====================================== ==========================
+R1   TRANSMIT one cycle behind a STORE to the     serious    the realigner starts a slot only when  ``test=hazards``
+     frame's first row leaves with the old bytes             no tracker entry holds it; DROP alike
+R2   an op sent right after the end beat of a     serious    a slot is visible only once its end    ``test=ingress``
+     long frame reads the previous frame                     row is written; such ops are held at
+                                                             the foot
+R3   a tracker entry freed at the store's write   serious    an entry lives until every access      ``test=hazards``, pipeline
+     loses forwarding to a load two ops behind               that read before the write has passed  model
+                                                             its merge stage (four cycles)
+R4   a stalled adjust holds another slot's load   serious    one-entry side register; ops to other  ``test=hazards``
+     past 13 cycles                                          slots pass it
+R5   a faulted TRANSMIT or a DROP of a queued     serious    one egress token per TRANSMIT (frame   ``test=order``
+     slot stops egress                                       or skip marker); such a DROP faults
+R6   ADJUST_META then ADJUST_HEAD past meta       serious    every adjust keeps meta <= data and    ``test=ops``
+     breaks meta <= data                                     data + 14 <= end <= 2048
+R7   foot clock latency undefined; F to J hold    moderate   F and J on their own legs of equal     first full layout run
+                                                             length, balanced to the common latency (not yet run)
+R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the slice array's        first full layout run
+     19 to 23.5 ps                                           centre, found from the instances       (not yet run)
+R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps first full layout run
+     buses                                                   target between bank and slice          (not yet run)
+R10  insertion margin without the derate          minor      budgets stated with the 5% derate      first full layout run
+                                                             (330 + 230 ps)                         (not yet run)
+==== ============================================ ========== ====================================== ==========================
+
+2 Second review
+===============
+
+The table lists the cases of the second reading, each with the rule now in
+the interface specification.
+
+==== ============================================ ========== ====================================== ==========================
+ID   Failing case                                 Severity   Fix                                    Covered by
+==== ============================================ ========== ====================================== ==========================
+S1   a head push on a new frame (meta = data =    serious    a head push is checked against the     ``test=ops``, reference
+     256) always faulted, so the headroom could              slot base; meta follows data down      model tests
+     not be used
+S2   TRANSMITs to two slots of one slice pass     serious    TRANSMITs enter the slice's egress     ``test=hazards``
+     each other behind a stalled adjust                      queue in arrival order
+S3   a STORE or adjust to a slot already being    moderate   a successful TRANSMIT makes the slot   ``test=order``
+     sent had no defined outcome                             SENDING at once; later ops fault
+S4   a stale ready bit lets an op overtake a      serious    the ready bit is cleared when the      ``test=ingress``,
+     frame that was accepted but not written                 slot is freed, not at the next start   protocol model
+                                                             beat
+==== ============================================ ========== ====================================== ==========================

@@ -1,0 +1,312 @@
+..
+   ===========================================================================
+   plan.rst : specification of structure, floorplan and clocking
+   ===========================================================================
+
+=====================================
+Galatea-PRE implementation specification
+=====================================
+
+Galatea-PRE is the XDP packet adjust-and-rewrite engine of a 2x200G SmartNIC.
+It holds received frames in SRAM while the XDP core cluster reads, writes and
+resizes them, and then sends each frame lane-0 aligned. It is built in ASAP7
+at 1.125 GHz (889 ps) as eight hardened slices around a vertical spine. The
+NIC carries two engines, one per port. The behaviour at the ports is given in
+the interface specification (*Galatea-PRE interface specification*). This
+document gives the structure that implements it, the floorplan, the clocking
+and the budgets, with the figures they are derived from.
+
+1 Levels and names
+==================
+
+Two levels are hardened. The names below are used by the sign-off limits.
+
+=================================== ==========================================
+Item                                Name
+=================================== ==========================================
+top level                           ``galatea_pre``
+hardened slice, one abstract, 8x    ``pre_slice``, ``u_slice_0`` to
+                                    ``u_slice_7``
+spine logic, flat in the top        ``pre_spine``, ``u_spine``
+core clock, 889 ps                  ``clk``
+control ring clock, 5 ns            ``ring_clk``
+resets, active low                  ``rst_n``, ``ring_rst_n``
+modes                               ``func``, ``shift``
+forwarding entries per slice        ``FWD_ENTRIES`` (8; 6 to 12 accepted)
+=================================== ==========================================
+
+Slice 2k is the left slice of row k and slice 2k+1 the right one. Row 0 lies
+next to the foot of the spine.
+
+2 Data flow
+===========
+
+2.1 Stations
+------------
+
+The spine is pipelined in three stations so that no wire between registers
+is longer than about 380 um. Each station boundary is a register boundary, and
+every ready or credit signal between stations comes straight from a
+register.
+
+============ ====================== ===========================================
+Station      Place                  Content
+============ ====================== ===========================================
+F            foot strip, south edge port registers, skid buffers, slot
+                                    allocator, per-slot ready bits, op
+                                    dispatch and credits, response and egress
+                                    output registers, ring node 0
+J            spine between rows 0   op, ingress, response and egress stages,
+             and 1                  egress order by row
+R0 to R3     spine, at each row's   row bank: talks only to the row's two
+             clock tap              slices, egress order by slice
+============ ====================== ===========================================
+
+The ingress and op streams go down through F, J and the row bank to the
+slice, against credits that the slice returns: 8 ingress FIFO entries and 8
+op queue entries per slice. Responses come up through two-entry skid
+buffers, one per slice in each row bank and one per row in J. Egress tokens
+come up the same way. Each row bank and J keep a FIFO of the TRANSMIT ops
+that they passed down, and select the source named at its head, so tokens
+merge in TRANSMIT order without a bubble between frames.
+
+2.2 Load latency
+----------------
+
+The core cluster's scoreboard depends on a bound of 13 cycles from op to
+response. The table gives the planned path, 11 cycles, which leaves two
+cycles for one more station in each direction if placed timing needs it.
+
+======== ===============================================================
+Edge     Stage
+======== ===============================================================
+1        op captured at F
+2, 3     J, then the row bank of the op's slice
+4        slice input register
+5        decode, pointer check, address and tracker compare; SRAM captures
+6        SRAM read data register
+7        extract and merge
+8        slice response register
+9, 10    row bank, then J
+11       response register at F, on the pins; the core samples at edge 12
+======== ===============================================================
+
+3 Slice
+=======
+
+3.1 Units
+---------
+
+The slice contains the units below.
+
+======================= ======================================================
+Unit                    Function
+======================= ======================================================
+ingress writer          8-entry FIFO, clock gated per entry; writes one row
+                        per port cycle; reports the end row written
+op queue                8 entries; issues the oldest op whose slot is not
+                        held by the side register; bypass when empty
+pointer and bounds unit pointers and slot state; rule checks; side register
+                        for an adjust that crosses an unretired store
+load/store unit         1 to 8 bytes at any offset, two lanes at most;
+                        read-modify-write stores
+hazard tracker          ``FWD_ENTRIES`` store entries; one-cycle compare;
+                        youngest-first forwarding
+egress realigner        4-entry egress queue in TRANSMIT arrival order;
+                        rotates rows by ``data`` mod 32 and merges neighbours
+buffer port arbiter     one 32-byte access a cycle; store writes, then ops,
+                        then ingress and egress, with an 8-cycle wait bound
+ring node               control and status registers on ``ring_clk``
+======================= ======================================================
+
+3.2 Frame buffer
+----------------
+
+Four ``fakeram_256x64`` macros, one per 8-byte lane, hold 256 rows of 32
+bytes, which is 8 KB. Local slot *s* owns rows 64s to 64s + 63. Each lane has
+its own address, so an access that crosses a row boundary reads lane 3 of row
+*r* and lane 0 of row *r* + 1 in one cycle.
+
+3.3 Store pipeline and tracker size
+-----------------------------------
+
+A STORE reads at edge 5 and writes at edge 8. The last access that can read
+before that write reads at edge 7 and merges between edges 8 and 9, so the
+store's tracker entry lives from edge 5 to edge 9, four cycles. A STORE
+takes the port twice, so at most one store issues every two cycles on
+average, and a burst of three back-to-back stores holds at most four entries
+at once together with the store before it. Eight entries therefore never
+stall a store. ``FWD_ENTRIES`` is set from the first synthesis so that a
+slice comes nearest its planned 26,000 cells (section 8).
+
+3.4 Buffer port
+---------------
+
+A store's write is fixed three cycles after its read and always wins the
+port. Ops come next, so that the load latency stays fixed. Ingress writes and
+egress reads use the free cycles. One that has waited 8 cycles takes the
+next cycle ahead of ops, and the two then take turns, so no requester waits
+without bound. At the workload of section 7 a slice uses about a quarter of
+its port cycles.
+
+4 Clocks and resets
+===================
+
+4.1 Core clock
+--------------
+
+``clk`` is distributed by a scripted H-tree from the clock pin at the middle
+of the south edge to one tap per slice, at the middle of the slice's spine
+edge. Vertical legs run on M7 and horizontal legs inside the spine on M6. The
+legs are the trunk from the pin to the centre of the slice array (found from
+the slice instances, not from the die), plus and minus 152 um to the centres
+of the row pairs, plus and minus 76 um to the row centres, and left and right
+to the slice pins. Every tap sees the same wire, buffers and load. The strong
+drivers sit in the trunk, so that little latency lies below the first split.
+
+At each row the tap point also feeds a local tree for that row's bank,
+balanced to the slice's own pin-to-register latency. The registers of F and
+J hang on their own legs of equal length, balanced to the same latency,
+because the port budgets count from the mean clock arrival at the top's
+registers.
+
+The latency budget, with the 5% late derate, is given below.
+
+============================== ==========
+Segment                        Latency
+============================== ==========
+clock pin to slice clock pin   330 ps
+slice clock pin to registers   230 ps
+total                          560 ps
+limit                          595 ps
+============================== ==========
+
+Inside a slice the SRAM clock pins are driven from an earlier point of the
+tree than the registers that feed them, within the 80 ps slice skew, so that
+the SRAMs' 50 ps hold is met mostly by skew.
+
+4.2 Ring clock and crossings
+----------------------------
+
+``ring_clk`` has an ordinary tree. Every crossing between ``ring_clk`` and
+``clk`` goes through the two-stage synchronizer wrapper, or is held data
+qualified by a synchronized handshake: the status snapshot (request and
+acknowledge) and the CONTROL copy (toggle).
+
+4.3 Resets
+----------
+
+Each reset is synchronized in the spine, with asynchronous assertion and
+synchronous release, and sent down to the slices as a pipelined synchronous
+reset through the stations. Every register except the synchronizer stages
+uses synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+The spine keeps ``in_ready`` and ``op_ready`` low until every slice has left
+reset. The minimum reset lengths are in the interface specification,
+section 1.2.
+
+5 Floorplan
+===========
+
+5.1 Slice
+---------
+
+The first outline was derived from about 4,000 um2 of cells and 2,809 um2 of
+SRAM (four macros of 16.72 x 42 um) at 53% utilization, which gives a core
+of about 90 x 144 um with the long edge on the spine. The size is set again
+from each synthesis by the floorplan script. The four SRAMs form a 2 x 2
+block, vertically centred at the far edge, and are oriented so that their
+pins face the spine edge. The far column's lane registers sit in a channel
+of about 12 um between the columns. Logic fills the band between the SRAMs
+and the spine edge.
+
+Every signal pin and ``clk`` lies on the spine edge, which is the slice's
+east edge. The left column places the slice in R0 and the right column in
+MY, so the same edge faces the spine on both sides. Pins are on M4 and M6 in
+the spine's pin order, which groups each bus by byte lane. The slice routes
+on M1 to M6, and its supply straps run on M5 and M6, ending short of the pin
+band.
+
+5.2 Top
+-------
+
+A foot strip about 20 um high holds the port registers along the south edge,
+with about 740 pins on M5 and M7 over about 150 um centred on the spine.
+Above it are four rows of slice pairs with plain channels of 8 um between
+rows. The spine is about 40 um wide. The die is about 226 x 622 um. The top
+routes signals on M1 to M7, and M8 and M9 carry only power straps, which
+reach the slices' M6 straps through M7 straps over the slices.
+
+6 Budgets
+=========
+
+6.1 Slice ports
+---------------
+
+The slice talks only to its row bank, whose registers sit in the spine about
+100 um from the farthest slice pin. The port budgets of the slice are the
+share of the cycle left to the top for that wire.
+
+=============================== ============ ================================
+Path                            Budget       Derivation
+=============================== ============ ================================
+row bank register to slice pin  300 ps       clock-to-output 50 ps, 100 um of
+(slice input delay)                          buffered wire 150 ps, margin
+slice pin to row bank register  300 ps       the same wire and the bank's
+(slice output delay)                         setup
+inside the slice                562 ps       889 - 300 - 27 ps uncertainty
+=============================== ============ ================================
+
+6.2 Other budgets
+-----------------
+
+The remaining budgets are listed below.
+
+=================== ===========================================================
+Budget              Value
+=================== ===========================================================
+IR drop per rail    0.8% inside a slice and 1.7% at the top, 2.5% in all; 1.5
+                    mW per SRAM
+hold buffers        under 8% of cell area in a slice and 10% at the top
+SLVT                at most 25% of cells at each level
+skew                80 ps in a slice, 100 ps between levels, H-tree taps within
+                    20 ps at SS and FF; 15 ps between a row bank and the port
+                    registers of its slices at SS
+cells               about 26,000 a slice and 14,000 in the spine, 222,000 in
+                    all; limits allow twice each
+=================== ===========================================================
+
+7 Throughput
+============
+
+The sustained workload sends frames of 64, 594 and 1518 bytes in the ratio
+7:4:1, and each frame gets the rewrite program below, which inserts an
+802.1Q tag.
+
+== ================= ===========================================
+#  Op                Purpose
+== ================= ===========================================
+1  LOAD 8 at 0       read the destination address
+2  ADJUST_HEAD -4    open four bytes in the headroom
+3  STORE 8 at 0      new destination and first source bytes
+4  STORE 4 at 8      rest of the source address
+5  STORE 4 at 12     the tag
+6  TRANSMIT          send
+== ================= ===========================================
+
+Frames leave 4 bytes longer, as 3, 19 and 48 beats, so twelve frames carry
+4,390 bytes in 145 beats. At one beat a cycle this is 272 Gbit/s, so the
+200 Gbit/s target needs beats in 73.5% of egress cycles. Ingress needs 138
+beats for the same frames and is not the bound. The six ops of a frame take
+seven port cycles of its slice.
+
+8 Scan
+======
+
+Scan covers every register except the synchronizer stages. Chains never mix
+clocks. Each slice has four chains on ``clk`` and one on ``ring_clk``. The
+top links slice *k*'s four ``clk`` chains behind a segment of the spine's
+``clk`` registers into top chain *k*, and every slice's ring chain behind the
+spine's ring registers into chain 8. Flops are swapped for scan flops after
+the floorplan and chained by location after global placement. Clock gates
+are the kit's ICG cell behind a wrapper, with ``test_mode`` on the test
+enable.

@@ -1,0 +1,34 @@
+# ============================================================================
+# galatea_pre.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/galatea_pre.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/galatea_pre/synth/galatea_pre.v"
+def   = "build/galatea_pre/final/galatea_pre.def"
+gds   = "build/galatea_pre/final/galatea_pre.gds"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "pre_slice"
+lef  = "build/pre_slice/final/pre_slice.lef"
+gds  = "build/pre_slice/final/pre_slice.gds"
+lib  = { slow = "build/pre_slice/final/pre_slice_ss.lib", typical = "build/pre_slice/final/pre_slice_tt.lib", fast = "build/pre_slice/final/pre_slice_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/galatea_pre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/galatea_pre_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
