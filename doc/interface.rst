@@ -3,9 +3,9 @@
    interface.rst : ports, ops, registers and ordering rules
    ===========================================================================
 
-==================================
+=====================================
 Galatea-PRE interface specification
-==================================
+=====================================
 
 Galatea-PRE holds received frames in on-chip SRAM while the XDP core cluster
 reads, writes and resizes them, then streams each frame out lane-0 aligned.
@@ -168,7 +168,9 @@ After ingress, ``meta`` = ``data`` = 256 and ``end`` = 256 + frame length.
 Every successful adjust keeps 0 <= ``meta`` <= ``data``, ``data`` + 14 <=
 ``end`` and ``end`` <= 2048. The frame sent at egress is the bytes from
 ``data`` up to ``end``. The metadata area, from ``meta`` up to ``data``, can
-be read and written by ops and is never sent.
+be read and written by ops and is never sent. A byte that no frame or
+STORE has written since power-up reads as an undefined value, and so do the
+bytes of an end beat beyond ``in_bytes``.
 
 3.2 Slot states
 ---------------
@@ -476,10 +478,10 @@ COUNT2    cycles an adjust waited in the side    end beats accepted at
           register                               ``in_*``
 COUNT3    frames whose end row was written       frames sent at ``eg_*``
 COUNT4    frames read for egress                 skip markers consumed
-STATUS    bits 7 to 0: state of local slots 3    bits 5 to 0: free slots;
-          to 0, two bits each (FREE 0, FILLING   bits 13 to 8: slots with the
-          1, READY 2, SENDING 3); bits 11 to 8:  ready bit set
-          tracker entries in use
+STATUS    bits 7 to 0: state of local slots 3    bits 5 to 0: free slots, the
+          to 0, two bits each (FREE 0, FILLING   slot shown on ``in_slot``
+          1, READY 2, SENDING 3); bits 11 to 8:  excluded; bits 13 to 8:
+          tracker entries in use                 slots with the ready bit set
 ========= ====================================== =============================
 
 The read-only values cross into ``ring_clk`` as one snapshot through a
