@@ -211,7 +211,9 @@ beat (``in_eop``). One beat can be both. Every beat but the end beat carries
 1,792 bytes, and the beats beyond are accepted and discarded. A beat that
 arrives without a start beat before it is accepted and discarded. A start
 beat that arrives inside a frame ends the previous frame at the last beat
-accepted, as if that beat had carried ``in_eop`` with 32 bytes.
+accepted, as if that beat had carried ``in_eop`` with 32 bytes, and the
+previous frame counts as having its end beat accepted at the edge that
+accepts the new start beat.
 
 When the row that holds the end beat is written, the slot becomes READY with
 ``meta`` = ``data`` = 256 and ``end`` = 256 + length.
@@ -288,10 +290,11 @@ included, faults with STATE. A DROP of a READY slot frees it. A DROP of a
 slot in any other state, a slot queued for or in egress included, faults
 with STATE.
 
-An op to a slot after its TRANSMIT or DROP faults with STATE, unless the
-slot has been allocated again and its new frame is READY when the op is
-issued in the slice. The core cluster must send no op to a slot between its
-TRANSMIT or DROP and the next start beat that ``in_slot`` assigns to it.
+An op to a slot after its successful TRANSMIT or DROP faults with STATE,
+unless the slot has been allocated again and its new frame is READY when the
+op is issued in the slice. The core cluster must send no op to a slot between
+its successful TRANSMIT or DROP and the next start beat that ``in_slot``
+assigns to it.
 
 4.3 Responses
 -------------
@@ -337,6 +340,9 @@ reorder responses; the tag matches them. Contention is any of the following:
   takes the port for one cycle ahead of ops.
 * An adjust that waits for an unretired store (section 5.3), and the ops to
   its slot behind it.
+* An adjust that finds the side register holding another adjust, and the ops
+  behind it, which wait until the side register is free.
+* An op to the same slot right behind an adjust, which waits one cycle.
 * Two responses that meet at a merge point of the spine.
 
 5 Ordering where requests meet
@@ -408,11 +414,15 @@ left egress, and further TRANSMITs to it are held at the foot.
 
 The spine keeps a ready bit per slot. It is cleared at reset and when the
 slice reports the slot free, and set when the slice reports the end row
-written. An op to a slot whose ready bit is set goes to the slice. An op to a
-slot whose end beat has been accepted but whose ready bit is clear is held
-at the foot. Any other op to a slot that is not READY is sent to the slice
-marked as rejected, and the slice answers it with STATE at the normal
-latency.
+written. Each op is classified at the edge that accepts it, from the state
+of its slot before that edge. An op to a slot whose end beat was accepted at
+an earlier edge goes to the slice, once the slot's ready bit is set, and is
+held at the foot until then. Any other op is sent to the slice marked as
+rejected, and the slice answers it with STATE at the normal latency. An op
+accepted at the same edge as its slot's end beat is therefore rejected, and
+so is an op whose slot receives its end beat while the op waits at the
+foot. A rejected TRANSMIT still yields a skip marker and counts toward the
+limit of section 5.6.
 
 6 Control ring
 ==============
