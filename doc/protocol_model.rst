@@ -1,0 +1,231 @@
+..
+   ===========================================================================
+   protocol_model.rst : Murphi models of the op protocol and slice pipeline
+   ===========================================================================
+
+=====================================
+Galatea-PRE protocol model checking
+=====================================
+
+The op protocol between the core cluster, the spine and the slices, and the
+slice's store pipeline with its hazard tracker, are checked as two small
+Murphi models with the rumur model checker. Both are exhaustive at the
+smallest size at which requests collide. The rules they check are those of
+the Galatea-PRE interface specification, and the decisions listed in
+section 5 were made while writing them.
+
+1 Op protocol model
+===================
+
+``model/op_protocol.m`` contains the foot station, the paths between the
+foot and each slice, the slices' slot states and queues, and a core cluster
+and ingress source that act at the pins. Every path is an in-order channel
+with any delay, so each interleaving of the stations is covered. A message
+that the receiving state does not expect is an error.
+
+The model contains the following:
+
+* ops with tags, dispatched against per-slice op credits, and one response
+  per op with its tag;
+* the foot's per-slot ready bit and end-beat-accepted bit, with the dispatch,
+  hold and reject rule of the specification, section 5.7;
+* ingress start and end beats against per-slice ingress credits, end-row
+  and free reports, and slot allocation on ``in_slot``;
+* TRANSMIT tokens (a frame or a skip marker), the foot's order queue and the
+  per-slice TRANSMIT limit;
+* slot reuse after DROP and after egress.
+
+The core cluster may send any op to any slot, except that after a successful
+TRANSMIT or DROP it sends no op to that slot until its next start beat. The
+checks are listed below.
+
+* Every response matches an outstanding tag and carries the status that the
+  pins predict: OK when the slot's end beat was accepted before the op,
+  otherwise STATE.
+* Frames leave in TRANSMIT order, each with the generation of the frame that
+  was TRANSMITted, and skip markers stand exactly where faulted TRANSMITs
+  stand.
+* An op to a slot whose end beat was accepted is never faulted.
+* Once the core and the source stop, no reachable state with an op or a
+  TRANSMIT outstanding is stuck.
+
+The model sizes are given in the table below.
+
+====================== ======= ===============================
+Size                   Model   Chip
+====================== ======= ===============================
+slices                 2       8
+slots per slice        1       4
+tags                   2       32
+op credits per slice   1       8
+ingress credits        1       8
+TRANSMIT limit         1       4
+foot ingress skid      2       2
+return path depth      1       2 per station
+====================== ======= ===============================
+
+2 Slice pipeline model
+======================
+
+``model/slice_pipeline.m`` contains one slice, cycle by cycle. Each rule
+firing is one ``clk`` cycle, in which the core may add one op. The model
+contains the op queue (oldest op whose slot is not parked), the stages +0 to
++5 of the specification, section 8, the side register for a crossing
+adjust, the data pointer of each slot, ``FWD_ENTRIES`` tracker entries, the
+single buffer port, the egress queue and the realigner, and the ingress
+refill of a freed slot.
+
+The tracker and port rules are modelled as follows:
+
+* A STORE takes an entry at +1 and frees it at +5. It waits at +0 for a free
+  entry.
+* The +3 merge takes the lane of the youngest ready entry of the slot.
+* The port serves the store write at +4 first, then an ingress or egress
+  request that has waited ``PORT_WAIT`` cycles, then the op read at +1.
+* An adjust that crosses a store byte held by an entry waits in the side
+  register. Ops to its slot wait in the queue, and ops to the other slot
+  pass it.
+* The realigner starts on a slot only when no entry holds it. A TRANSMIT
+  enters the egress queue when it arrives.
+
+Every op is applied at arrival to an atomic reference memory and reference
+pointers. The checks are listed below.
+
+* Every LOAD and every bounds or adjust check gives the reference result.
+* Every egress frame and its data pointer equal the reference at its
+  TRANSMIT.
+* No stored byte is lost. With the pipeline empty, the buffer equals the
+  reference.
+* No requester goes 10 cycles without progress.
+
+The model sizes are given in the table below.
+
+====================== ============================= ===============
+Size                   Model                         Chip
+====================== ============================= ===============
+slots                  2                             4
+buffer per slot        one lane of two 1-bit bytes   64 rows of 4
+                                                     lanes
+op queue               1                             8
+``FWD_ENTRIES``        2                             8
+egress queue           1                             4
+``PORT_WAIT``          2                             8
+====================== ============================= ===============
+
+With two entries, fewer than the store pipeline's depth of four, stores
+wait for entries, so the entries collide.
+
+3 What the models leave out
+===========================
+
+The op protocol model carries no data, offsets or pointers and only one
+egress transfer per frame. It has no station timing and no reset.
+
+The slice pipeline model has no DROP, no skip marker, no tail or meta
+adjust (the head moves by one byte), no access that crosses a row and no
+response path or credits. A refill writes zeros. The full DROP rule, which
+waits for the tracker like the realigner, is therefore not checked.
+
+Liveness is checked as a bound rather than as a temporal property. A first
+run of the op protocol model with a full liveness check did not finish in
+five minutes.
+
+4 Results
+=========
+
+Both models and the three known-defect variants are run by
+``scripts/run_model.sh`` with four threads. Each variant sets one constant
+of the model to true and must give a counterexample. The results are given
+in the table below.
+
+============================= =========== ============ ====== ================
+Run                           States      Rules fired  Time   Result
+============================= =========== ============ ====== ================
+op protocol                   8,566,342   39,327,178   24 s   no error
+slice pipeline                9,653,032   65,179,112   104 s  no error
+op protocol, ``STALE_READY``  111,669     345,651      0 s    counterexample
+op protocol,                  20,167      48,976       0 s    counterexample
+``LATE_CLASSIFY``
+slice pipeline,               83,673      233,687      0 s    counterexample
+``EARLY_FREE``
+============================= =========== ============ ====== ================
+
+The counts of a run that stops at a counterexample change from run to run,
+because the four threads search in a different order each time.
+
+The script exits with status 1 on any error in the models, on a variant that
+passes, on a crash, or on a run over 300 s.
+
+5 Findings and decisions
+========================
+
+5.1 Classification at the foot
+------------------------------
+
+An op accepted before its slot's end beat can wait in the foot register
+while the end beat is accepted and its row written. If the foot decides hold
+or reject only when the op leaves the register, the op is carried out,
+although the pins predicted STATE (``LATE_CLASSIFY``). The outcome then
+depends on credits that the core cannot see.
+
+The foot therefore marks an op rejected at the edge that accepts it, when
+its slot's end beat was not accepted at an earlier edge. An op accepted with
+the end beat in the same edge is rejected. The specification, sections 4.2
+and 5.7, must state this.
+
+5.2 Stale ready bit
+-------------------
+
+If the ready bit is cleared when the next start beat leaves the foot, as the
+architecture plan had it, an op after the new end beat finds the old ready
+bit set while the start beat waits in the ingress path. The op reaches a
+FREE slot and faults (``STALE_READY``). The specification's rule, which
+clears the bit at the free report, passes.
+
+5.3 Tracker entry life
+----------------------
+
+A STORE's entry freed at +4 lets a LOAD two ops behind it read the buffer
+before the write and merge after the entry is gone, so it returns the old
+byte (``EARLY_FREE``). "Freed at +5" means the valid bit is cleared at edge
++5, so the merge registered at that edge still sees the entry.
+
+5.4 Core rule after TRANSMIT and DROP
+-------------------------------------
+
+Read literally, the rule that the core sends no op to a slot between its
+TRANSMIT or DROP and its next start beat also applies after a faulted one.
+A DROP of a slot that is still receiving then leaves the frame READY with no
+op allowed to free it, and with every slot lost this way the engine stops.
+The rule applies only after a successful TRANSMIT or DROP, and the
+specification, section 4.2, must say so.
+
+5.5 Start beat inside a frame
+-----------------------------
+
+A start beat that ends the previous frame may go to another slice, so the
+previous slice would never learn of the end. The foot keeps each beat
+without ``in_eop`` until the next beat is accepted. When that is a start
+beat, it forwards the kept beat as an end beat of 32 bytes and counts the
+previous slot's end beat as accepted at that edge. The specification,
+section 3.3, must state the edge.
+
+5.6 Op queue and side register
+------------------------------
+
+The crossing compare is made at +1, so an op to the same slot could be
+selected into +0 while the adjust is still being decoded. The op queue
+treats a slot as parked while an adjust to it is at +0 or in the side
+register. With one queue entry the model cannot show the overtaking itself.
+
+An adjust does not leave +0 while the side register holds another adjust,
+so the ops behind it wait up to five cycles. This contention must be added
+to the specification, section 4.4.
+
+5.7 Port and TRANSMIT details
+-----------------------------
+
+The store write at +4 always has the port, and a waited ingress or egress
+request takes the next cycle without a store write. A TRANSMIT that the
+foot rejects still counts toward the slice's TRANSMIT limit and the order
+queues, and its slice enters a skip marker for it.
