@@ -208,12 +208,14 @@ beat (``in_eop``). One beat can be both. Every beat but the end beat carries
 32 bytes. ``in_bytes`` is read on the end beat only, and 0 or a value above
 32 there counts as 32. Beat *k* of a frame is written to bytes 256 + 32k to
 256 + 32k + 31 of its slot. A frame of more than 1,792 bytes keeps its first
-1,792 bytes, and the beats beyond are accepted and discarded. A beat that
+1,792 bytes, its end counts as accepted with its 56th beat, and the beats
+beyond are accepted and discarded. A beat that
 arrives without a start beat before it is accepted and discarded. A start
 beat that arrives inside a frame ends the previous frame at the last beat
 accepted, as if that beat had carried ``in_eop`` with 32 bytes, and the
 previous frame counts as having its end beat accepted at the edge that
-accepts the new start beat.
+accepts the new start beat. If no slot is allocated at that edge, the new
+start beat and the rest of its frame are accepted and discarded.
 
 When the row that holds the end beat is written, the slot becomes READY with
 ``meta`` = ``data`` = 256 and ``end`` = 256 + length.
@@ -451,9 +453,9 @@ and 3 with the register's value. Bits 7 to 1 of byte 1 pass unchanged. A
 frame for a node that does not exist returns with the flag clear.
 
 The ring runs from ``ring_in_*`` through the spine's node, slices 0 to 7 in
-turn and back through the spine to ``ring_out_*``. Each byte leaves
-``ring_out_*`` exactly 12 ``ring_clk`` cycles after it was sampled at
-``ring_in_*``.
+turn and back through the spine to ``ring_out_*``. A byte sampled at
+``ring_in_*`` at rising edge *e* is driven on ``ring_out_*`` from edge
+*e* + 12, so it is sampled there at edge *e* + 13.
 
 6.2 Registers
 -------------
