@@ -342,9 +342,10 @@ reorder responses; the tag matches them. Contention is any of the following:
   takes the port for one cycle ahead of ops.
 * An adjust that waits for an unretired store (section 5.3), and the ops to
   its slot behind it.
-* An adjust that finds the side register holding another adjust, and the ops
-  behind it, which wait until the side register is free.
-* An op to the same slot right behind an adjust, which waits one cycle.
+* An adjust that finds the side register holding another adjust while a
+  store to its own slot is in flight, and the ops to its slot behind it.
+* An op to the same slot right behind an adjust that waits, which is sent
+  back to the op queue ahead of younger ops.
 * Two responses that meet at a merge point of the spine.
 
 5 Ordering where requests meet

@@ -198,7 +198,7 @@ TRANSMIT or DROP and its next start beat also applies after a faulted one.
 A DROP of a slot that is still receiving then leaves the frame READY with no
 op allowed to free it, and with every slot lost this way the engine stops.
 The rule applies only after a successful TRANSMIT or DROP, and the
-specification, section 4.2, must say so.
+specification, section 4.2, now says so.
 
 5.5 Start beat inside a frame
 -----------------------------
@@ -208,7 +208,7 @@ previous slice would never learn of the end. The foot keeps each beat
 without ``in_eop`` until the next beat is accepted. When that is a start
 beat, it forwards the kept beat as an end beat of 32 bytes and counts the
 previous slot's end beat as accepted at that edge. The specification,
-section 3.3, must state the edge.
+section 3.3, now states the edge.
 
 5.6 Op queue and side register
 ------------------------------
@@ -219,8 +219,15 @@ treats a slot as parked while an adjust to it is at +0 or in the side
 register. With one queue entry the model cannot show the overtaking itself.
 
 An adjust does not leave +0 while the side register holds another adjust,
-so the ops behind it wait up to five cycles. This contention must be added
-to the specification, section 4.4.
+so the ops behind it wait up to five cycles. This contention is listed in the
+specification, section 4.4.
+
+The RTL settles both cases differently from the model. An op to an adjust's
+slot that has reached +0 is cancelled when the adjust parks, and goes back
+to the queue ahead of younger ops. An adjust is sent back to the queue only
+when the side register is full and a store to its own slot is in flight.
+These two mechanisms were not model-checked. The testbench covers them
+(``test=hazards`` and ``test=random``).
 
 5.7 Port and TRANSMIT details
 -----------------------------
