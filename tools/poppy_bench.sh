@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# poppy_bench.sh : run the testbench in the Poppy simulator
+# ============================================================================
+#
+# tools/poppy_bench.sh                  every run
+# tools/poppy_bench.sh test=ring        one run, by name or plusargs
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb/poppy
+mkdir -p "$build/logs"
+
+# ----------------------------------------------------------------------------
+# Sources and runs
+# ----------------------------------------------------------------------------
+
+ls tb/pre_tb_pkg.sv tb/models/*.sv rtl/*.sv tb/pre_port_agent.sv tb/pre_ring_agent.sv \
+   tb/galatea_pre_tb.sv > "$build/files.f"
+
+runs=(
+  "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec"
+  "+test=ops"
+  "+test=hazards"
+  "+test=order"
+  "+test=ingress"
+  "+test=backpressure +seed=3"
+  "+test=reset_clk"
+  "+test=reset_ring +seed=5"
+  "+test=reset_both +seed=7"
+  "+test=ring"
+  "+test=random +seed=1 +cases=tests/cases/random_1.vec,tests/cases/random_2.vec"
+  "+test=workload"
+)
+
+if [ $# -gt 0 ]; then
+  runs=()
+  for run in "$@"; do
+    words=()
+    for word in $run; do
+      words+=("+${word#+}")
+    done
+    runs+=("${words[*]}")
+  done
+fi
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/+//g; s/ /,/g; s#tests/cases/##g')
+  log="$build/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  poppy sim -f "$build/files.f" --top galatea_pre_tb --threads 4 --cache "$build/cache" $run > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(tail -n 1 "$log")
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  printf "%-32s %6.1f s  %s\n" "$name" "$seconds" "$last"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
