@@ -369,7 +369,7 @@ store's bytes are lost.
 
 Each STORE takes a tracker entry from its read until every access that read
 the SRAM before its write has passed its merge stage. The slice holds
-``FWD_ENTRIES`` entries (8). A STORE waits for a free entry, which happens
+``FWD_ENTRIES`` entries (7). A STORE waits for a free entry, which happens
 only when ``FWD_ENTRIES`` is below the store pipeline's depth of four.
 
 5.3 Resize against an unretired store

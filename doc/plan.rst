@@ -32,7 +32,7 @@ core clock, 889 ps                  ``clk``
 control ring clock, 5 ns            ``ring_clk``
 resets, active low                  ``rst_n``, ``ring_rst_n``
 modes                               ``func``, ``shift``
-forwarding entries per slice        ``FWD_ENTRIES`` (8; 6 to 12 accepted)
+forwarding entries per slice        ``FWD_ENTRIES`` (7; 6 to 12 accepted)
 =================================== ==========================================
 
 Slice 2k is the left slice of row k and slice 2k+1 the right one. Row 0 lies
@@ -135,9 +135,23 @@ before that write reads at edge 7 and merges between edges 8 and 9, so the
 store's tracker entry lives from edge 5 to edge 9, four cycles. A STORE
 takes the port twice, so at most one store issues every two cycles on
 average, and a burst of three back-to-back stores holds at most four entries
-at once together with the store before it. Eight entries therefore never
-stall a store. ``FWD_ENTRIES`` is set from the first synthesis so that a
-slice comes nearest its planned 26,000 cells (section 8).
+at once together with the store before it. Any value from 6 to 12 therefore
+never stalls a store. ``FWD_ENTRIES`` was set from the first synthesis to the
+value that brings a slice nearest its planned 26,000 cells. The table gives
+the cells of the synthesized slice, scan flops not yet swapped in.
+
+=============== ========
+``FWD_ENTRIES`` Cells
+=============== ========
+6               24,777
+7               25,838
+8               26,405
+9               27,328
+10              28,118
+12              29,798
+=============== ========
+
+Seven entries come nearest, so ``FWD_ENTRIES`` is 7.
 
 3.4 Buffer port
 ---------------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pre_slice #(
-  parameter int FWD_ENTRIES = 8
+  parameter int FWD_ENTRIES = 7
 ) (
   input  logic         clk,
   input  logic         ring_clk,

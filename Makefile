@@ -1,0 +1,150 @@
+# ============================================================================
+# Makefile : Galatea-PRE flow targets
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# the sum of a file, a setting or a tool version changes. Dates alone never
+# redo a stage.
+# $(call stamp,STAMP,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ============================================================================
+# Slice
+# ============================================================================
+include flow/pre_slice/config.mk
+
+SLICE            := build/pre_slice
+SLICE_SYNTH      := $(SLICE)/synth
+SLICE_FLOORPLAN  := $(SLICE)/floorplan
+SLICE_PLACE      := $(SLICE)/place
+SLICE_REPORTS    := $(SLICE)/reports
+SLICE_LOGS       := $(SLICE)/logs
+SLICE_EQUIV      := $(SLICE)/equivalence
+SLICE_CORNERS    := ss tt ff
+
+export VERILOG_PARAMETERS = FWD_ENTRIES=$(FWD_ENTRIES)
+
+SLICE_FLOORPLAN_SCRIPTS := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl \
+                           $(COMMON_DIR)/scan_swap.tcl $(PIN_ORDER_FILE)
+SLICE_PLACE_SCRIPTS     := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/checks.tcl \
+                           $(COMMON_DIR)/scan_stitch.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-equivalence slice-early \
+        ci-slice check-floorplan check-floorplan-selftest pin-order clean-slice
+
+slice-synth:       $(SLICE_SYNTH)/pre_slice.v
+slice-floorplan:   $(SLICE_FLOORPLAN)/pre_slice.odb
+slice-place:       $(SLICE_PLACE)/pre_slice.odb
+slice-views:       $(SLICE)/pre_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/pre_slice_$(corner).lib)
+slice-equivalence: $(SLICE_EQUIV)/passed
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(SLICE_SYNTH)/inputs.md5: FORCE
+	$(call stamp,$@,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,$(VERILOG_PARAMETERS) $(LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+
+$(SLICE_SYNTH)/pre_slice.v: $(SLICE_SYNTH)/inputs.md5
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	rm -rf $(SLICE_SYNTH)/stages
+	$(call run_synthesis,$(SLICE_SYNTH),$(SLICE_REPORTS)) 2>&1 | tee $(SLICE_LOGS)/1_synth.log
+	python3 $(COMMON_DIR)/cell_counts.py $@ | tee $(SLICE_REPORTS)/synth_counts.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# ----------------------------------------------------------------------------
+$(SLICE_FLOORPLAN)/inputs.md5: $(SLICE_SYNTH)/pre_slice.v FORCE
+	$(call stamp,$@,$(SLICE_SYNTH)/pre_slice.v $(SDC_FILE) $(SLICE_FLOORPLAN_SCRIPTS) flow/pre_slice/config.mk tools/hooks/stage.tcl,$(FLOORPLAN_RUN_CHECKS))
+
+$(SLICE_FLOORPLAN)/pre_slice.odb: $(SLICE_FLOORPLAN)/inputs.md5
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	RESULTS_DIR=$(SLICE_FLOORPLAN) REPORTS_DIR=$(SLICE_REPORTS) NETLIST=$(SLICE_SYNTH)/pre_slice.v \
+	  $(call run_layout,$(FLOW_DIR)/floorplan.tcl,$(SLICE_LOGS)/2_floorplan.log,$(FLOORPLAN_RUN_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Placement and scan chains
+# ----------------------------------------------------------------------------
+$(SLICE_PLACE)/inputs.md5: $(SLICE_FLOORPLAN)/pre_slice.odb FORCE
+	$(call stamp,$@,$(SLICE_FLOORPLAN)/pre_slice.odb $(SDC_FILE) $(SLICE_PLACE_SCRIPTS) flow/pre_slice/config.mk tools/hooks/stage.tcl,$(PLACE_RUN_CHECKS))
+
+$(SLICE_PLACE)/pre_slice.odb: $(SLICE_PLACE)/inputs.md5
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	RESULTS_DIR=$(SLICE_PLACE) REPORTS_DIR=$(SLICE_REPORTS) FLOORPLAN_ODB=$(SLICE_FLOORPLAN)/pre_slice.odb \
+	  $(call run_layout,$(FLOW_DIR)/place.tcl,$(SLICE_LOGS)/3_place.log,$(PLACE_RUN_CHECKS))
+
+$(SLICE_PLACE)/pre_slice.def $(SLICE_PLACE)/pre_slice.v: $(SLICE_PLACE)/pre_slice.odb
+
+# ----------------------------------------------------------------------------
+# Abstract and timing views
+# ----------------------------------------------------------------------------
+# Each corner is written in a session of its own from constraints without
+# the port drivers, which would else be counted into every arc.
+$(SLICE)/views.sdc: $(SDC_FILE)
+	grep -v '^set_driving_cell' $< > $@
+
+SLICE_VIEW_SCRIPTS := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/views.tcl
+
+$(SLICE)/pre_slice.lef: $(SLICE_PLACE)/pre_slice.odb $(SLICE_VIEW_SCRIPTS)
+	RESULTS_DIR=$(SLICE) PLACE_ODB=$< VIEW=abstract \
+	  $(call run_layout,$(FLOW_DIR)/views.tcl,$(SLICE_LOGS)/4_abstract.log,$(VIEW_RUN_CHECKS))
+
+$(SLICE)/pre_slice_%.lib: $(SLICE_PLACE)/pre_slice.odb $(SLICE)/views.sdc $(SLICE_VIEW_SCRIPTS)
+	RESULTS_DIR=$(SLICE) PLACE_ODB=$< VIEW=timing CORNER=$* VIEW_SDC=$(SLICE)/views.sdc \
+	  $(call run_layout,$(FLOW_DIR)/views.tcl,$(SLICE_LOGS)/4_timing_$*.log,$(VIEW_RUN_CHECKS),$(VIEW_ALLOWED))
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+$(SLICE_EQUIV):
+	mkdir -p $@
+
+$(SLICE_EQUIV)/job.yaml: $(SLICE_PLACE)/pre_slice.v $(SLICE_SYNTH)/pre_slice.v | $(SLICE_EQUIV)
+	$(file >$@,$(equivalence_job))
+	rm -rf $(SLICE_EQUIV)/in
+	mkdir -p $(SLICE_EQUIV)/in
+	$(call write_reference,$(SLICE_EQUIV)/in/ref.v,scan_out) > $(SLICE_LOGS)/5_reference.log 2>&1
+	python3 $(COMMON_DIR)/drop_output_ports.py $(SLICE_PLACE)/pre_slice.v $(SLICE_EQUIV)/in/net.v scan_out
+	cp -r $(SLICE_SYNTH)/stages $(SLICE_EQUIV)/in/stages
+
+$(SLICE_EQUIV)/passed: $(SLICE_EQUIV)/job.yaml
+	rm -f $@
+	$(call run_equivalence,$(SLICE_EQUIV)) 2>&1 | tee $(abspath $(SLICE_LOGS))/5_equivalence.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(SLICE_PLACE)/pre_slice.def
+	python3 scripts/check_floorplan.py --def $< --config flow/pre_slice/config.mk \
+	  --pin-order $(PIN_ORDER_FILE) --lef $(SC_LEF) $(ADDITIONAL_LEFS) | tee $(SLICE_REPORTS)/check_floorplan.txt
+
+check-floorplan-selftest:
+	python3 tests/check_floorplan_selftest.py
+
+slice-early: $(SLICE_PLACE)/pre_slice.def
+	signoff run signoff/pre_slice.toml --early $<
+
+ci-slice: slice-place check-floorplan check-floorplan-selftest slice-equivalence slice-early
+
+pin-order:
+	python3 $(COMMON_DIR)/slice_pin_order.py $(PIN_ORDER_FILE)
+
+clean-slice:
+	rm -rf $(SLICE)

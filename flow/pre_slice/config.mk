@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk : settings of the slice flow, by stage
+# ============================================================================
+
+export DESIGN_NAME        = pre_slice
+export PLATFORM_DIR       = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR           = flow/pre_slice
+export COMMON_DIR         = flow/common
+export NUM_CORES          = 4
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+LIB_DIR                   = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS                   = RVT LVT SLVT
+cell_libs                 = $(foreach vt,$(VT_TAGS),\
+                              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The SRAM has a typical view only, which serves every corner.
+export SRAM_NAME          = fakeram_256x64
+export SRAM_LIB           = $(LIB_DIR)/$(SRAM_NAME).lib
+export SRAM_LEF           = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+
+export SS_LIB_FILES       = $(call cell_libs,SS) $(SRAM_LIB)
+export TT_LIB_FILES       = $(call cell_libs,TT) $(SRAM_LIB)
+export FF_LIB_FILES       = $(call cell_libs,FF) $(SRAM_LIB)
+
+export TECH_LEF           = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF             = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                            $(SRAM_LEF)
+export SET_RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS        = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export PLACE_SITE         = asap7sc7p5t
+export TAP_CELL_NAME      = TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+FWD_ENTRIES              ?= 7
+export VERILOG_TOP_PARAMS = FWD_ENTRIES $(FWD_ENTRIES)
+export SDC_FILE           = constraints/pre_slice_func.sdc
+export SHIFT_SDC_FILE     = constraints/pre_slice_shift.sdc
+export SDC_DIR            = /opt/signoff
+export LIB_FILES          = $(SS_LIB_FILES)
+
+# DFFHQx4 has no scan twin, the scan flops are swapped in after the
+# floorplan, and the rest is the kit's list against congestion.
+export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export SYNTH_KEEP_MODULES = pre_sync
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION   = 53
+export CORE_ASPECT_RATIO  = 1.6
+export CORE_MARGIN        = 1.08
+export PIN_BAND           = 3.0
+export SRAM_CHANNEL       = 12.0
+export SRAM_HALO          = 2.0
+export TAP_DISTANCE       = 25
+export PIN_LAYERS         = M4 M6
+export PIN_DEPTH          = 0.5
+export PIN_ORDER_FILE     = $(COMMON_DIR)/slice_pin_order.txt
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Clock port, number of chains and first chain index, for each clock.
+export SCAN_CHAINS        = clk 4 0 ring_clk 1 4
+export SCAN_EXCLUDE       = *sync_stage*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY      = 0.62
+export PLACE_SEED         = 1

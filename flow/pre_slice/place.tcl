@@ -1,0 +1,65 @@
+# ============================================================================
+# place.tcl : global placement, scan chains and timing at placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/read_kit.tcl
+source $::env(COMMON_DIR)/scan_stitch.tcl
+
+read_db $::env(FLOORPLAN_ODB)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+set block   [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven \
+    -density $::env(PLACE_DENSITY) \
+    -random_seed $::env(PLACE_SEED)
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+stitch_scan_chains $block $::env(SCAN_CHAINS) $reports/scan_chains.txt
+write_scan_chains  $block $::env(SCAN_CHAINS) $results/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Timing at placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+report_worst_slack -max                                > $reports/place_wns.txt
+report_wns                                             >> $reports/place_wns.txt
+report_tns                                             >> $reports/place_wns.txt
+report_worst_slack -min                                >> $reports/place_wns.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 1     > $reports/place_setup_paths.txt
+report_checks -path_delay max -group_path_count 200 \
+    -format end                                        > $reports/place_setup_ends.txt
+report_checks -path_delay min -group_path_count 20 \
+    -format end                                        > $reports/place_hold_ends.txt
+report_design_area                                     > $reports/place_area.txt
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/checks.tcl
+
+write_db      $results/pre_slice.odb
+write_def     $results/pre_slice.def
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $results/pre_slice.v
