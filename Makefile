@@ -148,3 +148,4 @@ pin-order:
 
 clean-slice:
 	rm -rf $(SLICE)
+include flow/galatea_pre/top.mk

@@ -15,9 +15,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "pre_slice"
-lef  = "build/pre_slice/final/pre_slice.lef"
+lef  = "build/pre_slice/pre_slice.lef"
 gds  = "build/pre_slice/final/pre_slice.gds"
-lib  = { slow = "build/pre_slice/final/pre_slice_ss.lib", typical = "build/pre_slice/final/pre_slice_tt.lib", fast = "build/pre_slice/final/pre_slice_ff.lib" }
+lib  = { slow = "build/pre_slice/pre_slice_ss.lib", typical = "build/pre_slice/pre_slice_tt.lib", fast = "build/pre_slice/pre_slice_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -32,3 +32,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Drivers and loads at the block's ports (implementation specification,
+# section 6.2)
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports carry no functional traffic; a token budget keeps them timed
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]

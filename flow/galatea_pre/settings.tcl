@@ -1,0 +1,81 @@
+# ============================================================================
+# settings.tcl : layout settings of galatea_pre by flow stage
+# ============================================================================
+# Lengths in um.
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set site_name        asap7sc7p5t
+set slice_master     pre_slice
+set tap_master       TAPCELL_ASAP7_75t_R
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set foot_height      20.0
+set spine_width      40.0
+set row_channel       8.0
+set slice_rows        4
+set tap_distance     25.0
+
+# Rows stop this far from a slice, leaving its pin band free for the wires
+# that enter it on M4 and M6.
+set slice_halo_x      2.0
+set slice_halo_y      1.0
+
+# Slice pins lie on horizontal M4 and M6 tracks. A slice origin on a multiple
+# of both pitches keeps every pin on a top-level track.
+set slice_grid_y      0.192
+
+# ----------------------------------------------------------------------------
+# Station regions
+# ----------------------------------------------------------------------------
+# Heights of the regions in the spine column
+set row_bank_height  80.0
+set mid_height       56.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_order_file   flow/common/top_pin_order.txt
+set pin_span         150.0
+set pin_layers       {M5 M7}
+set clock_pin        clk
+set clock_pin_layer  M7
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# M1 is left to the cells' own pins, and M8 and M9 carry supply only.
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.018
+set rail_pitch       0.54
+
+# Straps             width   pitch   offset
+set strap_m5       { 0.120    5.40    0.300 }
+set strap_m6       { 0.288    5.40    0.513 }
+set strap_m7       { 0.544   10.80    2.000 }
+set strap_m8       { 1.600   21.60    5.000 }
+set strap_m9       { 1.600   21.60   10.000 }
+
+# Cut pitches that keep the stacked vias above M6 apart as the rule deck
+# wants
+set cut_pitch_m6_m7  {0.078 0.078}
+set cut_pitch_m8_m9  {0.114 0.114}
+
+# The kit's RC table leaves the two supply layers without resistance.
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.55
+set place_seed       1
