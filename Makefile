@@ -149,3 +149,26 @@ pin-order:
 clean-slice:
 	rm -rf $(SLICE)
 include flow/galatea_pre/top.mk
+
+# ============================================================================
+# Testbench, models and continuous integration
+# ============================================================================
+.PHONY: bench model model-test ci ci-function ci-top-early
+
+bench:
+	scripts/run_bench.sh
+
+model:
+	scripts/run_model.sh
+
+model-test:
+	python3 -m pytest -q model
+
+ci-function:
+	signoff run signoff/galatea_pre.toml --only lock,design,bench --out build/signoff/ci_galatea_pre
+	signoff run signoff/pre_slice.toml --only lock,design,bench --out build/signoff/ci_pre_slice
+
+ci-top-early: slice-views top-synth
+	signoff run signoff/galatea_pre.toml --early $(TOP_SYNTH)/galatea_pre.v --out build/signoff/ci_galatea_pre_early
+
+ci: model-test ci-function ci-slice ci-top-early

@@ -410,7 +410,9 @@ its egress queue in op arrival order, even while it waits behind an adjust,
 and serves the head of the queue once its outcome is known. The spine merges
 the slices' tokens in the order of the TRANSMIT ops, so a skip marker keeps
 the order moving. Each slice may hold at most 4 TRANSMIT ops that have not
-left egress, and further TRANSMITs to it are held at the foot.
+left egress. A further TRANSMIT to it is held at the foot, where it and the
+ops behind it fill the two-entry skid buffer before ``op_ready`` falls, so
+at most 6 TRANSMITs to one slice are accepted while its egress is stopped.
 
 5.7 Ingress and ops to a slot being received
 --------------------------------------------
