@@ -59,3 +59,23 @@ out, was proved equivalent to the RTL, and the floorplan check passed. The
 early sign-off run could not run on the slice's configuration, which has no
 design file and no port budgets yet. With both supplied it passed its
 constraint, exception and tap checks.
+
+3 Seven forwarding entries
+==========================
+
+Synthesis of each value of ``FWD_ENTRIES`` gave the counts in the
+implementation specification, section 3.3, and 7 came nearest 26,000 cells.
+The rerun with 7 entries (``make ci-slice``) gave the figures below.
+
+=============================== ========
+Figure                          Value
+=============================== ========
+cells                           25,838
+registers                       7,207
+placed area                     7,529 um2 (55%)
+setup WNS / TNS at placement    +34.0 ps / 0 ps
+hold, ideal clocks              -9.7 ps
+=============================== ========
+
+The floorplan check, the equivalence proof and the early sign-off run
+passed on this placement.
