@@ -217,6 +217,11 @@ previous frame counts as having its end beat accepted at the edge that
 accepts the new start beat. If no slot is allocated at that edge, the new
 start beat and the rest of its frame are accepted and discarded.
 
+The foot keeps each beat that is not an end beat until the next beat is
+accepted, because only the next beat tells whether a start beat ends the
+frame early. A start beat therefore reaches its slice, and the slot becomes
+FILLING, only after the following beat has been accepted.
+
 When the row that holds the end beat is written, the slot becomes READY with
 ``meta`` = ``data`` = 256 and ``end`` = 256 + length.
 

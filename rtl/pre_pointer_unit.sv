@@ -352,11 +352,22 @@ module pre_pointer_unit #(
   logic [FWD_ENTRIES-1:0] side_crossed_q;
   logic                   side_load;
   logic                   side_retire;
+  logic                   side_aged_q;
   logic                   check_held;
 
   assign check_held  = check_live_q && (check_wait_q || check_replay_q);
   assign side_load   = check_live_q && check_wait_q;
-  assign side_retire = side_valid_q && ((side_crossed_q & ~entry_freeing) == '0);
+  // A waiting adjust answers no earlier than the response register would
+  // have, one cycle after it was parked, so contention only delays it
+  assign side_retire = side_valid_q && side_aged_q && ((side_crossed_q & ~entry_freeing) == '0);
+
+  always_ff @(posedge clk) begin
+    if (side_load) begin
+      side_aged_q <= 1'b0;
+    end else begin
+      side_aged_q <= side_valid_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
