@@ -63,19 +63,20 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=basic",
+      "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec",
       "+test=ops",
       "+test=hazards",
       "+test=order",
       "+test=ingress",
       "+test=backpressure +seed=3",
       "+test=reset_clk",
-      "+test=reset_ring",
-      "+test=reset_both +seed=5",
+      "+test=reset_ring +seed=5",
+      "+test=reset_both +seed=7",
       "+test=ring",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +cases=tests/cases/random_1.vec,tests/cases/random_2.vec",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/galatea_model.py",

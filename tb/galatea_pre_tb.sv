@@ -1,0 +1,1749 @@
+// ============================================================================
+// galatea_pre_tb.sv : self-checking top-level testbench of galatea_pre
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module galatea_pre_tb;
+
+  import pre_tb_pkg::*;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+
+  logic         in_valid;
+  logic         in_ready;
+  logic [255:0] in_data;
+  logic         in_sop;
+  logic         in_eop;
+  logic [5:0]   in_bytes;
+  logic [4:0]   in_slot;
+
+  logic         eg_valid;
+  logic         eg_ready;
+  logic [255:0] eg_data;
+  logic         eg_sop;
+  logic         eg_eop;
+  logic [5:0]   eg_bytes;
+  logic [4:0]   eg_slot;
+
+  logic         op_valid;
+  logic         op_ready;
+  logic [3:0]   op_code;
+  logic [4:0]   op_tag;
+  logic [4:0]   op_slot;
+  logic [15:0]  op_offset;
+  logic [1:0]   op_size;
+  logic [63:0]  op_wdata;
+
+  logic         rsp_valid;
+  logic [63:0]  rsp_rdata;
+  logic [4:0]   rsp_tag;
+  logic [2:0]   rsp_status;
+
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  galatea_pre dut (.*);
+
+  pre_port_agent port (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .in_sop     (in_sop),
+    .in_eop     (in_eop),
+    .in_bytes   (in_bytes),
+    .in_slot    (in_slot),
+    .eg_valid   (eg_valid),
+    .eg_ready   (eg_ready),
+    .eg_data    (eg_data),
+    .eg_sop     (eg_sop),
+    .eg_eop     (eg_eop),
+    .eg_bytes   (eg_bytes),
+    .eg_slot    (eg_slot),
+    .op_valid   (op_valid),
+    .op_ready   (op_ready),
+    .op_code    (op_code),
+    .op_tag     (op_tag),
+    .op_slot    (op_slot),
+    .op_offset  (op_offset),
+    .op_size    (op_size),
+    .op_wdata   (op_wdata),
+    .rsp_valid  (rsp_valid),
+    .rsp_rdata  (rsp_rdata),
+    .rsp_tag    (rsp_tag),
+    .rsp_status (rsp_status)
+  );
+
+  pre_ring_agent ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string       test_name;
+  string       cases_list;
+  bit          cases_given;
+  int unsigned seed;
+  real         period_ns;
+  int          clk_period_ps;
+  int          clk_high_ps;
+  int          ring_phase_ps;
+  longint      watchdog_cycles;
+  pre_random   random;
+
+  localparam int RING_PERIOD_PS = 5000;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The core clock starts low and rises first at clk_period_ps - clk_high_ps.
+  // The ring clock starts low and rises first at ring_phase_ps.
+  task automatic run_clk();
+    clk = 0;
+    forever begin
+      #((clk_period_ps - clk_high_ps) * 1ps);
+      clk = 1;
+      #(clk_high_ps * 1ps);
+      clk = 0;
+    end
+  endtask
+
+  task automatic run_ring_clk();
+    ring_clk = 0;
+    #(ring_phase_ps * 1ps);
+    forever begin
+      ring_clk = 1;
+      #((RING_PERIOD_PS / 2) * 1ps);
+      ring_clk = 0;
+      #((RING_PERIOD_PS / 2) * 1ps);
+    end
+  endtask
+
+  // true within 30 ps of a rising edge of either clock
+  function automatic bit near_edge();
+    longint now_ps;
+    longint clk_phase;
+    longint ring_phase;
+    now_ps = longint'($realtime / 1ps);
+    clk_phase = (now_ps - (clk_period_ps - clk_high_ps)) % clk_period_ps;
+    if (clk_phase < 0) clk_phase += clk_period_ps;
+    ring_phase = (now_ps - ring_phase_ps) % RING_PERIOD_PS;
+    if (ring_phase < 0) ring_phase += RING_PERIOD_PS;
+    return clk_phase < 30 || clk_phase > clk_period_ps - 30 ||
+           ring_phase < 30 || ring_phase > RING_PERIOD_PS - 30;
+  endfunction
+
+  task automatic settle();
+    while (near_edge()) #(25ps);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Asserts between two edges and releases between two edges, so that
+  // exactly the given number of rising edges sample the reset low.
+  task automatic clk_reset(int cycles = 16);
+    @(posedge clk);
+    #(clk_high_ps * 1ps / 2);
+    settle();
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(clk_high_ps * 1ps / 2);
+    settle();
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset(int cycles = 4);
+    @(posedge ring_clk);
+    #(1250ps);
+    settle();
+    ring_rst_n = 0;
+    repeat (cycles) @(posedge ring_clk);
+    #(1250ps);
+    settle();
+    ring_rst_n = 1;
+  endtask
+
+  // both resets asserted at one instant, each held for its own minimum
+  task automatic both_reset();
+    settle();
+    rst_n = 0;
+    ring_rst_n = 0;
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        #(clk_high_ps * 1ps / 2);
+        settle();
+        rst_n = 1;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        #(1250ps);
+        settle();
+        ring_rst_n = 1;
+      end
+    join
+  endtask
+
+  task automatic wait_open();
+    int waited;
+    waited = 0;
+    while (!port.ports_open && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (ring.release_edges < 4 || ring_rst_n !== 1'b1) @(posedge ring_clk);
+    @(posedge clk);
+  endtask
+
+  // the first reset of a run: both at their minimum length
+  task automatic power_on();
+    rst_n = 1;
+    ring_rst_n = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    #(100ps);
+    both_reset();
+    wait_open();
+  endtask
+
+  // a clean core clock domain, with the ring left as it is
+  task automatic fresh();
+    @(posedge clk);
+    #(clk_high_ps * 1ps / 2);
+    settle();
+    rst_n = 0;
+    port.flush_stimulus();
+    port.eg_ready_percent = 100;
+    port.eg_hold_low = 0;
+    port.ingress_gap_percent = 0;
+    port.op_gap_percent = 0;
+    port.strict_latency = 0;
+    port.release_level = 0;
+    repeat (16) @(posedge clk);
+    #(clk_high_ps * 1ps / 2);
+    settle();
+    rst_n = 1;
+    wait_open();
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_idle(string what, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!(port.idle() && ring.idle()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report_error($sformatf("%s: not idle after %0d cycles (ingress %0d, ops %0d, in flight %0d, egress due %0d)",
+                             what, limit, port.ingress_queue.size(), port.op_queue.size(), port.outstanding,
+                             port.model.egress_queue.size()));
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_ops(int limit = 5000);
+    int waited;
+    waited = 0;
+    while ((port.op_queue.size() > 0 || port.op_valid || port.outstanding > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) report_error($sformatf("ops not answered after %0d cycles", limit));
+  endtask
+
+  task automatic wait_closed(int frame, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (port.frames_closed <= frame && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) report_error($sformatf("frame %0d not received after %0d cycles", frame, limit));
+  endtask
+
+  // snapshots of the read-only registers are up to 16 ring cycles old
+  task automatic wait_snapshot();
+    wait_ring_cycles(18);
+  endtask
+
+  // a CONTROL write reaches the core clock domain within 8 ring cycles and 4 clk cycles
+  task automatic wait_control();
+    wait_ring_cycles(9);
+    wait_cycles(5);
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  function automatic logic [63:0] pattern_word(int seed, int first, int count);
+    logic [63:0] word;
+    word = 64'h0;
+    for (int index = 0; index < count; index++) word[8 * index +: 8] = pattern_byte(seed, first + index);
+    return word;
+  endfunction
+
+  task automatic ingest(input int length, input int seed, output int slot);
+    int frame;
+    frame = port.queue_frame(length, seed);
+    wait_closed(frame);
+    slot = port.started_slot.size() > frame ? port.started_slot[frame] : -1;
+  endtask
+
+  task automatic op(logic [3:0] code, int slot, int offset = 0, int size = 0, logic [63:0] wdata = 64'h0);
+    port.queue_op(code, slot, offset, size, wdata);
+    wait_ops();
+  endtask
+
+  task automatic expect_slots(int first_frame, int count, int slots[$], string what);
+    for (int index = 0; index < count; index++) begin
+      if (port.started_slot[first_frame + index] != slots[index])
+        report_error($sformatf("%s: frame %0d went to slot %0d, expected %0d",
+                               what, index, port.started_slot[first_frame + index], slots[index]));
+    end
+  endtask
+
+  // slot order from a reset: slices in turn, lowest free local slot
+  function automatic int reset_order(int index);
+    return 4 * (index % 8) + (index / 8) % 4;
+  endfunction
+
+  // Loads and stores of every size around one place of a frame, sent to
+  // eight slices in turn so that no slice's buffer port is contended.
+  task automatic sweep_accesses(int slots[$], int offsets[$]);
+    for (int size = 0; size < 4; size++) begin
+      foreach (offsets[index]) begin
+        foreach (slots[slice]) begin
+          port.queue_op(OP_STORE, slots[slice], offsets[index], size, random.word());
+        end
+        foreach (slots[slice]) begin
+          port.queue_op(OP_LOAD, slots[slice], offsets[index], size);
+        end
+        foreach (slots[slice]) begin
+          port.queue_op(OP_LOAD, slots[slice], offsets[index] & ~7, 3);
+        end
+      end
+    end
+    wait_ops();
+  endtask
+
+  // ==========================================================================
+  // Ring helpers
+  // ==========================================================================
+
+  task automatic ring_expect(int node, int register, logic [15:0] want, string what);
+    ring.expect_read(node, register, want, what);
+  endtask
+
+  task automatic ring_write_all(int register, logic [15:0] value);
+    logic [31:0] requests[$];
+    logic [31:0] replies[$];
+    for (int node = 0; node < RING_NODES; node++) requests.push_back(ring.frame(1, node, register, value));
+    ring.transfer(requests, replies);
+  endtask
+
+  task automatic ring_read_all(int register, output logic [15:0] values[RING_NODES]);
+    logic [31:0] requests[$];
+    logic [31:0] replies[$];
+    for (int node = 0; node < RING_NODES; node++) requests.push_back(ring.frame(0, node, register));
+    ring.transfer(requests, replies);
+    for (int node = 0; node < RING_NODES; node++)
+      values[node] = replies.size() > node ? replies[node][15:0] : 16'hxxxx;
+  endtask
+
+  // the spine counts free slots without the one shown on in_slot
+  task automatic expect_spine_status(int free_slots, int ready_slots, string what);
+    logic [15:0] value;
+    logic [15:0] want;
+    want = {2'b00, 6'(ready_slots), 2'b00, 6'(free_slots > 0 ? free_slots - 1 : 0)};
+    ring.read(0, REG_STATUS, value);
+    if (value !== want)
+      report_error($sformatf("%s: spine STATUS %h, expected %h", what, value, want));
+  endtask
+
+  // ==========================================================================
+  // Case files from the reference model
+  // ==========================================================================
+
+  task automatic run_case_file(string path);
+    int    handle;
+    string line;
+    string kind;
+    int    fields;
+    int    records;
+    int    waited;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      report_error($sformatf("cannot open case file %s", path));
+      return;
+    end
+    $display("NOTE cases from %s", path);
+    port.cases_mode = 1;
+    records = 0;
+
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      kind = "";
+      fields = $sscanf(line, "%s", kind);
+      if (fields < 1 || kind.len() == 0 || kind[0] == "#") continue;
+      records++;
+
+      if (kind == "F") begin
+        int          slot;
+        int          length;
+        logic [7:0]  pattern;
+        int          frame;
+        fields = $sscanf(line, "F %d %d %h", slot, length, pattern);
+        if (fields != 3) report_error($sformatf("%s: bad record '%s'", path, line));
+        frame = port.queue_frame(length, int'(pattern));
+        wait_closed(frame);
+        if (port.started_slot[frame] != slot)
+          report_error($sformatf("%s record %0d: frame went to slot %0d, expected %0d",
+                                 path, records, port.started_slot[frame], slot));
+
+      end else if (kind == "O") begin
+        int          code;
+        int          slot;
+        logic [15:0] offset;
+        int          size;
+        logic [63:0] wdata;
+        int          status;
+        logic [63:0] rdata;
+        op_t         item;
+        fields = $sscanf(line, "O %d %d %h %d %h %d %h", code, slot, offset, size, wdata, status, rdata);
+        if (fields != 7) report_error($sformatf("%s: bad record '%s'", path, line));
+        item = port.make_op(4'(code), slot, int'($signed(offset)), size, wdata);
+        item.given = 1;
+        item.given_status = 3'(status);
+        item.given_rdata = rdata;
+        port.op_queue.push_back(item);
+        wait_ops();
+
+      end else if (kind == "E") begin
+        int          slot;
+        int          length;
+        logic [63:0] group;
+        egress_frame frame;
+        fields = $sscanf(line, "E %d %d", slot, length);
+        if (fields != 2) report_error($sformatf("%s: bad record '%s'", path, line));
+        frame = new();
+        frame.slot = slot;
+        for (int word = 0; word < (length + 7) / 8; word++) begin
+          line = "";
+          void'($fgets(line, handle));
+          if ($sscanf(line, "B %h", group) != 1) report_error($sformatf("%s: bad B record '%s'", path, line));
+          for (int lane = 0; lane < 8 && 8 * word + lane < length; lane++) begin
+            frame.bytes.push_back(group[8 * lane +: 8]);
+            frame.known.push_back(1);
+          end
+        end
+        port.model.egress_queue.push_back(frame);
+        port.compare_egress();
+
+      end else if (kind == "W") begin
+        int count;
+        fields = $sscanf(line, "W %d", count);
+        wait_cycles(count);
+
+      end else begin
+        report_error($sformatf("%s: unknown record '%s'", path, line));
+      end
+    end
+    $fclose(handle);
+
+    waited = 0;
+    while (port.model.egress_queue.size() > 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (port.model.egress_queue.size() > 0)
+      report_error($sformatf("%s: %0d expected frames never left", path, port.model.egress_queue.size()));
+    wait_cycles(50);
+    if (port.received.size() > 0)
+      report_error($sformatf("%s: %0d frames left that the file does not list", path, port.received.size()));
+    port.received.delete();
+    port.cases_mode = 0;
+    $display("NOTE %0d records of %s done", records, path);
+  endtask
+
+  task automatic run_case_list(string list);
+    string path;
+    path = "";
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (path.len() > 0) begin
+          fresh();
+          run_case_file(path);
+        end
+        path = "";
+      end else begin
+        path = {path, string'(list[index])};
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // test=basic
+  // ==========================================================================
+
+  task automatic test_basic();
+    int slots[$];
+    int slot;
+    int offsets[$];
+    int lengths[$];
+    int order[$];
+    int first;
+
+    // serial cases from the reference model
+    run_case_list(cases_list);
+
+    fresh();
+    lengths = '{64, 100, 200, 1518, 60, 333, 96, 1000, 77, 128};
+    first = port.frames_started;
+    foreach (lengths[index]) begin
+      ingest(lengths[index], 16 * index + 3, slot);
+      slots.push_back(slot);
+    end
+    for (int index = 0; index < lengths.size(); index++) order.push_back(reset_order(index));
+    expect_slots(first, lengths.size(), order, "basic ingress");
+    wait_cycles(40);
+
+    // no contention: every response at the fixed latency, in op order
+    port.strict_latency = 1;
+    for (int index = 0; index < 8; index++) port.queue_op(OP_READ_POINTERS, slots[index]);
+    wait_ops();
+    offsets = '{0, 1, 3, 5, 6, 7, 8, 13, 24, 27, 29, 30, 31, 32, 37, 51};
+    sweep_accesses(slots[0:7], offsets);
+    for (int index = 0; index < 8; index++) port.queue_op(OP_LOAD, slots[index], lengths[index] - 8, 3);
+    for (int index = 0; index < 8; index++) port.queue_op(OP_LOAD, slots[index], lengths[index] - 1, 0);
+    wait_ops();
+
+    // frames leave in TRANSMIT order, not slot order
+    order = '{3, 7, 0, 5, 1, 9, 2, 8, 6};
+    foreach (order[index]) port.queue_op(OP_TRANSMIT, slots[order[index]]);
+    wait_ops();
+    port.strict_latency = 0;
+    port.queue_op(OP_DROP, slots[4]);
+    wait_idle("basic");
+  endtask
+
+  // ==========================================================================
+  // test=ops
+  // ==========================================================================
+
+  task automatic test_ops();
+    int slot_a;
+    int slot_b;
+    int slot_c;
+    int slot_d;
+    int slot_e;
+    int slot_f;
+    int filling;
+    int frame;
+    int free_slot;
+
+    ingest(100, 11, slot_a);
+    ingest(64, 12, slot_b);
+    ingest(200, 13, slot_c);
+    ingest(1792, 14, slot_d);
+    ingest(90, 15, slot_e);
+    ingest(14, 16, slot_f);
+    free_slot = 31;
+    wait_cycles(40);
+    port.strict_latency = 1;
+
+    // undefined opcodes fault first, whatever the slot
+    for (int code = 8; code < 16; code++) begin
+      port.queue_op(4'(code), slot_a, random.range(-99, 99), code % 4, random.word());
+      port.queue_op(4'(code), free_slot, 0, 3, random.word());
+    end
+    wait_ops();
+
+    // every defined opcode to a FREE slot
+    for (int code = 0; code < 8; code++) port.queue_op(4'(code), free_slot, 0, 0, random.word());
+    wait_ops();
+
+    // every defined opcode to a FILLING slot
+    port.queue_beat({4{pattern_word(21, 0, 8)}}, 1, 0, 32);
+    port.queue_beat({4{pattern_word(21, 32, 8)}}, 0, 1, 20, 0, 1);
+    frame = port.frames_queued - 1;
+    while (port.frames_started <= frame) @(posedge clk);
+    wait_cycles(4);
+    filling = port.started_slot[frame];
+    for (int code = 0; code < 8; code++) port.queue_op(4'(code), filling, 0, 0, random.word());
+    wait_ops();
+    port.release_level = 1;
+    wait_closed(frame);
+    wait_cycles(40);
+    op(OP_READ_POINTERS, filling);
+
+    // bounds of LOAD and STORE on both sides: meta = data = 256, end = 356
+    op(OP_READ_POINTERS, slot_a, random.range(-999, 999), 2, random.word());
+    op(OP_LOAD, slot_a, -1, 0);
+    op(OP_LOAD, slot_a, 0, 0);
+    op(OP_STORE, slot_a, -1, 0, random.word());
+    op(OP_STORE, slot_a, -8, 3, random.word());
+    for (int size = 0; size < 4; size++) begin
+      op(OP_LOAD, slot_a, 100 - size_bytes(2'(size)), size);
+      op(OP_LOAD, slot_a, 101 - size_bytes(2'(size)), size);
+      op(OP_STORE, slot_a, 100 - size_bytes(2'(size)), size, random.word());
+      op(OP_STORE, slot_a, 101 - size_bytes(2'(size)), size, random.word());
+    end
+    op(OP_LOAD, slot_a, -32768, 3);
+    op(OP_LOAD, slot_a, 32767, 0);
+    op(OP_STORE, slot_a, 32767, 0, random.word());
+    op(OP_ADJUST_META, slot_a, -16, 3);
+    op(OP_LOAD, slot_a, -16, 3);
+    op(OP_LOAD, slot_a, -17, 3);
+    op(OP_STORE, slot_a, -16, 1, random.word());
+    op(OP_STORE, slot_a, -17, 1, random.word());
+    op(OP_LOAD, slot_a, -16, 2);
+
+    // ADJUST_META: 0 <= meta <= data
+    op(OP_ADJUST_META, slot_b, -256, 1);
+    op(OP_ADJUST_META, slot_b, -1, 0);
+    op(OP_ADJUST_META, slot_b, 256, 2);
+    op(OP_ADJUST_META, slot_b, 1, 3);
+    op(OP_ADJUST_META, slot_b, -32768, 0);
+    op(OP_ADJUST_META, slot_b, 32767, 0);
+    op(OP_READ_POINTERS, slot_b);
+
+    // ADJUST_HEAD: 0 <= data and data + 14 <= end, meta dragged by a push
+    op(OP_ADJUST_HEAD, slot_c, 186, 3);
+    op(OP_ADJUST_HEAD, slot_c, 1, 3);
+    op(OP_ADJUST_HEAD, slot_c, -186, 0);
+    op(OP_ADJUST_HEAD, slot_c, -257, 0);
+    op(OP_ADJUST_HEAD, slot_c, -256, 0);
+    op(OP_ADJUST_HEAD, slot_c, -1, 0);
+    op(OP_LOAD, slot_c, 0, 3);
+    op(OP_ADJUST_HEAD, slot_c, 256, 1);
+    op(OP_LOAD, slot_c, -256, 3);
+    op(OP_ADJUST_HEAD, slot_c, 32767, 0);
+    op(OP_ADJUST_HEAD, slot_c, -32768, 0);
+    op(OP_READ_POINTERS, slot_c);
+
+    // ADJUST_TAIL: data + 14 <= end <= 2048
+    op(OP_ADJUST_TAIL, slot_d, 1, 0);
+    op(OP_ADJUST_TAIL, slot_d, 0, 0);
+    op(OP_ADJUST_TAIL, slot_d, -1778, 0);
+    op(OP_ADJUST_TAIL, slot_d, -1, 0);
+    op(OP_ADJUST_TAIL, slot_d, 1778, 0);
+    op(OP_ADJUST_TAIL, slot_d, -32768, 0);
+    op(OP_ADJUST_TAIL, slot_e, 2048 - 346, 0);
+    op(OP_ADJUST_TAIL, slot_e, 1, 0);
+    op(OP_ADJUST_TAIL, slot_e, -(2048 - 346), 0);
+    op(OP_ADJUST_TAIL, slot_f, -1, 0);
+    op(OP_ADJUST_TAIL, slot_f, 1, 0);
+    op(OP_LOAD, slot_f, 14, 0);
+
+    // ADJUST_META then ADJUST_HEAD past meta
+    op(OP_ADJUST_META, slot_e, -32, 0);
+    op(OP_ADJUST_HEAD, slot_e, -50, 0);
+    op(OP_READ_POINTERS, slot_e);
+    op(OP_ADJUST_META, slot_e, -206, 0);
+    op(OP_ADJUST_META, slot_e, 207, 0);
+    op(OP_ADJUST_META, slot_e, 206, 0);
+    op(OP_STORE, slot_e, 0, 3, random.word());
+    op(OP_ADJUST_HEAD, slot_e, 20, 0);
+    op(OP_LOAD, slot_e, -20, 3);
+
+    // TRANSMIT and DROP, then every op faults on those slots
+    op(OP_TRANSMIT, slot_c, random.range(-999, 999), 3, random.word());
+    op(OP_TRANSMIT, slot_e);
+    op(OP_DROP, slot_b, random.range(-999, 999), 2, random.word());
+    for (int code = 0; code < 8; code++) port.queue_op(4'(code), slot_b, 0, 0, random.word());
+    wait_ops();
+    wait_idle("ops egress");
+    for (int code = 0; code < 8; code++) port.queue_op(4'(code), slot_c, 0, 0, random.word());
+    wait_ops();
+    op(OP_TRANSMIT, slot_d);
+    op(OP_TRANSMIT, slot_f);
+    op(OP_TRANSMIT, slot_a);
+    port.strict_latency = 0;
+    wait_idle("ops");
+  endtask
+
+  // ==========================================================================
+  // test=hazards
+  // ==========================================================================
+
+  task automatic test_hazards();
+    int slots[$];
+    int slot;
+    int slot_a;
+    int slot_b;
+    int filler;
+    int bases[$];
+    int count;
+
+    // TRANSMITs can pass each other: slots 0 and 1 of slice 0
+    for (int index = 0; index < 9; index++) begin
+      ingest(index == 0 ? 300 : 64, 30 + index, slot);
+      slots.push_back(slot);
+    end
+    if (slots[0] != 0 || slots[8] != 1) report_error($sformatf("hazards: frames went to slots %0d and %0d", slots[0], slots[8]));
+    port.queue_op(OP_STORE, 0, 0, 3, random.word());
+    port.queue_op(OP_ADJUST_HEAD, 0, 4, 0);
+    port.queue_op(OP_TRANSMIT, 0);
+    port.queue_op(OP_TRANSMIT, 1);
+    wait_idle("transmits passing");
+
+    // the same with the other slot crossed, and egress stalling
+    fresh();
+    for (int index = 0; index < 9; index++) ingest(64 + 40 * index, 50 + index, slot);
+    port.eg_ready_percent = 40;
+    port.queue_op(OP_STORE, 1, 370, 3, random.word());
+    port.queue_op(OP_ADJUST_TAIL, 1, -50, 0);
+    port.queue_op(OP_TRANSMIT, 1);
+    port.queue_op(OP_TRANSMIT, 0);
+    port.queue_op(OP_TRANSMIT, 4);
+    wait_idle("transmits passing with egress stalls");
+    port.eg_ready_percent = 100;
+
+    // R1: TRANSMIT and DROP right behind a STORE to the first row
+    fresh();
+    slots.delete();
+    for (int index = 0; index < 16; index++) begin
+      ingest(96, 70 + index, slot);
+      slots.push_back(slot);
+    end
+    port.queue_op(OP_STORE, slots[0], 0, 3, random.word());
+    port.queue_op(OP_TRANSMIT, slots[0]);
+    port.queue_op(OP_STORE, slots[1], 3, 2, random.word());
+    port.queue_op(OP_STORE, slots[1], 5, 3, random.word());
+    port.queue_op(OP_TRANSMIT, slots[1]);
+    port.queue_op(OP_STORE, slots[2], 0, 3, random.word());
+    port.queue_op(OP_DROP, slots[2]);
+    port.queue_op(OP_LOAD, slots[2], 0, 3);
+    wait_idle("R1");
+
+    // R3: a LOAD and a STORE two ops behind a STORE to the same lane
+    port.queue_op(OP_STORE, slots[3], 0, 3, random.word());
+    port.queue_op(OP_LOAD, slots[11], 0, 3);
+    port.queue_op(OP_LOAD, slots[3], 0, 3);
+    port.queue_op(OP_STORE, slots[3], 8, 3, random.word());
+    port.queue_op(OP_LOAD, slots[11], 0, 3);
+    port.queue_op(OP_STORE, slots[3], 12, 2, random.word());
+    port.queue_op(OP_LOAD, slots[3], 8, 3);
+    port.queue_op(OP_LOAD, slots[3], 0, 3);
+    port.queue_op(OP_TRANSMIT, slots[3]);
+    wait_idle("R3");
+
+    // store to load forwarding of every overlap, one to four ops apart
+    slot_a = slots[4];
+    slot_b = slots[5];
+    filler = slots[12];
+    bases = '{0, 5, 6, 27, 29, 30, 31, 56};
+    count = 0;
+    for (int distance = 1; distance <= 4; distance++) begin
+      for (int store_size = 0; store_size < 4; store_size++) begin
+        for (int load_size = 0; load_size < 4; load_size++) begin
+          for (int shift = -(size_bytes(2'(load_size)) - 1); shift < size_bytes(2'(store_size)); shift++) begin
+            int base;
+            base = bases[count % bases.size()] + 8;
+            count++;
+            port.queue_op(OP_STORE, slot_a, base, store_size, random.word());
+            for (int step = 1; step < distance; step++)
+              port.queue_op(step % 2 ? OP_LOAD : OP_STORE, step == 2 ? slot_b : filler, 8 * step, 3, random.word());
+            port.queue_op(OP_LOAD, slot_a, base + shift, load_size);
+          end
+        end
+      end
+      wait_ops();
+    end
+
+    // stores merging into a store in flight, then a load over both
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int first = 0; first < 8; first++) begin
+        int base;
+        base = bases[first] + 8;
+        port.queue_op(OP_STORE, slot_a, base, 3, random.word());
+        for (int step = 1; step < distance; step++) port.queue_op(OP_LOAD, filler, 0, 3);
+        port.queue_op(OP_STORE, slot_a, base + first % 5, first % 4, random.word());
+        port.queue_op(OP_STORE, slot_a, base + 6, 1, random.word());
+        port.queue_op(OP_LOAD, slot_a, base, 3);
+        port.queue_op(OP_LOAD, slot_a, base + 4, 3);
+      end
+    end
+    wait_ops();
+    port.queue_op(OP_TRANSMIT, slot_a);
+    wait_idle("forwarding");
+
+    // R4: a crossed resize waits, a LOAD to another slot of the slice does not
+    fresh();
+    slots.delete();
+    for (int index = 0; index < 10; index++) begin
+      ingest(64, 90 + index, slot);
+      slots.push_back(slot);
+    end
+    slot_a = slots[1];
+    slot_b = slots[9];
+    if (slot_a / 4 != slot_b / 4) report_error("R4: slots not in one slice");
+    wait_cycles(40);
+    begin
+      op_t load;
+      port.queue_op(OP_STORE, slot_a, 40, 3, random.word());
+      port.queue_op(OP_ADJUST_TAIL, slot_a, -30, 0);
+      load = port.make_op(OP_LOAD, slot_b, 8, 3);
+      load.exact = 1;
+      port.op_queue.push_back(load);
+      port.queue_op(OP_LOAD, slot_a, 20, 3);
+      port.queue_op(OP_READ_POINTERS, slot_a);
+      load = port.make_op(OP_LOAD, slot_b, 16, 3);
+      port.op_queue.push_back(load);
+    end
+    wait_ops();
+    port.queue_op(OP_STORE, slot_a, 0, 3, random.word());
+    port.queue_op(OP_ADJUST_HEAD, slot_a, 2, 0);
+    port.queue_op(OP_STORE, slot_a, 8, 3, random.word());
+    port.queue_op(OP_ADJUST_META, slot_a, -6, 0);
+    port.queue_op(OP_LOAD, slot_a, 0, 3);
+    port.queue_op(OP_TRANSMIT, slot_a);
+    port.queue_op(OP_TRANSMIT, slot_b);
+    wait_idle("R4");
+
+    // every adjust one to five ops behind a store that it crosses
+    slot_a = slots[2];
+    slot_b = slots[3];
+    for (int distance = 1; distance <= 5; distance++) begin
+      port.queue_op(OP_STORE, slot_a, 2, 1, random.word());
+      for (int step = 1; step < distance; step++) port.queue_op(OP_LOAD, slot_b, 8 * step, 3);
+      port.queue_op(OP_ADJUST_HEAD, slot_a, 10, 0);
+      port.queue_op(OP_LOAD, slot_a, 0, 3);
+      port.queue_op(OP_ADJUST_HEAD, slot_a, -10, 0);
+      port.queue_op(OP_STORE, slot_a, 40, 2, random.word());
+      for (int step = 1; step < distance; step++) port.queue_op(OP_LOAD, slot_b, 8 * step, 3);
+      port.queue_op(OP_ADJUST_TAIL, slot_a, -30, 0);
+      port.queue_op(OP_ADJUST_TAIL, slot_a, 30, 0);
+      port.queue_op(OP_ADJUST_META, slot_a, -16, 0);
+      port.queue_op(OP_STORE, slot_a, -12, 1, random.word());
+      for (int step = 1; step < distance; step++) port.queue_op(OP_LOAD, slot_b, 8 * step, 3);
+      port.queue_op(OP_ADJUST_META, slot_a, 16, 0);
+      port.queue_op(OP_LOAD, slot_a, 0, 3);
+      wait_ops();
+    end
+    port.queue_op(OP_TRANSMIT, slot_a);
+    wait_idle("crossed adjusts");
+  endtask
+
+  // ==========================================================================
+  // test=order
+  // ==========================================================================
+
+  task automatic test_order();
+    int slots[$];
+    int slot;
+    int frame;
+    int filling;
+    int accepted;
+    int reused;
+    int tries;
+
+    for (int index = 0; index < 12; index++) begin
+      ingest(100 + 50 * index, 110 + index, slot);
+      slots.push_back(slot);
+    end
+
+    // R5 with egress stopped, so that every TRANSMIT is still queued
+    port.eg_hold_low = 100000;
+    port.queue_beat({4{pattern_word(140, 0, 8)}}, 1, 0, 32);
+    port.queue_beat({4{pattern_word(140, 32, 8)}}, 0, 1, 32, 0, 1);
+    frame = port.frames_queued - 1;
+    while (port.frames_started <= frame) @(posedge clk);
+    filling = port.started_slot[frame];
+    port.queue_op(OP_TRANSMIT, slots[1]);
+    port.queue_op(OP_TRANSMIT, slots[1]);
+    port.queue_op(OP_TRANSMIT, 30);
+    port.queue_op(OP_TRANSMIT, filling);
+    port.queue_op(OP_DROP, slots[1]);
+    port.queue_op(OP_STORE, slots[1], 0, 3, random.word());
+    port.queue_op(OP_ADJUST_TAIL, slots[1], -20, 0);
+    port.queue_op(OP_ADJUST_HEAD, slots[1], 4, 0);
+    port.queue_op(OP_LOAD, slots[1], 0, 3);
+    port.queue_op(OP_TRANSMIT, slots[2]);
+    port.queue_op(OP_DROP, slots[2]);
+    wait_ops();
+    wait_cycles(50);
+    if (port.egress_frames != 0) report_error("order: a frame left while eg_ready was low");
+    port.eg_hold_low = 0;
+    port.release_level = 1;
+    wait_idle("R5");
+    wait_closed(frame);
+    op(OP_TRANSMIT, filling);
+    op(OP_TRANSMIT, slots[3]);
+    op(OP_TRANSMIT, slots[4]);
+    wait_idle("egress after R5");
+
+    // four TRANSMITs of one slice wait for egress and two more fill the skid
+    // buffer, so the seventh is held
+    port.eg_hold_low = 100000;
+    accepted = port.ops_accepted;
+    for (int index = 0; index < 8; index++) port.queue_op(OP_TRANSMIT, slots[8 * (index % 2)]);
+    port.queue_op(OP_READ_POINTERS, slots[5]);
+    wait_cycles(60);
+    if (port.ops_accepted - accepted != 6)
+      report_error($sformatf("order: %0d TRANSMITs to one slice taken while egress was stopped, expected 6",
+                             port.ops_accepted - accepted));
+    port.eg_hold_low = 0;
+    wait_idle("TRANSMIT limit");
+
+    // DROP, then the slot is allocated again
+    op(OP_DROP, slots[9]);
+    op(OP_LOAD, slots[9], 0, 3);
+    op(OP_READ_POINTERS, slots[9]);
+    reused = 0;
+    tries = 0;
+    while (!reused && tries < 40) begin
+      ingest(80, 150 + tries, slot);
+      tries++;
+      if (slot == slots[9]) begin
+        reused = 1;
+      end else if (slot / 4 != slots[9] / 4) begin
+        op(OP_DROP, slot);
+      end
+    end
+    if (!reused) report_error("order: dropped slot never allocated again");
+    op(OP_READ_POINTERS, slots[9]);
+    op(OP_LOAD, slots[9], 72, 3);
+    op(OP_TRANSMIT, slots[9]);
+    send_remaining();
+  endtask
+
+  // ==========================================================================
+  // test=ingress
+  // ==========================================================================
+
+  task automatic test_ingress();
+    int lengths[$];
+    int slots[$];
+    int slot;
+    int first;
+    int frame;
+    int order[$];
+    int target;
+    int started;
+
+    // sizes, truncation and the round robin from reset
+    lengths = '{1, 14, 31, 32, 33, 1792, 1800, 64, 63, 65, 95, 96, 97, 500, 1000, 1500};
+    first = port.frames_started;
+    foreach (lengths[index]) begin
+      ingest(lengths[index], 160 + index, slot);
+      slots.push_back(slot);
+    end
+    for (int index = 0; index < lengths.size(); index++) order.push_back(reset_order(index));
+    expect_slots(first, lengths.size(), order, "round robin");
+    foreach (slots[index]) port.queue_op(OP_READ_POINTERS, slots[index]);
+    foreach (slots[index]) port.queue_op(OP_TRANSMIT, slots[index]);
+    wait_idle("frame sizes");
+
+    // in_bytes of 0 and 40 count as 32
+    fresh();
+    void'(port.queue_frame(96, 180, 0, 0, 0));
+    void'(port.queue_frame(96, 181, 0, 0, 40));
+    void'(port.queue_frame(40, 182, 0, 0, 63));
+
+    // a beat with no start beat before it is discarded
+    port.queue_beat({4{pattern_word(183, 0, 8)}}, 0, 0, 32);
+    port.queue_beat({4{pattern_word(184, 0, 8)}}, 0, 1, 9);
+    void'(port.queue_frame(50, 185));
+
+    // a start beat inside a frame ends the frame before it
+    port.queue_beat({4{pattern_word(186, 0, 8)}}, 1, 0, 32);
+    port.queue_beat({4{pattern_word(186, 32, 8)}}, 0, 0, 32);
+    port.queue_beat({4{pattern_word(186, 64, 8)}}, 0, 0, 32);
+    void'(port.queue_frame(70, 187));
+    frame = port.queue_frame(33, 188);
+    wait_closed(frame);
+    order.delete();
+    for (int index = 0; index < 7; index++) order.push_back(reset_order(index));
+    expect_slots(frame - 6, 7, order, "framing");
+    for (int index = 0; index < 7; index++) begin
+      port.queue_op(OP_READ_POINTERS, port.started_slot[frame - 6 + index]);
+      port.queue_op(OP_LOAD, port.started_slot[frame - 6 + index], 24, 3);
+      port.queue_op(OP_TRANSMIT, port.started_slot[frame - 6 + index]);
+    end
+    wait_idle("framing");
+
+    // R2: an op one cycle after the end beat, while the slice sends another frame
+    fresh();
+    ingest(1500, 190, slot);
+    for (int index = 1; index < 8; index++) ingest(64, 190 + index, slot);
+    port.eg_ready_percent = 60;
+    port.queue_op(OP_TRANSMIT, 0);
+    frame = port.queue_frame(1500, 199);
+    begin
+      op_t item;
+      item = port.make_op(OP_LOAD, 0, 8, 3);
+      item.frame = frame;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_READ_POINTERS, 0);
+      item.frame = frame;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_LOAD, 0, 1480, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_STORE, 0, 1400, 3, random.word());
+      item.frame = frame;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_STORE, 0, 1492, 3, random.word());
+      item.frame = frame;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_LOAD, 0, 1396, 3);
+      item.frame = frame;
+      port.op_queue.push_back(item);
+    end
+    wait_ops();
+    port.queue_op(OP_TRANSMIT, 1);
+    wait_idle("R2");
+    port.eg_ready_percent = 100;
+
+    // a full buffer: no start beat is taken
+    fresh();
+    for (int index = 0; index < 32; index++) begin
+      frame = port.queue_frame(index % 8 == 3 ? 1200 : 100, 200 + index);
+    end
+    wait_closed(frame, 20000);
+    frame = port.queue_frame(1000, 240);
+    started = port.frames_started;
+    wait_cycles(60);
+    if (port.frames_started != started) report_error("ingress: a start beat was taken with every slot in use");
+
+    // stale ready: slots of slice 3 freed and used again while its port is busy
+    port.queue_op(OP_TRANSMIT, 12);
+    port.queue_op(OP_DROP, 13);
+    begin
+      op_t item;
+      item = port.make_op(OP_LOAD, 0, 992, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_TRANSMIT, 14);
+      port.op_queue.push_back(item);
+    end
+    wait_ops();
+    if (port.started_slot[frame] != 13) report_error($sformatf("ingress: frame after DROP went to slot %0d", port.started_slot[frame]));
+    target = frame;
+    frame = port.queue_frame(900, 241);
+    begin
+      op_t item;
+      item = port.make_op(OP_LOAD, 0, 0, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_READ_POINTERS, 0);
+      item.frame = frame;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_TRANSMIT, 0);
+      item.frame = target;
+      port.op_queue.push_back(item);
+      item = port.make_op(OP_TRANSMIT, 0);
+      item.frame = frame;
+      port.op_queue.push_back(item);
+    end
+    wait_idle("stale ready");
+    if (port.started_slot[frame] != 12) report_error($sformatf("ingress: frame after egress went to slot %0d", port.started_slot[frame]));
+  endtask
+
+  // ==========================================================================
+  // test=backpressure and test=random
+  // ==========================================================================
+
+  task automatic random_traffic(int frames, int ops, int gap_percent, int ready_percent, string what);
+    port.ingress_gap_percent = gap_percent;
+    port.op_gap_percent = gap_percent;
+    port.eg_ready_percent = ready_percent;
+    port.random_frames_left = frames;
+    port.random_ops_left = ops;
+    wait_idle(what, 200000);
+    port.ingress_gap_percent = 0;
+    port.op_gap_percent = 0;
+    port.eg_ready_percent = 100;
+  endtask
+
+  // frames still held at the end are sent, so that every byte is checked
+  task automatic send_remaining();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      if (port.model.state[slot] == SLOT_READY) port.queue_op(OP_TRANSMIT, slot);
+    wait_idle("remaining frames");
+  endtask
+
+  task automatic test_backpressure();
+    int slot;
+
+    for (int index = 0; index < 16; index++) ingest(random.range(14, 1200), index, slot);
+    port.random_fault_percent = 5;
+    random_traffic(30, 400, 40, 50, "gaps");
+
+    // long stretches of eg_ready low
+    port.random_frames_left = 20;
+    port.random_ops_left = 300;
+    port.eg_ready_percent = 70;
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(150);
+      port.eg_hold_low = 250;
+    end
+    wait_idle("eg_ready low", 100000);
+    port.eg_ready_percent = 100;
+
+    // one hot slice: ingress, egress and ops contend for its port
+    port.random_hot_slice = 2;
+    port.random_transmit_weight = 20;
+    random_traffic(40, 500, 0, 80, "one slice");
+    port.random_hot_slice = -1;
+    send_remaining();
+    $display("NOTE %0d of %0d responses delayed by contention, %0d cycles with an op held",
+             port.delayed, port.ops_accepted, port.held_cycles);
+  endtask
+
+  task automatic test_random();
+    int slot;
+    if (cases_given) begin
+      run_case_list(cases_list);
+      fresh();
+    end
+    for (int index = 0; index < 12; index++) ingest(random.range(1, 1800), random.range(0, 255), slot);
+    port.random_fault_percent = 12;
+    random_traffic(90, 1500, 15, 80, "random");
+    send_remaining();
+  endtask
+
+  // ==========================================================================
+  // test=reset_clk
+  // ==========================================================================
+
+  task automatic test_reset_clk();
+    int slot;
+    int frame;
+    int opened;
+    int accepted;
+    logic [15:0] count;
+
+    // ring registers that a core clock reset must leave alone
+    for (int node = 0; node < RING_NODES; node++) ring.write(node, REG_SCRATCH, 16'h3C00 + 16'(node));
+
+    for (int index = 0; index < 8; index++) ingest(1500, 250 + index, slot);
+    port.queue_op(OP_TRANSMIT, 0);
+    port.queue_op(OP_TRANSMIT, 4);
+    port.random_frames_left = 20;
+    port.random_ops_left = 400;
+    wait_cycles(180);
+
+    // the ring runs during the core clock reset
+    fork
+      begin
+        logic [31:0] requests[$];
+        logic [31:0] replies[$];
+        for (int round = 0; round < 3; round++) begin
+          requests.delete();
+          for (int node = 0; node < RING_NODES; node++) begin
+            requests.push_back(ring.frame(0, node, REG_SCRATCH));
+            requests.push_back(ring.frame(1, node, REG_SCRATCH, 16'h3C00 + 16'(node) + 16'(round << 8)));
+          end
+          ring.transfer(requests, replies, 0, round);
+        end
+      end
+      begin
+        @(posedge clk);
+        #(clk_high_ps * 1ps / 2);
+        settle();
+        rst_n = 0;
+        port.flush_stimulus();
+
+        // presented through the reset, taken in the first cycle that ready is high
+        port.queue_beat({4{pattern_word(260, 0, 8)}}, 1, 0, 32);
+        port.queue_beat({4{pattern_word(260, 32, 8)}}, 0, 1, 24, 0, 1);
+        begin
+          op_t item;
+          item = port.make_op(OP_READ_POINTERS, 0);
+          item.exact = 1;
+          port.op_queue.push_back(item);
+        end
+        frame = port.frames_queued - 1;
+        repeat (15) @(posedge clk);
+        #(clk_high_ps * 1ps / 2);
+        settle();
+        rst_n = 1;
+      end
+    join
+
+    opened = 0;
+    while (port.ops_accepted == 0 || port.frames_started <= frame) begin
+      @(posedge clk);
+      opened++;
+      if (opened > 40) begin
+        report_error("reset_clk: beat and op not taken after the release");
+        break;
+      end
+    end
+    port.release_level = 1;
+    wait_closed(frame);
+    wait_ops();
+    if (port.started_slot[frame] != 0) report_error("reset_clk: first frame after reset not in slot 0");
+    op(OP_LOAD, 0, 30, 3);
+    op(OP_TRANSMIT, 0);
+    wait_idle("after clk reset");
+
+    // ring values survive and the counters restarted
+    for (int node = 0; node < RING_NODES; node++) ring_expect(node, REG_SCRATCH, 16'h3E00 + 16'(node), "SCRATCH after clk reset");
+    wait_snapshot();
+    accepted = port.ops_accepted;
+    ring.read(0, REG_COUNT0, count);
+    if (count != 16'(accepted)) report_error($sformatf("reset_clk: spine COUNT0 %0d, expected %0d ops since reset", count, accepted));
+    ring.read(0, REG_COUNT2, count);
+    if (count != 16'(port.end_beats)) report_error($sformatf("reset_clk: spine COUNT2 %0d, expected %0d", count, port.end_beats));
+
+    // a second reset while the ring is idle, then random traffic
+    port.random_frames_left = 10;
+    port.random_ops_left = 200;
+    wait_cycles(120);
+    fresh();
+    random_traffic(10, 150, 10, 90, "after second clk reset");
+    send_remaining();
+  endtask
+
+  // ==========================================================================
+  // test=reset_ring
+  // ==========================================================================
+
+  task automatic test_reset_ring();
+    int slot;
+    int entered;
+    int base;
+    logic [15:0] frozen;
+    logic [15:0] count;
+
+    for (int node = 0; node < RING_NODES; node++) ring.write(node, REG_SCRATCH, 16'hA500 + 16'(node));
+    ring.write(3, REG_CONTROL, 16'h0002);
+
+    // slice 7 counts ten ops, then its counters stop
+    for (int index = 0; index < 8; index++) ingest(600, 270 + index, slot);
+    for (int index = 0; index < 10; index++) port.queue_op(OP_LOAD, 28, 8 * index, 3);
+    wait_ops();
+    ring.write(8, REG_CONTROL, 16'h0000);
+    wait_control();
+    for (int index = 0; index < 10; index++) port.queue_op(OP_READ_POINTERS, 28);
+    wait_ops();
+    wait_snapshot();
+    ring.read(8, REG_COUNT0, frozen);
+    if (frozen != 16'd10) report_error($sformatf("reset_ring: slice 7 COUNT0 %0d after stop, expected 10", frozen));
+
+    // core clock traffic through the ring reset, away from slice 7
+    port.eg_ready_percent = 50;
+    port.random_avoid_slice = 7;
+    port.random_frames_left = 12;
+    for (int index = 0; index < 7; index++) port.queue_op(OP_TRANSMIT, 4 * index);
+    port.random_ops_left = 300;
+    wait_cycles(100);
+
+    // two bytes of a frame enter, then the reset cuts the frame
+    entered = ring.bytes_in;
+    ring.queue_bytes(ring.frame(1, 2, REG_SCRATCH, 16'h1111));
+    while (ring.bytes_in < entered + 2) @(posedge ring_clk);
+    ring_reset(4);
+    ring.send_queue.delete();
+
+    // a byte at the 3rd edge after release is ignored, a frame from the 4th is taken
+    ring.queue_byte(8'hFF, 0, 3);
+    base = ring.received.size();
+    ring.queue_bytes(ring.frame(0, 0, REG_SCRATCH, 16'hFFFF, 8'h40), 0, 4);
+    while (ring.received.size() < base + 4) @(posedge ring_clk);
+    if (ring.ignored_bytes == 0) report_error("reset_ring: early byte not presented");
+    if ({ring.received[base], ring.received[base + 1], ring.received[base + 2], ring.received[base + 3]} !==
+        ring.frame(0, 0, REG_SCRATCH, 16'h0000, 8'h41))
+      report_error($sformatf("reset_ring: first frame after release came back as %h%h%h%h",
+                             ring.received[base], ring.received[base + 1], ring.received[base + 2],
+                             ring.received[base + 3]));
+
+    // registers back to reset values while the core clock traffic goes on
+    for (int node = 0; node < RING_NODES; node++) begin
+      ring_expect(node, REG_SCRATCH, 16'h0000, "SCRATCH after ring reset");
+      ring_expect(node, REG_CONTROL, CONTROL_RESET, "CONTROL after ring reset");
+    end
+
+    // slice 7 counts again, from where it stopped
+    wait_ring_cycles(9);
+    wait_cycles(17);
+    for (int index = 0; index < 7; index++) port.queue_op(OP_LOAD, 28, 8 * index, 2);
+    wait_ops();
+    wait_snapshot();
+    ring.read(8, REG_COUNT0, count);
+    if (count != 16'd17) report_error($sformatf("reset_ring: slice 7 COUNT0 %0d, expected 17", count));
+    wait_idle("reset_ring");
+    port.random_avoid_slice = -1;
+    port.eg_ready_percent = 100;
+    send_remaining();
+  endtask
+
+  // ==========================================================================
+  // test=reset_both
+  // ==========================================================================
+
+  // frame, op and ring after a reset: the ports work
+  task automatic check_ports(string what);
+    int slot;
+    logic [15:0] value;
+    ingest(70, 31, slot);
+    if (slot != 0) report_error($sformatf("%s: first frame in slot %0d", what, slot));
+    port.queue_op(OP_LOAD, 0, 60, 3);
+    port.queue_op(OP_STORE, 0, 2, 2, random.word());
+    port.queue_op(OP_TRANSMIT, 0);
+    wait_idle(what);
+    ring.write(4, REG_SCRATCH, 16'h0F0F);
+    ring.read(4, REG_SCRATCH, value);
+  endtask
+
+  task automatic test_reset_both();
+    int slot;
+    int offset;
+    logic [15:0] value;
+    logic [15:0] count;
+    int span;
+
+    check_ports("power-on reset");
+
+    // both resets in mid-traffic
+    for (int index = 0; index < 8; index++) ingest(900, 290 + index, slot);
+    port.queue_op(OP_TRANSMIT, 0);
+    port.random_ops_left = 200;
+    port.random_frames_left = 10;
+    ring.queue_bytes(ring.frame(1, 5, REG_SCRATCH, 16'h1234));
+    wait_cycles(100);
+    fork
+      both_reset();
+      begin
+        wait_cycles(2);
+        port.flush_stimulus();
+        ring.send_queue.delete();
+      end
+    join
+    wait_open();
+    check_ports("both resets in mid-traffic");
+    ring_expect(5, REG_SCRATCH, 16'h0000, "SCRATCH after both resets");
+
+    // a core clock reset at each clk cycle of one CONTROL crossing
+    span = 64;
+    for (offset = 0; offset < span; offset++) begin
+      logic [15:0] control;
+      int          base;
+      int          entered;
+      logic [31:0] reply;
+      control = offset % 2 ? 16'h0000 : 16'h0001;
+      entered = ring.bytes_in;
+      base = ring.received.size();
+      ring.queue_bytes(ring.frame(1, 0, REG_CONTROL, control));
+      while (ring.bytes_in < entered + 4) @(posedge clk);
+      wait_cycles(offset);
+      clk_reset(16);
+      wait_open();
+      while (!ring.idle()) @(posedge ring_clk);
+      reply = {ring.received[base], ring.received[base + 1], ring.received[base + 2], ring.received[base + 3]};
+      ring.check_reply(ring.frame(1, 0, REG_CONTROL, control), reply);
+
+      // after the release the core clock domain loads CONTROL again
+      wait_ring_cycles(9);
+      wait_cycles(17);
+      ingest(40, offset, slot);
+      port.queue_op(OP_LOAD, slot, 8, 3);
+      port.queue_op(OP_READ_POINTERS, slot);
+      wait_ops();
+      wait_snapshot();
+      ring.read(0, REG_COUNT0, count);
+      if (count != (control[0] ? 16'd2 : 16'd0))
+        report_error($sformatf("reset_both: CONTROL %h written %0d clk cycles before the reset, COUNT0 reads %0d",
+                               control, offset, count));
+    end
+    ring.write(0, REG_CONTROL, CONTROL_RESET);
+
+    // a core clock reset at each clk cycle of one snapshot period
+    span = 90;
+    for (offset = 0; offset < span; offset++) begin
+      ring.read(0, REG_STATUS, value);
+      wait_cycles(offset);
+      clk_reset(16);
+      wait_open();
+      wait_snapshot();
+      expect_spine_status(32, 0, $sformatf("STATUS after a reset %0d cycles into a read", offset));
+      ingest(20, offset, slot);
+      op(OP_READ_POINTERS, slot);
+      wait_snapshot();
+      expect_spine_status(31, 1, "STATUS with one frame");
+      ring.read(1, REG_STATUS, value);
+      if (value !== 16'h0002) report_error($sformatf("reset_both: slice 0 STATUS %h, expected 0002", value));
+    end
+    clk_reset(16);
+    wait_open();
+    check_ports("after the snapshot resets");
+  endtask
+
+  // ==========================================================================
+  // test=ring
+  // ==========================================================================
+
+  task automatic test_ring();
+    logic [31:0] requests[$];
+    logic [31:0] replies[$];
+    logic [15:0] values[RING_NODES];
+    logic [15:0] idle_status[RING_NODES];
+    int slot;
+    int slots[$];
+    int ops_before;
+    int spine_ops;
+    int held;
+    int frame;
+
+    // SCRATCH, CONTROL and read-only registers of every node
+    for (int node = 0; node < RING_NODES; node++) begin
+      requests.push_back(ring.frame(0, node, REG_SCRATCH, 16'h0, 8'(random.range(0, 127) << 1)));
+      requests.push_back(ring.frame(0, node, REG_CONTROL));
+      for (int register = REG_COUNT0; register <= REG_STATUS; register++)
+        requests.push_back(ring.frame(0, node, register));
+    end
+    ring.transfer(requests, replies);
+    for (int node = 0; node < RING_NODES; node++) begin
+      for (int register = REG_COUNT0; register < REG_STATUS; register++) begin
+        if (replies[8 * node + register][15:0] !== 16'h0000)
+          report_error($sformatf("ring: node %0d reg %0d is %h after reset", node, register, replies[8 * node + register][15:0]));
+      end
+      idle_status[node] = replies[8 * node + REG_STATUS][15:0];
+    end
+    if (idle_status[0] !== 16'h001F) report_error($sformatf("ring: spine STATUS %h after reset, expected 001F", idle_status[0]));
+    for (int node = 1; node < RING_NODES; node++)
+      if (idle_status[node] !== 16'h0000) report_error($sformatf("ring: slice %0d STATUS %h after reset", node - 1, idle_status[node]));
+
+    requests.delete();
+    for (int node = 0; node < RING_NODES; node++) begin
+      requests.push_back(ring.frame(1, node, REG_SCRATCH, 16'h1000 * 16'(node) + 16'h05A5, 8'(random.range(0, 127) << 1)));
+      requests.push_back(ring.frame(1, node, REG_CONTROL, 16'hFFFF));
+      requests.push_back(ring.frame(0, node, REG_CONTROL));
+      requests.push_back(ring.frame(1, node, REG_CONTROL, 16'hFFFD));
+      requests.push_back(ring.frame(0, node, REG_SCRATCH));
+      requests.push_back(ring.frame(1, node, REG_STATUS, 16'hFFFF));
+      requests.push_back(ring.frame(1, node, REG_COUNT3, 16'h7777));
+      requests.push_back(ring.frame(0, node, REG_STATUS));
+      requests.push_back(ring.frame(0, node, REG_COUNT3));
+    end
+    ring.transfer(requests, replies, 1, 2);
+    for (int node = 0; node < RING_NODES; node++) begin
+      if (replies[9 * node + 2][15:0] !== 16'h0003) report_error($sformatf("ring: node %0d CONTROL %h after writing FFFF", node, replies[9 * node + 2][15:0]));
+      if (replies[9 * node + 7][15:0] !== idle_status[node]) report_error($sformatf("ring: node %0d STATUS changed by a write", node));
+      if (replies[9 * node + 8][15:0] !== 16'h0000) report_error($sformatf("ring: node %0d COUNT3 changed by a write", node));
+    end
+    ring_write_all(REG_CONTROL, CONTROL_RESET);
+
+    // nodes 9 to 15 do not exist, and a frame with its flag set is left alone
+    requests.delete();
+    for (int node = 9; node < 16; node++) begin
+      requests.push_back(ring.frame(0, node, REG_SCRATCH, 16'hBEEF, 8'h5A));
+      requests.push_back(ring.frame(1, node, REG_SCRATCH, 16'hCAFE));
+    end
+    requests.push_back(ring.frame(1, 3, REG_SCRATCH, 16'hDEAD, 8'h81));
+    requests.push_back(ring.frame(0, 3, REG_SCRATCH, 16'hDEAD, 8'h01));
+    ring.transfer(requests, replies, 0, 0);
+    ring_expect(3, REG_SCRATCH, 16'h35A5, "SCRATCH after a frame with its flag set");
+
+    // the counters of every node
+    wait_cycles(20);
+    for (int index = 0; index < 8; index++) begin
+      ingest(120, 300 + index, slot);
+      slots.push_back(slot);
+    end
+    for (int round = 0; round < 9; round++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        if (round < slice + 1) port.queue_op(OP_LOAD, slots[slice], 8 * round, 3);
+        else if (round == 8) port.queue_op(OP_STORE, slots[slice], 4, 2, random.word());
+      end
+      wait_ops();
+    end
+    for (int slice = 0; slice < 8; slice++) port.queue_op(OP_LOAD, slots[slice], 200, 0);
+    wait_ops();
+    op(OP_TRANSMIT, slots[0]);
+    op(OP_TRANSMIT, slots[1]);
+    op(OP_TRANSMIT, 31);
+    wait_idle("ring counters");
+    wait_snapshot();
+
+    spine_ops = port.ops_accepted;
+    ring_read_all(REG_COUNT0, values);
+    if (values[0] != 16'(spine_ops)) report_error($sformatf("ring: spine COUNT0 %0d, expected %0d", values[0], spine_ops));
+    for (int slice = 0; slice < 7; slice++)
+      if (values[slice + 1] != 16'(slice + 3 + (slice < 2)))
+        report_error($sformatf("ring: slice %0d COUNT0 %0d, expected %0d", slice, values[slice + 1], slice + 3 + (slice < 2)));
+    ring_read_all(REG_COUNT1, values);
+    if (port.held_cycles == 0 && values[0] != 0) report_error($sformatf("ring: spine COUNT1 %0d with no op held", values[0]));
+    for (int slice = 0; slice < 7; slice++)
+      if (values[slice + 1] != 16'd1) report_error($sformatf("ring: slice %0d COUNT1 %0d, expected 1", slice, values[slice + 1]));
+    ring_read_all(REG_COUNT2, values);
+    if (values[0] != 16'd8) report_error($sformatf("ring: spine COUNT2 %0d, expected 8 end beats", values[0]));
+    for (int slice = 0; slice < 8; slice++)
+      if (values[slice + 1] != 16'd0) report_error($sformatf("ring: slice %0d COUNT2 %0d, expected 0", slice, values[slice + 1]));
+    ring_read_all(REG_COUNT3, values);
+    if (values[0] != 16'd2) report_error($sformatf("ring: spine COUNT3 %0d, expected 2 frames sent", values[0]));
+    for (int slice = 0; slice < 8; slice++)
+      if (values[slice + 1] != 16'd1) report_error($sformatf("ring: slice %0d COUNT3 %0d, expected 1", slice, values[slice + 1]));
+    ring_read_all(REG_COUNT4, values);
+    if (values[0] != 16'd1) report_error($sformatf("ring: spine COUNT4 %0d, expected 1 skip marker", values[0]));
+    for (int slice = 0; slice < 8; slice++)
+      if (values[slice + 1] != 16'(slice < 2)) report_error($sformatf("ring: slice %0d COUNT4 %0d, expected %0d", slice, values[slice + 1], slice < 2));
+    ring_read_all(REG_STATUS, values);
+    expect_spine_status(26, 6, "ring: spine STATUS");
+    for (int slice = 0; slice < 8; slice++)
+      if (values[slice + 1] !== port.model.slice_status(slice))
+        report_error($sformatf("ring: slice %0d STATUS %h, expected %h", slice, values[slice + 1], port.model.slice_status(slice)));
+
+    // CONTROL bit 1 holds the counters at zero
+    ring_write_all(REG_CONTROL, 16'h0003);
+    wait_control();
+    for (int index = 0; index < 5; index++) port.queue_op(OP_LOAD, slots[2], 0, 3);
+    wait_ops();
+    wait_snapshot();
+    for (int register = REG_COUNT0; register <= REG_COUNT4; register++) begin
+      ring_read_all(register, values);
+      for (int node = 0; node < RING_NODES; node++)
+        if (values[node] != 16'h0) report_error($sformatf("ring: node %0d reg %0d is %0d while held at zero", node, register, values[node]));
+    end
+
+    // counting again from zero
+    ring_write_all(REG_CONTROL, 16'h0001);
+    wait_control();
+    ops_before = port.ops_accepted;
+    for (int index = 0; index < 6; index++) port.queue_op(OP_LOAD, slots[2], 0, 3);
+    wait_ops();
+    wait_snapshot();
+    ring_read_all(REG_COUNT0, values);
+    if (values[0] != 16'(port.ops_accepted - ops_before) || values[3] != 16'd6 || values[1] != 16'd0)
+      report_error($sformatf("ring: COUNT0 after release from zero: spine %0d slice 2 %0d slice 0 %0d",
+                             values[0], values[3], values[1]));
+
+    // CONTROL bit 0 stops them
+    ring_write_all(REG_CONTROL, 16'h0000);
+    wait_control();
+    for (int index = 0; index < 4; index++) port.queue_op(OP_LOAD, slots[2], 0, 3);
+    wait_ops();
+    wait_snapshot();
+    ring_read_all(REG_COUNT0, values);
+    if (values[0] != 16'd6 || values[3] != 16'd6)
+      report_error($sformatf("ring: COUNT0 moved while stopped: spine %0d slice 2 %0d", values[0], values[3]));
+    ring_write_all(REG_CONTROL, 16'h0001);
+    wait_control();
+
+    // slot states in STATUS: a long frame held at egress stays SENDING
+    ingest(1500, 309, slot);
+    wait_cycles(40);
+    port.eg_hold_low = 100000;
+    op(OP_TRANSMIT, slot);
+    wait_cycles(60);
+    wait_snapshot();
+    ring.read(1 + slot / 4, REG_STATUS, values[0]);
+    if (values[0][2 * (slot % 4) +: 2] !== 2'd3)
+      report_error($sformatf("ring: STATUS %h does not show slot %0d SENDING", values[0], slot));
+
+    // a start beat reaches its slice once the next beat is taken, and the
+    // slot stays FILLING while the end beat is held
+    port.queue_beat({4{pattern_word(310, 0, 8)}}, 1, 0, 32);
+    port.queue_beat({4{pattern_word(310, 32, 8)}}, 0, 0, 32, 0, 1);
+    port.queue_beat({4{pattern_word(310, 64, 8)}}, 0, 1, 32, 0, 2);
+    frame = port.frames_queued - 1;
+    while (port.frames_started <= frame) @(posedge clk);
+    slot = port.started_slot[frame];
+    wait_cycles(10);
+    wait_snapshot();
+    ring.read(1 + slot / 4, REG_STATUS, values[0]);
+    if (values[0][2 * (slot % 4) +: 2] !== 2'd0)
+      report_error($sformatf("ring: STATUS %h shows slot %0d taken with only its start beat in", values[0], slot));
+    port.release_level = 1;
+    wait_cycles(10);
+    wait_snapshot();
+    ring.read(1 + slot / 4, REG_STATUS, values[0]);
+    if (values[0][2 * (slot % 4) +: 2] !== 2'd1)
+      report_error($sformatf("ring: STATUS %h does not show slot %0d FILLING", values[0], slot));
+    port.release_level = 2;
+    port.eg_hold_low = 0;
+    wait_idle("ring slot states");
+
+    // a resize waits for a store it crosses, and an op held at the foot
+    ring_write_all(REG_CONTROL, 16'h0003);
+    wait_control();
+    ring_write_all(REG_CONTROL, 16'h0001);
+    wait_control();
+    held = port.held_cycles;
+    port.queue_op(OP_STORE, slots[5], 100, 3, random.word());
+    port.queue_op(OP_ADJUST_TAIL, slots[5], -30, 0);
+    port.queue_op(OP_LOAD, slots[5], 0, 3);
+    wait_ops();
+    slot = port.queue_frame(1500, 320);
+    begin
+      op_t item;
+      item = port.make_op(OP_LOAD, 0, 1490, 3);
+      item.frame = slot;
+      item.after_ends = slot + 1;
+      port.op_queue.push_back(item);
+    end
+    wait_idle("ring waits");
+    wait_snapshot();
+    ring.read(6, REG_COUNT2, values[6]);
+    if (values[6] == 16'd0) report_error("ring: slice 5 COUNT2 did not count the waiting resize");
+    ring.read(0, REG_COUNT1, values[0]);
+    if (values[0] == 16'd0 && port.held_cycles > held) report_error("ring: spine COUNT1 did not count the held op");
+    ring.read(0, REG_STATUS, values[0]);
+    send_remaining();
+  endtask
+
+  // ==========================================================================
+  // test=workload
+  // ==========================================================================
+
+  // Steady-state window for the throughput figure: from the first egress
+  // beat of frame 24 to the last beat of frame 24 + 12 * 13 + 11, which skips
+  // two patterns of filling and ends well before the buffer drains.
+  task automatic test_workload();
+    int pattern[$];
+    int frames;
+    int length;
+    int frame;
+    int first_window;
+    int last_window;
+    longint start_cycle;
+    longint bytes;
+    real elapsed;
+    real throughput;
+    logic [63:0] tag_word;
+
+    pattern = '{64, 594, 64, 64, 594, 64, 1518, 64, 594, 64, 64, 594};
+    frames = 200;
+    start_cycle = port.cycle;
+    for (int index = 0; index < frames; index++) begin
+      length = pattern[index % pattern.size()];
+      frame = port.queue_frame(length, index % 256);
+      tag_word = {32'h0, 8'(index), 8'(index >> 8) & 8'h0F, 8'h00, 8'h81};
+      workload_op(OP_LOAD, frame, 0, 3, 64'h0);
+      workload_op(OP_ADJUST_HEAD, frame, -4, 0, 64'h0);
+      workload_op(OP_STORE, frame, 0, 3, pattern_word(index % 256, 0, 8));
+      workload_op(OP_STORE, frame, 8, 2, pattern_word(index % 256, 8, 4));
+      workload_op(OP_STORE, frame, 12, 2, tag_word);
+      workload_op(OP_TRANSMIT, frame, 0, 0, 64'h0);
+    end
+    wait_idle("workload", 100000);
+
+    first_window = 24;
+    last_window = 24 + 12 * 13 + 11;
+    bytes = 0;
+    for (int index = first_window; index <= last_window; index++) bytes += port.egress_length[index];
+    elapsed = port.egress_last_time[last_window] - port.egress_first_time[first_window] + clk_period_ps / 1000.0;
+    throughput = bytes * 8.0 / elapsed;
+    $display("FIGURE throughput_gbps %0.1f", throughput);
+    $display("FIGURE cycles %0d", port.cycle - start_cycle);
+    if (port.egress_frames != frames) report_error($sformatf("workload: %0d frames left, expected %0d", port.egress_frames, frames));
+    if (throughput < 200.0) $display("NOTE throughput %0.1f Gbit/s is below the 200 Gbit/s target", throughput);
+  endtask
+
+  task automatic workload_op(logic [3:0] code, int frame, int offset, int size, logic [63:0] wdata);
+    op_t item;
+    item = port.make_op(code, 0, offset, size, wdata);
+    item.frame = frame;
+    item.after_ends = frame + 1;
+    port.op_queue.push_back(item);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    cases_given = $value$plusargs("cases=%s", cases_list);
+    if (!cases_given) cases_list = "tests/cases/basic.vec";
+    if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 10;
+
+    random = new(seed);
+    port.random = new(seed + 101);
+    clk_period_ps = int'(period_ns * 1000.0);
+    clk_high_ps = clk_period_ps / 2;
+    ring_phase_ps = 100 + int'(random.next() % RING_PERIOD_PS);
+    $display("NOTE test=%s seed=%0d period_ns=%0.3f ring phase %0d ps", test_name, seed, period_ns, ring_phase_ps);
+
+    case (test_name)
+      "reset_both": watchdog_cycles = 200000;
+      "workload":   watchdog_cycles = 60000;
+      default:      watchdog_cycles = 120000;
+    endcase
+
+    fork
+      run_clk();
+      run_ring_clk();
+      begin
+        #(watchdog_cycles * clk_period_ps * 1ps);
+        report_error($sformatf("watchdog: test=%s still running after %0d cycles", test_name, watchdog_cycles));
+        finish_bench();
+      end
+    join_none
+
+    power_on();
+
+    case (test_name)
+      "basic":        test_basic();
+      "ops":          test_ops();
+      "hazards":      test_hazards();
+      "order":        test_order();
+      "ingress":      test_ingress();
+      "backpressure": test_backpressure();
+      "reset_clk":    test_reset_clk();
+      "reset_ring":   test_reset_ring();
+      "reset_both":   test_reset_both();
+      "ring":         test_ring();
+      "random":       test_random();
+      "workload":     test_workload();
+      "cases":        run_case_list(cases_list);
+      default:        report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("end of test");
+    finish_bench();
+  end
+
+  final begin
+    if (bench_passed) $display("BENCH PASS");
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.sv : behavioural model of the kit clock gate
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) enable = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
