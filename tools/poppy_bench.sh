@@ -2,9 +2,6 @@
 # ============================================================================
 # poppy_bench.sh : run the testbench in the Poppy simulator
 # ============================================================================
-#
-# tools/poppy_bench.sh                  every run
-# tools/poppy_bench.sh test=ring        one run, by name or plusargs
 
 set -u
 cd "$(dirname "$0")/.."
@@ -64,6 +61,8 @@ for run in "${runs[@]}"; do
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
+    reason=$(grep -m 1 "BENCH FAIL" "$log")
+    [ -n "$reason" ] && last="$last ($reason)"
   fi
   printf "%-32s %6.1f s  %s\n" "$name" "$seconds" "$last"
 done
