@@ -39,10 +39,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
-# Every port faces a register of the row bank about 100 um away, which a
-# BUFx4f stands in for.
+# Every port faces a register of the row bank about 100 um away. A BUFx4f
+# stands in for the bank's driver. An output carries 100 um of M4 at
+# 0.19 fF/um (19 fF), a fifth more for vias and the detour of the route, and
+# the 0.5 fF D pin of a scan flop, which rounds up to 24 fF.
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 24 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets on clk

@@ -39,7 +39,8 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The wire to the row bank, as in functional mode
+set_load 24 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets on clk

@@ -3,9 +3,9 @@
    plan.rst : specification of structure, floorplan and clocking
    ===========================================================================
 
-=====================================
+==========================================
 Galatea-PRE implementation specification
-=====================================
+==========================================
 
 Galatea-PRE is the XDP packet adjust-and-rewrite engine of a 2x200G SmartNIC.
 It holds received frames in SRAM while the XDP core cluster reads, writes and

@@ -230,6 +230,14 @@ module pre_foot_station (
   beat_t beat_head;
   beat_t beat_skid;
   logic  beat_take;
+  beat_t beat_loaded;
+
+  // The skid select is copied once per group of lanes to keep its fanout
+  // low. Every copy loads the same value as beat_skid_valid.
+  localparam int SELECT_GROUP  = 16;
+  localparam int SELECT_COPIES = 256 / SELECT_GROUP + 1;
+
+  logic [SELECT_COPIES-1:0] beat_select;
 
   logic  held_valid;
   held_t held;
@@ -311,10 +319,12 @@ module pre_foot_station (
     if (!reset_n) begin
       beat_head_valid <= 1'b0;
       beat_skid_valid <= 1'b0;
+      beat_select     <= '0;
       in_ready        <= 1'b0;
     end else begin
       beat_head_valid <= beat_head_valid_next;
       beat_skid_valid <= beat_skid_valid_next;
+      beat_select     <= {SELECT_COPIES{beat_skid_valid_next}};
       in_ready        <= ports_open && !(beat_head_valid_next && beat_skid_valid_next)
                          && (in_frame_next || slot_valid_next);
     end
@@ -345,8 +355,16 @@ module pre_foot_station (
     beat_skid <= arriving;
   end
 
+  always_comb begin
+    beat_loaded = beat_select[SELECT_COPIES-1] ? beat_skid : arriving;
+    for (int lane = 0; lane < 256; lane++) begin
+      beat_loaded.beat.data[lane] = beat_select[lane / SELECT_GROUP] ? beat_skid.beat.data[lane]
+                                                                     : arriving.beat.data[lane];
+    end
+  end
+
   always_ff @(posedge beat_head_clock) begin
-    beat_head <= beat_skid_valid ? beat_skid : arriving;
+    beat_head <= beat_loaded;
   end
 
   // The held beat waits for the next beat unless it ends its frame, because
@@ -581,6 +599,9 @@ module pre_foot_station (
   logic   eg_skid_valid_next;
   token_t eg_arriving;
   token_t eg_skid;
+  token_t eg_loaded;
+
+  logic [SELECT_COPIES-1:0] eg_select;
 
   assign mid_eg_accept = mid_eg_valid && mid_eg_ready;
   assign skip_consumed = mid_eg_accept && mid_eg_skip;
@@ -599,10 +620,12 @@ module pre_foot_station (
     if (!reset_n) begin
       eg_valid      <= 1'b0;
       eg_skid_valid <= 1'b0;
+      eg_select     <= '0;
       mid_eg_ready  <= 1'b0;
     end else begin
       eg_valid      <= eg_head_valid_next;
       eg_skid_valid <= eg_skid_valid_next;
+      eg_select     <= {SELECT_COPIES{eg_skid_valid_next}};
       mid_eg_ready  <= !(eg_head_valid_next && eg_skid_valid_next);
     end
   end
@@ -620,14 +643,33 @@ module pre_foot_station (
     eg_skid <= eg_arriving;
   end
 
-  // The head stays on the plain clock, because its load follows eg_ready
-  // late in the cycle
+  // The output registers load through a clock gate, so the late eg_ready
+  // reaches only the gate's enable and no data mux. The gate also opens in
+  // reset, which clears the outputs.
+  logic eg_head_clock;
+  logic eg_head_load;
 
-  always_ff @(posedge clk) begin
+  assign eg_head_load = !reset_n || ((!eg_valid || eg_pop) && (eg_skid_valid || eg_push));
+
+  pre_clock_gate u_eg_head_gate (
+    .clk       (clk),
+    .enable    (eg_head_load),
+    .test_mode (test_mode),
+    .gclk      (eg_head_clock)
+  );
+
+  always_comb begin
+    eg_loaded = eg_select[SELECT_COPIES-1] ? eg_skid : eg_arriving;
+    for (int lane = 0; lane < 256; lane++) begin
+      eg_loaded.data[lane] = eg_select[lane / SELECT_GROUP] ? eg_skid.data[lane] : eg_arriving.data[lane];
+    end
+  end
+
+  always_ff @(posedge eg_head_clock) begin
     if (!reset_n) begin
       {eg_data, eg_sop, eg_eop, eg_bytes, eg_slot} <= '0;
-    end else if ((!eg_valid || eg_pop) && (eg_skid_valid || eg_push)) begin
-      {eg_data, eg_sop, eg_eop, eg_bytes, eg_slot} <= eg_skid_valid ? eg_skid : eg_arriving;
+    end else begin
+      {eg_data, eg_sop, eg_eop, eg_bytes, eg_slot} <= eg_loaded;
     end
   end
 

@@ -170,30 +170,61 @@ module pre_mid_station (
   response_t [3:0] rsp_head;
   response_t [3:0] rsp_skid;
   logic [1:0]      rsp_last;
+  logic [1:0]      rsp_last_next;
   logic [1:0]      rsp_pick;
+  logic [1:0]      rsp_pick_next;
+
+  // Local copies of the ready registers, so that the nets up to the rows
+  // do not carry this station's own logic
+  logic [3:0]      rsp_ready_local;
+  logic [3:0]      eg_ready_local;
+
+  // The merge picks a cycle ahead from the next valid bits, so the output
+  // mux selects from registers. The one-hot copies of the pick each serve a
+  // group of lanes.
+  localparam int RSP_GROUP  = 16;
+  localparam int RSP_COPIES = 64 / RSP_GROUP + 1;
+
+  logic [RSP_COPIES-1:0][3:0] rsp_select;
 
   // Round robin, starting after the row served last
+  assign rsp_last_next = foot_rsp_valid ? rsp_pick : rsp_last;
+
   always_comb begin
-    rsp_pick = rsp_last;
+    rsp_pick_next = rsp_last_next;
     for (int step = 4; step >= 1; step--) begin
-      if (rsp_head_valid[2'(rsp_last + 2'(step))]) begin
-        rsp_pick = 2'(rsp_last + 2'(step));
+      if (rsp_head_valid_next[2'(rsp_last_next + 2'(step))]) begin
+        rsp_pick_next = 2'(rsp_last_next + 2'(step));
       end
     end
   end
 
-  assign foot_rsp_valid = |rsp_head_valid;
-  assign {foot_rsp_rdata, foot_rsp_tag, foot_rsp_status} = rsp_head[rsp_pick];
-  assign rsp_pop  = foot_rsp_valid ? (4'd1 << rsp_pick) : 4'd0;
-  assign rsp_push = row_rsp_valid & row_rsp_ready;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rsp_last <= 2'd3;
-    end else if (foot_rsp_valid) begin
-      rsp_last <= rsp_pick;
+      rsp_last   <= 2'd3;
+      rsp_pick   <= 2'd3;
+      rsp_select <= {RSP_COPIES{4'b1000}};
+    end else begin
+      rsp_last   <= rsp_last_next;
+      rsp_pick   <= rsp_pick_next;
+      rsp_select <= {RSP_COPIES{4'd1 << rsp_pick_next}};
     end
   end
+
+  always_comb begin
+    {foot_rsp_rdata, foot_rsp_tag, foot_rsp_status} = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int lane = 0; lane < 64; lane++) begin
+        foot_rsp_rdata[lane] |= rsp_select[lane / RSP_GROUP][row] & rsp_head[row].rdata[lane];
+      end
+      foot_rsp_tag    |= {5{rsp_select[RSP_COPIES-1][row]}} & rsp_head[row].tag;
+      foot_rsp_status |= {3{rsp_select[RSP_COPIES-1][row]}} & rsp_head[row].status;
+    end
+  end
+
+  assign foot_rsp_valid = |rsp_head_valid;
+  assign rsp_pop        = foot_rsp_valid ? (4'd1 << rsp_pick) : 4'd0;
+  assign rsp_push       = row_rsp_valid & rsp_ready_local;
 
   for (genvar row = 0; row < 4; row++) begin : g_rsp
     response_t arriving;
@@ -208,13 +239,15 @@ module pre_mid_station (
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        rsp_head_valid[row] <= 1'b0;
-        rsp_skid_valid[row] <= 1'b0;
-        row_rsp_ready[row]  <= 1'b0;
+        rsp_head_valid[row]  <= 1'b0;
+        rsp_skid_valid[row]  <= 1'b0;
+        row_rsp_ready[row]   <= 1'b0;
+        rsp_ready_local[row] <= 1'b0;
       end else begin
-        rsp_head_valid[row] <= rsp_head_valid_next[row];
-        rsp_skid_valid[row] <= rsp_skid_valid_next[row];
-        row_rsp_ready[row]  <= !(rsp_head_valid_next[row] && rsp_skid_valid_next[row]);
+        rsp_head_valid[row]  <= rsp_head_valid_next[row];
+        rsp_skid_valid[row]  <= rsp_skid_valid_next[row];
+        row_rsp_ready[row]   <= !(rsp_head_valid_next[row] && rsp_skid_valid_next[row]);
+        rsp_ready_local[row] <= !(rsp_head_valid_next[row] && rsp_skid_valid_next[row]);
       end
     end
 
@@ -243,19 +276,33 @@ module pre_mid_station (
   // Egress order and merge
   // ==========================================================================
 
-  // Row of every TRANSMIT sent up, oldest at entry 0. At most 32 are open,
-  // four per slice, which the foot enforces. order_fill is one-hot in the
-  // number of entries, so the write position and the empty test take no
-  // arithmetic.
+  // Row of every TRANSMIT sent up, in a ring of 32 entries. At most 32 are
+  // open, four per slice, which the foot enforces. The two oldest rows are
+  // also kept one-hot in order_head and order_second (zero when absent). A
+  // pop then only chooses among these registers and the third row, which
+  // the read pointer alone selects from the ring.
   logic [31:0][1:0] order;
-  logic [31:0][1:0] order_shifted;
-  logic [32:0]      order_fill;
-  logic [32:0]      order_place;
+  logic [4:0]       order_write;
+  logic [4:0]       order_read;
+  logic [4:0]       order_read_third;
+  logic [5:0]       order_count;
+  logic [5:0]       order_count_kept;
+  logic             order_three;
+  logic [3:0]       order_head;
+  logic [3:0]       order_second;
+  logic [3:0]       order_third;
+  logic [3:0]       order_head_next;
+  logic [3:0]       order_second_next;
   logic             order_push;
-  logic [1:0]       order_row;
+  logic [3:0]       order_row;
   logic             order_pop;
-  logic             order_valid_next;
-  logic [1:0]       order_head_next;
+
+  // The token select is copied once per group of lanes to keep its fanout
+  // low. Every copy loads the same value as the head.
+  localparam int SELECT_GROUP  = 16;
+  localparam int SELECT_COPIES = 256 / SELECT_GROUP + 1;
+
+  logic [SELECT_COPIES-1:0][3:0] eg_select;
 
   logic   eg_accept;
   logic   eg_head_valid;
@@ -267,43 +314,83 @@ module pre_mid_station (
   token_t eg_head;
   token_t eg_skid;
 
-  assign eg_accept   = |(row_eg_valid & row_eg_ready);
-  assign eg_arriving = '{data:  row_eg_data[order[0]],
-                         sop:   row_eg_sop[order[0]],
-                         eop:   row_eg_eop[order[0]],
-                         bytes: row_eg_bytes[order[0]],
-                         slot:  {order[0], row_eg_slot[order[0]]},
-                         skip:  row_eg_skip[order[0]]};
+  // Token of the head row, one AND-OR per lane
+  logic [3:0] control_select;
 
-  // Pushed from this station's own op register, a cycle after the TRANSMIT
-  // passes, which is still long before its token can arrive
-  assign order_push       = |row_op_valid && row_op_code == OP_TRANSMIT;
-  assign order_row        = {row_op_valid[3] | row_op_valid[2], row_op_valid[3] | row_op_valid[1]};
-  assign order_pop        = |(row_eg_valid & row_eg_ready & row_eg_eop);
-  assign order_place      = order_pop ? {1'b0, order_fill[32:1]} : order_fill;
-  assign order_valid_next = order_push || !order_place[0];
-  assign order_head_next  = (order_push && order_place[0]) ? order_row
-                          : (order_pop ? order[1] : order[0]);
+  assign control_select = eg_select[SELECT_COPIES-1];
 
+  always_comb begin
+    eg_arriving = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int lane = 0; lane < 256; lane++) begin
+        eg_arriving.data[lane] |= eg_select[lane / SELECT_GROUP][row] & row_eg_data[row][lane];
+      end
+      eg_arriving.sop       |= control_select[row] & row_eg_sop[row];
+      eg_arriving.eop       |= control_select[row] & row_eg_eop[row];
+      eg_arriving.bytes     |= {6{control_select[row]}} & row_eg_bytes[row];
+      eg_arriving.slot[2:0] |= {3{control_select[row]}} & row_eg_slot[row];
+      eg_arriving.skip      |= control_select[row] & row_eg_skip[row];
+    end
+    eg_arriving.slot[4:3] = {control_select[3] | control_select[2], control_select[3] | control_select[1]};
+  end
+
+  assign eg_accept = |(row_eg_valid & eg_ready_local);
+
+  // Pushed a cycle after the TRANSMIT passes, which is still long before its
+  // token can arrive. The row is registered here beside the op register, off
+  // the op nets that run up to the rows.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      order_fill <= 33'd1;
-    end else if (order_push && !order_pop) begin
-      order_fill <= {order_fill[31:0], 1'b0};
-    end else if (order_pop && !order_push) begin
-      order_fill <= {1'b0, order_fill[32:1]};
+      order_row <= 4'd0;
+    end else begin
+      order_row <= (foot_op_valid && foot_op_code == OP_TRANSMIT) ? (4'd1 << foot_op_slot[4:3]) : 4'd0;
     end
   end
 
-  assign order_shifted = {order[31], order[31:1]};
+  assign order_push = |order_row;
+  assign order_pop  = |(row_eg_valid & eg_ready_local & row_eg_eop);
 
-  for (genvar entry = 0; entry < 32; entry++) begin : g_order
-    always_ff @(posedge clk) begin
-      if (order_push && order_place[entry]) begin
-        order[entry] <= order_row;
-      end else if (order_pop) begin
-        order[entry] <= order_shifted[entry];
-      end
+  // Next two oldest rows. order_three tells that a third one is in the ring,
+  // and is set up a cycle ahead with the pop as the last choice.
+  assign order_read_third = order_read + 5'd2;
+  assign order_third      = 4'd1 << order[order_read_third];
+  assign order_count_kept = order_count + 6'(order_push);
+
+  always_comb begin
+    if (order_pop) begin
+      order_head_next   = |order_second ? order_second : (order_push ? order_row : 4'd0);
+      order_second_next = order_three ? order_third
+                        : ((|order_second && order_push) ? order_row : 4'd0);
+    end else begin
+      order_head_next   = |order_head ? order_head : (order_push ? order_row : 4'd0);
+      order_second_next = |order_second ? order_second
+                        : ((|order_head && order_push) ? order_row : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      order_write  <= 5'd0;
+      order_read   <= 5'd0;
+      order_count  <= 6'd0;
+      order_three  <= 1'b0;
+      order_head   <= 4'd0;
+      order_second <= 4'd0;
+      eg_select    <= '0;
+    end else begin
+      order_write  <= order_write + 5'(order_push);
+      order_read   <= order_read + 5'(order_pop);
+      order_count  <= order_pop ? order_count_kept - 6'd1 : order_count_kept;
+      order_three  <= order_pop ? order_count_kept >= 6'd4 : order_count_kept >= 6'd3;
+      order_head   <= order_head_next;
+      order_second <= order_second_next;
+      eg_select    <= {SELECT_COPIES{order_head_next}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order[order_write] <= {order_row[3] | order_row[2], order_row[3] | order_row[1]};
     end
   end
 
@@ -315,14 +402,15 @@ module pre_mid_station (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      eg_head_valid <= 1'b0;
-      eg_skid_valid <= 1'b0;
-      row_eg_ready  <= 4'd0;
+      eg_head_valid  <= 1'b0;
+      eg_skid_valid  <= 1'b0;
+      row_eg_ready   <= 4'd0;
+      eg_ready_local <= 4'd0;
     end else begin
-      eg_head_valid <= eg_head_valid_next;
-      eg_skid_valid <= eg_skid_valid_next;
-      row_eg_ready  <= (order_valid_next && !(eg_head_valid_next && eg_skid_valid_next))
-                       ? (4'd1 << order_head_next) : 4'd0;
+      eg_head_valid  <= eg_head_valid_next;
+      eg_skid_valid  <= eg_skid_valid_next;
+      row_eg_ready   <= (eg_head_valid_next && eg_skid_valid_next) ? 4'd0 : order_head_next;
+      eg_ready_local <= (eg_head_valid_next && eg_skid_valid_next) ? 4'd0 : order_head_next;
     end
   end
 

@@ -177,23 +177,45 @@ module pre_row_bank (
   response_t [1:0] rsp_head;
   response_t [1:0] rsp_skid;
   logic            rsp_last;
+  logic            rsp_last_next;
   logic            rsp_pick;
+  logic            rsp_pick_next;
+
+  // The merge picks a cycle ahead from the next valid bits, so the output
+  // mux selects from registers. Each copy of the pick serves a group of
+  // lanes.
+  localparam int RSP_GROUP  = 16;
+  localparam int RSP_COPIES = 64 / RSP_GROUP + 1;
+
+  logic [RSP_COPIES-1:0] rsp_select;
 
   // Alternate when both slices wait
-  assign rsp_pick = (rsp_head_valid == 2'b11) ? !rsp_last : rsp_head_valid[1];
-
-  assign mid_rsp_valid = |rsp_head_valid;
-  assign {mid_rsp_rdata, mid_rsp_tag, mid_rsp_status} = rsp_head[rsp_pick];
-  assign rsp_pop  = (mid_rsp_valid && mid_rsp_ready) ? (2'd1 << rsp_pick) : 2'd0;
-  assign rsp_push = slice_rsp_valid & slice_rsp_ready;
+  assign rsp_last_next = (mid_rsp_valid && mid_rsp_ready) ? rsp_pick : rsp_last;
+  assign rsp_pick_next = (rsp_head_valid_next == 2'b11) ? !rsp_last_next : rsp_head_valid_next[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rsp_last <= 1'b1;
-    end else if (mid_rsp_valid && mid_rsp_ready) begin
-      rsp_last <= rsp_pick;
+      rsp_last   <= 1'b1;
+      rsp_pick   <= 1'b0;
+      rsp_select <= '0;
+    end else begin
+      rsp_last   <= rsp_last_next;
+      rsp_pick   <= rsp_pick_next;
+      rsp_select <= {RSP_COPIES{rsp_pick_next}};
     end
   end
+
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      mid_rsp_rdata[lane] = rsp_head[rsp_select[lane / RSP_GROUP]].rdata[lane];
+    end
+    mid_rsp_tag    = rsp_head[rsp_select[RSP_COPIES-1]].tag;
+    mid_rsp_status = rsp_head[rsp_select[RSP_COPIES-1]].status;
+  end
+
+  assign mid_rsp_valid = |rsp_head_valid;
+  assign rsp_pop       = (mid_rsp_valid && mid_rsp_ready) ? (2'd1 << rsp_pick) : 2'd0;
+  assign rsp_push      = slice_rsp_valid & slice_rsp_ready;
 
   for (genvar side = 0; side < 2; side++) begin : g_rsp
     response_t arriving;
@@ -265,13 +287,32 @@ module pre_row_bank (
   token_t eg_head;
   token_t eg_skid;
 
-  assign eg_accept   = |(slice_eg_valid & slice_eg_ready);
-  assign eg_arriving = '{data:  slice_eg_data[order[0]],
-                         sop:   slice_eg_sop[order[0]],
-                         eop:   slice_eg_eop[order[0]],
-                         bytes: slice_eg_bytes[order[0]],
-                         slot:  {order[0], slice_eg_slot[order[0]]},
-                         skip:  slice_eg_skip[order[0]]};
+  // The token select is copied once per group of lanes to keep its fanout
+  // low. Every copy loads the same value as the head of the order.
+  localparam int SELECT_GROUP  = 16;
+  localparam int SELECT_COPIES = 256 / SELECT_GROUP + 1;
+
+  logic [SELECT_COPIES-1:0] eg_select;
+  logic                     control_select;
+
+  always_ff @(posedge clk) begin
+    eg_select <= {SELECT_COPIES{order_head_next}};
+  end
+
+  assign control_select = eg_select[SELECT_COPIES-1];
+
+  always_comb begin
+    for (int lane = 0; lane < 256; lane++) begin
+      eg_arriving.data[lane] = slice_eg_data[eg_select[lane / SELECT_GROUP]][lane];
+    end
+    eg_arriving.sop   = slice_eg_sop[control_select];
+    eg_arriving.eop   = slice_eg_eop[control_select];
+    eg_arriving.bytes = slice_eg_bytes[control_select];
+    eg_arriving.slot  = {control_select, slice_eg_slot[control_select]};
+    eg_arriving.skip  = slice_eg_skip[control_select];
+  end
+
+  assign eg_accept = |(slice_eg_valid & slice_eg_ready);
 
   // Pushed from the slice op register, a cycle after the TRANSMIT passes,
   // which is still long before its token can arrive

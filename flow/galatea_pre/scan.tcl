@@ -48,10 +48,56 @@ proc drives_slice {flop slice} {
     return 0
 }
 
-proc free_end {flops slice} {
+# First driver of a net that is no buffer or inverter, or NULL
+proc root_driver {net} {
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+# The row banks keep a copy of each broadcast register per row, and such
+# copies share the root driver of their D. These are the roots of the flops
+# that drive the slice's inputs.
+proc slice_roots {block slice} {
+    set roots [dict create]
+    foreach pin [[$block findInst $slice] getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set driver [root_driver [$pin getNet]]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set data [[$driver getInst] findITerm D]
+        if {$data ne "NULL"} {
+            dict set roots [root_driver [$data getNet]] 1
+        }
+    }
+    dict unset roots NULL
+    return $roots
+}
+
+# A flop also may not end the segment when a copy of it drives the slice.
+proc free_end {block flops slice} {
+    set roots [slice_roots $block $slice]
     set last [expr {[llength $flops] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-        if {![drives_slice [lindex $flops $index] $slice]} {
+        set flop [lindex $flops $index]
+        if {![drives_slice $flop $slice] && ![dict exists $roots [root_driver [[$flop findITerm D] getNet]]]} {
             set end [lindex $flops $index]
             lset flops $index [lindex $flops $last]
             lset flops $last $end
@@ -62,7 +108,7 @@ proc free_end {flops slice} {
 }
 
 proc stitch_segment {block flops index slice pin} {
-    set flops [free_end $flops $slice]
+    set flops [free_end $block $flops $slice]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {

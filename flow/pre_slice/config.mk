@@ -83,3 +83,5 @@ export SCAN_EXCLUDE       = *sync_stage*
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.62
 export PLACE_SEED         = 1
+export INPUT_PORT_BUFFER  = BUFx2_ASAP7_75t_R
+export OUTPUT_PORT_BUFFER = BUFx6f_ASAP7_75t_R

@@ -31,6 +31,16 @@ stitch_scan_chains $block $::env(SCAN_CHAINS) $reports/scan_chains.txt
 write_scan_chains  $block $::env(SCAN_CHAINS) $results/scan_chains.txt
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Each input gets one small buffer at its pin, so the top sees a single gate
+# load however far the net spreads inside. Each output leaves from a strong
+# buffer at its pin that drives the wire to the row bank. The chains are
+# stitched first, so that the scan ports are buffered too.
+buffer_ports -inputs  -buffer_cell $::env(INPUT_PORT_BUFFER)
+buffer_ports -outputs -buffer_cell $::env(OUTPUT_PORT_BUFFER)
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
