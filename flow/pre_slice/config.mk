@@ -42,7 +42,21 @@ export TAP_CELL_NAME      = TAPCELL_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+export VERILOG_FILES      = rtl/pre_sync.sv \
+                            rtl/pre_reset_sync.sv \
+                            rtl/pre_clock_gate.sv \
+                            rtl/pre_ring_node.sv \
+                            rtl/pre_sram_256x64.sv \
+                            rtl/pre_port_arbiter.sv \
+                            rtl/pre_ingress_writer.sv \
+                            rtl/pre_op_queue.sv \
+                            rtl/pre_pointer_unit.sv \
+                            rtl/pre_hazard_tracker.sv \
+                            rtl/pre_lsu.sv \
+                            rtl/pre_response_queue.sv \
+                            rtl/pre_egress_realigner.sv \
+                            rtl/pre_slice_counters.sv \
+                            rtl/pre_slice.sv
 FWD_ENTRIES              ?= 7
 export VERILOG_TOP_PARAMS = FWD_ENTRIES $(FWD_ENTRIES)
 export SDC_FILE           = constraints/pre_slice_func.sdc
