@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : image of the placed top level from its DEF
+# picture.tcl : image of a placed level from its DEF
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -10,7 +10,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Cells, slices and pins, without the supply straps
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Layers/* false} \
     -display_option {Layers/M1 true} \
     -display_option {Layers/M4 true} \
