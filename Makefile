@@ -34,6 +34,9 @@ SLICE            := build/pre_slice
 SLICE_SYNTH      := $(SLICE)/synth
 SLICE_FLOORPLAN  := $(SLICE)/floorplan
 SLICE_PLACE      := $(SLICE)/place
+SLICE_CTS        := $(SLICE)/cts
+SLICE_ROUTE      := $(SLICE)/route
+SLICE_FINAL      := $(SLICE)/final
 SLICE_REPORTS    := $(SLICE)/reports
 SLICE_LOGS       := $(SLICE)/logs
 SLICE_EQUIV      := $(SLICE)/equivalence
@@ -46,12 +49,15 @@ SLICE_FLOORPLAN_SCRIPTS := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/floorplan.tcl $(
 SLICE_PLACE_SCRIPTS     := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/checks.tcl \
                            $(COMMON_DIR)/scan_stitch.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-equivalence slice-early \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final \
+        slice-views slice-equivalence slice-early \
         ci-slice check-floorplan check-floorplan-selftest pin-order clean-slice
 
 slice-synth:       $(SLICE_SYNTH)/pre_slice.v
 slice-floorplan:   $(SLICE_FLOORPLAN)/pre_slice.odb
 slice-place:       $(SLICE_PLACE)/pre_slice.odb
+slice-cts:         $(SLICE_CTS)/pre_slice.odb
+slice-route:       $(SLICE_ROUTE)/pre_slice.odb
 slice-views:       $(SLICE)/pre_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/pre_slice_$(corner).lib)
 slice-equivalence: $(SLICE_EQUIV)/passed
 
@@ -90,6 +96,19 @@ $(SLICE_PLACE)/pre_slice.odb: $(SLICE_PLACE)/inputs.md5
 	  $(call run_layout,$(FLOW_DIR)/place.tcl,$(SLICE_LOGS)/3_place.log,$(PLACE_RUN_CHECKS))
 
 $(SLICE_PLACE)/pre_slice.def $(SLICE_PLACE)/pre_slice.v: $(SLICE_PLACE)/pre_slice.odb
+
+# ----------------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------------
+SLICE_CTS_SCRIPTS := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/cts.tcl
+
+$(SLICE_CTS)/inputs.md5: $(SLICE_PLACE)/pre_slice.odb FORCE
+	$(call stamp,$@,$(SLICE_PLACE)/pre_slice.odb $(SDC_FILE) $(SLICE_CTS_SCRIPTS) flow/pre_slice/config.mk tools/hooks/stage.tcl,$(CTS_RUN_CHECKS) $(REPAIR_CORNERS))
+
+$(SLICE_CTS)/pre_slice.odb: $(SLICE_CTS)/inputs.md5
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	RESULTS_DIR=$(SLICE_CTS) REPORTS_DIR=$(SLICE_REPORTS) PLACE_ODB=$(SLICE_PLACE)/pre_slice.odb CORNERS="$(REPAIR_CORNERS)" \
+	  $(call run_layout,$(FLOW_DIR)/cts.tcl,$(SLICE_LOGS)/6_cts.log,$(CTS_RUN_CHECKS))
 
 # ----------------------------------------------------------------------------
 # Abstract and timing views
@@ -193,3 +212,14 @@ pictures:
 	$(picture_env) ADDITIONAL_LEFS="$(PICTURE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
 	  PICTURE_DEF=build/pre_slice/place/pre_slice.def PICTURE_FILE=doc/images/pre_slice_placed.png \
 	  PICTURE_RESOLUTION=0.3 openroad -no_splash -exit flow/galatea_pre/picture.tcl >> build/pictures.log 2>&1
+
+# ============================================================================
+# Own checks after scan stitching
+# ============================================================================
+.PHONY: scan-shift scan-shift-selftest
+
+scan-shift: $(SLICE_PLACE)/pre_slice.v
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(SLICE_PLACE)/scan_chains.txt --top pre_slice
+
+scan-shift-selftest: $(SLICE_PLACE)/pre_slice.v
+	python3 tests/scan_shift_selftest.py
