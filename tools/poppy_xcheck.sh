@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# ============================================================================
+# poppy_xcheck.sh : four-state run for unknown control outputs
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/xcheck
+mkdir -p "$build"
+bench=tests/xcheck/galatea_pre_xcheck.sv
+
+ls tb/models/*.sv rtl/*.sv "$bench" > "$build/files.f"
+
+# Four states throughout: registers start at X, so any control output that
+# reset does not reach shows as unknown.
+poppy sim -f "$build/files.f" --top galatea_pre_xcheck --threads 4 --cache "$build/cache" "$@" > "$build/xcheck.log" 2>&1
+status=$?
+tail -n 3 "$build/xcheck.log"
+if [ $status -ne 0 ] || ! grep -q "^1 passed, 0 failed" "$build/xcheck.log"; then
+  exit 1
+fi
