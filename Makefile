@@ -108,7 +108,7 @@ $(SLICE_CTS)/inputs.md5: $(SLICE_PLACE)/pre_slice.odb FORCE
 $(SLICE_CTS)/pre_slice.odb: $(SLICE_CTS)/inputs.md5
 	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
 	RESULTS_DIR=$(SLICE_CTS) REPORTS_DIR=$(SLICE_REPORTS) PLACE_ODB=$(SLICE_PLACE)/pre_slice.odb CORNERS="$(REPAIR_CORNERS)" \
-	  $(call run_layout,$(FLOW_DIR)/cts.tcl,$(SLICE_LOGS)/6_cts.log,$(CTS_RUN_CHECKS))
+	  $(call run_layout,$(FLOW_DIR)/cts.tcl,$(SLICE_LOGS)/6_cts.log,$(CTS_RUN_CHECKS),$(REPAIR_ALLOWED))
 
 # ----------------------------------------------------------------------------
 # Abstract and timing views
@@ -223,3 +223,12 @@ scan-shift: $(SLICE_PLACE)/pre_slice.v
 
 scan-shift-selftest: $(SLICE_PLACE)/pre_slice.v
 	python3 tests/scan_shift_selftest.py
+
+.PHONY: xcheck xcheck-selftest
+
+xcheck:
+	tools/poppy_xcheck.sh
+
+# An unknown op_valid must make the check fail
+xcheck-selftest:
+	! tools/poppy_xcheck.sh +op_valid_unknown
