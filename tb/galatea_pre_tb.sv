@@ -341,6 +341,13 @@ module galatea_pre_tb;
     end
   endtask
 
+  function automatic int_queue_t ready_slots_of(int slice);
+    int_queue_t slots;
+    for (int local_slot = 0; local_slot < 4; local_slot++)
+      if (port.model.state[4 * slice + local_slot] == SLOT_READY) slots.push_back(4 * slice + local_slot);
+    return slots;
+  endfunction
+
   // slot order from a reset: slices in turn, lowest free local slot
   function automatic int reset_order(int index);
     return 4 * (index % 8) + (index / 8) % 4;
@@ -714,6 +721,10 @@ module galatea_pre_tb;
     int filler;
     int bases[$];
     int count;
+    int slice_slots[$];
+    int target;
+    int other;
+    logic [15:0] counts[RING_NODES];
 
     // TRANSMITs can pass each other: slots 0 and 1 of slice 0
     for (int index = 0; index < 9; index++) begin
@@ -805,6 +816,66 @@ module galatea_pre_tb;
       end
     end
     wait_ops();
+
+    // forwarding one and two ops apart in every slice
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_slots = ready_slots_of(slice);
+      target = slice_slots[0];
+      other = slice_slots[slice_slots.size() - 1];
+      for (int distance = 1; distance <= 2; distance++) begin
+        for (int store_size = 0; store_size < 4; store_size++) begin
+          for (int load_size = 0; load_size < 4; load_size++) begin
+            for (int shift = -(size_bytes(2'(load_size)) - 1); shift < size_bytes(2'(store_size)); shift++) begin
+              int base;
+              base = bases[count % bases.size()] + 8;
+              count++;
+              port.queue_op(OP_STORE, target, base, store_size, random.word());
+              if (distance == 2) port.queue_op(OP_LOAD, other, 88, 3);
+              port.queue_op(OP_LOAD, target, base + shift, load_size);
+            end
+          end
+        end
+        wait_ops();
+      end
+
+      // forwarding from the third store in flight
+      for (int store_size = 0; store_size < 4; store_size++) begin
+        for (int shift = 1; shift < 8; shift++) begin
+          port.queue_op(OP_STORE, target, 72, 3, random.word());
+          port.queue_op(OP_LOAD, other, 88, 3);
+          port.queue_op(OP_STORE, target, 80, 3, random.word());
+          port.queue_op(OP_STORE, target, 16, store_size, random.word());
+          port.queue_op(OP_LOAD, target, 16 - shift, 3);
+          wait_ops();
+        end
+      end
+    end
+
+    // deep op queue behind store bursts
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_slots = ready_slots_of(slice);
+      target = slice_slots[0];
+      other = slice_slots[slice_slots.size() - 1];
+      for (int group = 0; group < 8; group++) begin
+        port.queue_op(OP_STORE, target, 8 * group, 3, random.word());
+        port.queue_op(OP_STORE, other, 8 * group + 3, 2, random.word());
+        port.queue_op(OP_STORE, target, 8 * group + 2, 1, random.word());
+        port.queue_op(OP_LOAD, target, 8 * group, 3);
+        port.queue_op(OP_STORE, other, 8 * group, 3, random.word());
+        port.queue_op(OP_LOAD, other, 8 * group + 1, 3);
+      end
+      wait_ops();
+
+      // ops held behind a parked resize
+      for (int lead = 0; lead < 6; lead++) begin
+        for (int group = 0; group < lead; group++) port.queue_op(OP_STORE, other, 8 * group, 3, random.word());
+        port.queue_op(OP_STORE, target, 70, 2, random.word());
+        port.queue_op(OP_ADJUST_TAIL, target, -30, 0);
+        for (int group = 0; group < 8; group++) port.queue_op(OP_LOAD, target, 8 * group + lead, 3);
+        port.queue_op(OP_ADJUST_TAIL, target, 30, 0);
+        wait_ops();
+      end
+    end
     port.queue_op(OP_TRANSMIT, slot_a);
     wait_idle("forwarding");
 
@@ -863,6 +934,56 @@ module galatea_pre_tb;
     end
     port.queue_op(OP_TRANSMIT, slot_a);
     wait_idle("crossed adjusts");
+
+    // crossed adjusts in every slice, with the other slot of the slice between
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(64, 230 + index, slot);
+    wait_cycles(40);
+    for (int slice = 0; slice < 8; slice++) begin
+      slot_a = 4 * slice;
+      slot_b = 4 * slice + 1;
+      for (int distance = 1; distance <= 3; distance++) begin
+        port.queue_op(OP_STORE, slot_a, 2, 1, random.word());
+        for (int step = 1; step < distance; step++) port.queue_op(OP_LOAD, slot_b, 8 * step, 3);
+        port.queue_op(OP_ADJUST_HEAD, slot_a, 10, 0);
+        port.queue_op(OP_LOAD, slot_a, 0, 3);
+        port.queue_op(OP_ADJUST_HEAD, slot_a, -10, 0);
+        port.queue_op(OP_STORE, slot_a, 40, 2, random.word());
+        for (int step = 1; step < distance; step++) port.queue_op(OP_LOAD, slot_b, 8 * step, 3);
+        port.queue_op(OP_ADJUST_TAIL, slot_a, -30, 0);
+        port.queue_op(OP_LOAD, slot_b, 0, 3);
+        port.queue_op(OP_ADJUST_TAIL, slot_a, 30, 0);
+        port.queue_op(OP_ADJUST_META, slot_a, -16, 0);
+        port.queue_op(OP_STORE, slot_a, -12, 1, random.word());
+        for (int step = 1; step < distance; step++) port.queue_op(OP_LOAD, slot_b, 8 * step, 3);
+        port.queue_op(OP_ADJUST_META, slot_a, 16, 0);
+        port.queue_op(OP_LOAD, slot_a, 0, 3);
+        wait_ops();
+      end
+    end
+
+    // crossed resizes counted in COUNT2 of every slice
+    for (int stores = 1; stores <= 3; stores += 2) begin
+      ring_write_all(REG_CONTROL, 16'h0003);
+      wait_control();
+      ring_write_all(REG_CONTROL, 16'h0001);
+      wait_control();
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int index = 1; index < stores; index++) port.queue_op(OP_STORE, 4 * slice + 1, 16 * index, 3, random.word());
+        port.queue_op(OP_STORE, 4 * slice, 40, 2, random.word());
+        port.queue_op(stores == 1 ? OP_LOAD : OP_READ_POINTERS, 4 * slice + 1, 0, 3);
+        port.queue_op(OP_ADJUST_TAIL, 4 * slice, -30, 0);
+        port.queue_op(OP_ADJUST_TAIL, 4 * slice, 30, 0);
+        wait_ops();
+      end
+      wait_snapshot();
+      ring_read_all(REG_COUNT2, counts);
+      for (int slice = 0; slice < 8; slice++)
+        if (counts[slice + 1] == 16'd0)
+          report_error($sformatf("hazards: slice %0d COUNT2 is 0 after a resize that crossed the last of %0d stores",
+                                 slice, stores));
+    end
+    send_remaining();
   endtask
 
   // ==========================================================================
@@ -877,6 +998,7 @@ module galatea_pre_tb;
     int accepted;
     int reused;
     int tries;
+    int rows[$];
 
     for (int index = 0; index < 12; index++) begin
       ingest(100 + 50 * index, 110 + index, slot);
@@ -946,6 +1068,26 @@ module galatea_pre_tb;
     op(OP_LOAD, slots[9], 72, 3);
     op(OP_TRANSMIT, slots[9]);
     send_remaining();
+
+    // eight TRANSMITs waiting in every row bank with egress stopped
+    fresh();
+    for (int index = 0; index < 32; index++) ingest(40 + 24 * (index % 4), 170 + index, slot);
+    wait_cycles(40);
+    port.eg_hold_low = 100000;
+    accepted = port.ops_accepted;
+    rows = '{3, 0, 2, 1};
+    foreach (rows[index]) begin
+      for (int local_slot = 0; local_slot < 4; local_slot++) begin
+        port.queue_op(OP_TRANSMIT, 8 * rows[index] + local_slot);
+        port.queue_op(OP_TRANSMIT, 8 * rows[index] + 4 + (local_slot + index) % 4);
+      end
+    end
+    wait_cycles(80);
+    if (port.ops_accepted - accepted != 32)
+      report_error($sformatf("order: %0d of 32 TRANSMITs taken while egress was stopped, four per slice expected",
+                             port.ops_accepted - accepted));
+    port.eg_hold_low = 0;
+    wait_idle("eight TRANSMITs per row");
   endtask
 
   // ==========================================================================
@@ -1082,6 +1224,21 @@ module galatea_pre_tb;
     end
     wait_idle("stale ready");
     if (port.started_slot[frame] != 12) report_error($sformatf("ingress: frame after egress went to slot %0d", port.started_slot[frame]));
+
+    // every in_bytes value on a one-beat and a two-beat frame
+    for (int beats = 1; beats <= 2; beats++) begin
+      fresh();
+      for (int bytes = 1; bytes <= 32; bytes++) frame = port.queue_frame(32 * (beats - 1) + bytes, 250 + bytes);
+      wait_closed(frame);
+      for (int bytes = 1; bytes <= 32; bytes++) begin
+        slot = port.started_slot[frame - 32 + bytes];
+        port.queue_op(OP_READ_POINTERS, slot);
+        port.queue_op(OP_LOAD, slot, 32 * (beats - 1) + bytes - 1, 0);
+        port.queue_op(OP_LOAD, slot, 32 * (beats - 1) + bytes, 0);
+        port.queue_op(OP_TRANSMIT, slot);
+      end
+      wait_idle("end beat sizes");
+    end
   endtask
 
   // ==========================================================================
@@ -1133,6 +1290,85 @@ module galatea_pre_tb;
     send_remaining();
     $display("NOTE %0d of %0d responses delayed by contention, %0d cycles with an op held",
              port.delayed, port.ops_accepted, port.held_cycles);
+    contend_slices();
+    merge_responses();
+  endtask
+
+  // Loads to one slice nearly every cycle while the same slice sends a frame
+  // and receives another. A row waits at most 8 cycles and then takes a
+  // cycle ahead of ops, with ingress and egress in turn, so 47 beats need
+  // about 500 cycles and both frames must be through before the loads end.
+  task automatic contend_slices();
+    int slot;
+    int frame;
+    int gaps;
+    int sent;
+    longint start;
+    longint loads_done;
+
+    fresh();
+    for (int index = 0; index < 24; index++) ingest(index < 8 ? 64 : (index < 16 ? 640 : 320), 380 + index, slot);
+    wait_cycles(40);
+
+    // an idle slice sends every beat of a frame back to back
+    gaps = port.egress_gaps;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice % 2) port.queue_op(OP_ADJUST_HEAD, 4 * slice + 2, 4 * slice + 1, 0);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 2);
+    end
+    wait_idle("idle egress");
+    if (port.egress_gaps != gaps)
+      report_error($sformatf("backpressure: %0d cycles without a beat inside frames from idle slices",
+                             port.egress_gaps - gaps));
+
+    for (int slice = 0; slice < 8; slice++) begin
+      sent = port.egress_frames;
+      start = port.cycle;
+      port.queue_op(OP_TRANSMIT, 4 * slice + 1);
+      frame = port.queue_frame(1500, 410 + slice);
+      for (int index = 0; index < 640; index++) port.queue_op(OP_LOAD, 4 * slice, random.range(0, 56), 3);
+      while (port.op_queue.size() > 0) @(posedge clk);
+      loads_done = port.cycle;
+      $display("NOTE slice %0d under loads for %0d cycles: end beat after %0d, frame sent after %0d", slice,
+               loads_done - start, port.end_beat_cycle - start, port.egress_end_cycle - start);
+      if (port.started_slot[frame] / 4 != slice)
+        report_error($sformatf("backpressure: frame went to slot %0d, not to slice %0d", port.started_slot[frame], slice));
+      if (port.frames_closed <= frame || port.end_beat_cycle > loads_done)
+        report_error($sformatf("backpressure: ingress to slice %0d did not finish while loads kept its port busy", slice));
+      if (port.egress_frames == sent || port.egress_end_cycle > loads_done)
+        report_error($sformatf("backpressure: egress from slice %0d did not finish while loads kept its port busy", slice));
+      wait_idle("ops against ingress and egress");
+    end
+    send_remaining();
+  endtask
+
+  // A burst of stores backs up the op queue of one slice, and the loads
+  // behind them then leave at one a cycle, while a second slice answers
+  // loads every cycle. The two streams meet at the row bank or at J, so the
+  // second slice holds responses, and a crossed resize retires among them.
+  task automatic merge_responses();
+    int slot;
+    int first;
+    int second;
+
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(128, 440 + index, slot);
+    wait_cycles(40);
+    for (int pair = 0; pair < 16; pair++) begin
+      second = pair % 8;
+      first = pair < 8 ? second ^ 1 : (second + 2) % 8;
+      for (int lead = 0; lead <= 7; lead++) begin
+        for (int group = 0; group < 8; group++) port.queue_op(OP_STORE, 4 * first + 1, 8 * group, 3, random.word());
+        for (int group = 0; group < 6; group++) port.queue_op(OP_LOAD, 4 * first + 1, 8 * group + 4, 3);
+        for (int group = 0; group < lead; group++) port.queue_op(OP_LOAD, 4 * second + 1, 8 * group, 3);
+        port.queue_op(OP_STORE, 4 * second, 100, 2, random.word());
+        port.queue_op(OP_ADJUST_TAIL, 4 * second, -30, 0);
+        for (int group = lead; group < 16; group++) port.queue_op(OP_LOAD, 4 * second + 1, 8 * group, 3);
+        port.queue_op(OP_ADJUST_TAIL, 4 * second, 30, 0);
+        wait_ops();
+      end
+    end
+    send_remaining();
   endtask
 
   task automatic test_random();
@@ -1239,6 +1475,37 @@ module galatea_pre_tb;
     fresh();
     random_traffic(10, 150, 10, 90, "after second clk reset");
     send_remaining();
+
+    // reset in the middle of a frame, in every slice
+    for (int slice = 0; slice < 8; slice++) begin
+      fresh();
+      for (int index = 0; index < slice; index++) ingest(40, 340 + index, slot);
+      frame = port.queue_frame(1500, 350 + slice);
+      while (port.frames_started <= frame) @(posedge clk);
+      wait_cycles(12 + 2 * slice);
+      fresh();
+      for (int index = 0; index < slice; index++) ingest(40, 360 + index, slot);
+      ingest(300, 370 + slice, slot);
+      if (slot != 4 * slice) report_error($sformatf("reset_clk: frame after a reset in mid-frame went to slot %0d", slot));
+      port.queue_op(OP_LOAD, slot, 290, 3);
+      port.queue_op(OP_READ_POINTERS, slot);
+      port.queue_op(OP_TRANSMIT, slot);
+      wait_idle("reset in mid-frame");
+    end
+
+    // resets in test mode, which bypass the synchronizers
+    for (int index = 0; index < 3; index++) ingest(100, 380 + index, slot);
+    ring.write(2, REG_SCRATCH, 16'h5A5A);
+    settle();
+    test_mode = 1;
+    clk_reset(16);
+    wait_open();
+    ring_reset(4);
+    wait_open();
+    ring_expect(2, REG_SCRATCH, 16'h0000, "SCRATCH after a ring reset in test mode");
+    settle();
+    test_mode = 0;
+    check_ports("reset in test mode");
   endtask
 
   // ==========================================================================

@@ -82,6 +82,9 @@ module pre_port_agent
   bit     ports_open       = 0;
   int     held_cycles      = 0;
   int     delayed          = 0;
+  int     egress_gaps      = 0;
+  longint end_beat_cycle   = 0;
+  longint egress_end_cycle = 0;
 
   // since the last reset of the core clock domain
   int     ops_accepted     = 0;
@@ -177,6 +180,7 @@ module pre_port_agent
       eg_fire = eg_valid === 1'b1 && eg_ready;
       if (ports_open) check_known();
       if (rsp_valid === 1'b1) take_response();
+      if (egress_open && eg_ready && eg_valid !== 1'b1) egress_gaps++;
       if (eg_fire) take_egress_beat();
       if (in_fire) take_ingress_beat();
       if (op_fire) take_op();
@@ -304,6 +308,7 @@ module pre_port_agent
 
   function automatic void close_frame(int length);
     model.end_frame(frame_slot, length, cycle);
+    end_beat_cycle = cycle;
     frames_closed++;
     frame_open = 0;
   endfunction
@@ -423,6 +428,7 @@ module pre_port_agent
 
     if (eg_eop === 1'b1) begin
       receiving.last_time = $realtime;
+      egress_end_cycle = cycle;
       received.push_back(receiving);
       egress_open = 0;
       compare_egress();

@@ -59,6 +59,8 @@ package pre_tb_pkg;
   // Transfers
   // --------------------------------------------------------------------------
 
+  typedef int int_queue_t[$];
+
   typedef enum int {
     SLOT_FREE    = 0,
     SLOT_FILLING = 1,
