@@ -30,11 +30,29 @@ run_layout = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" STAGE_ALLOW="$(4)" \
 
 FLOORPLAN_RUN_CHECKS := power_grid
 PLACE_RUN_CHECKS     := placement power_grid clocked timed
+CTS_RUN_CHECKS       := placement power_grid clocked timed limits hold
+# The kit has no antenna rules, which the antenna check reports as an error.
+ROUTE_RUN_CHECKS     := placement power_grid routed route_violations clocked timed
 VIEW_RUN_CHECKS      :=
+FINAL_RUN_CHECKS     :=
+
+# Extraction notes that the LEF gives no resistance above M7, where the
+# slice has no wire.
+FINAL_ALLOWED        := LPN-0085
 
 # The timing views leave out the bounds on the crossings between clk and
 # ring_clk, which start and end inside the slice.
 VIEW_ALLOWED         := LPN-0006
+
+# The FF views of XNOR2 and XOR2 lack an arc group that the SS views have,
+# which the timer reports while it links a second corner. With SS and FF
+# loaded, the end-of-run checks warn that they take the first corner for
+# commands that name none.
+REPAIR_ALLOWED       := STA-1122 STA-1556
+
+# The detailed router reports that it handles none of the LEF's density
+# rules of the Pad layer, which lies above the slice's top layer.
+ROUTE_ALLOWED        := $(REPAIR_ALLOWED) DRT-9890
 
 # ----------------------------------------------------------------------------
 # Equivalence

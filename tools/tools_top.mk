@@ -19,3 +19,11 @@ TOP_RUN_ALLOWED = STA-3793 $(if $(TOP_SLICE_LIB),,ORD-2011)
 # Nor can the clocked and timed checks of placement judge a design that has
 # untimed boxes in it, so they wait for that view too.
 TOP_PLACE_CHECKS = $(if $(TOP_SLICE_LIB),$(PLACE_RUN_CHECKS),$(filter-out clocked timed,$(PLACE_RUN_CHECKS)))
+
+# From the clock tree on, both corners are loaded, so the messages that the
+# slice's repair stage lets pass apply here too. The limits are judged
+# after the tree, and slack is reported, not judged.
+TOP_REPAIR_ALLOWED = $(TOP_RUN_ALLOWED) $(REPAIR_ALLOWED)
+TOP_CTS_CHECKS     = placement power_grid clocked timed limits
+TOP_ROUTE_CHECKS   = placement power_grid clocked timed routed route_violations antennas
+TOP_FINAL_CHECKS   = clocked timed
