@@ -111,6 +111,57 @@ $(SLICE_CTS)/pre_slice.odb: $(SLICE_CTS)/inputs.md5
 	  $(call run_layout,$(FLOW_DIR)/cts.tcl,$(SLICE_LOGS)/6_cts.log,$(CTS_RUN_CHECKS),$(REPAIR_ALLOWED))
 
 # ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+SLICE_ROUTE_SCRIPTS := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/route.tcl
+
+$(SLICE_ROUTE)/inputs.md5: $(SLICE_CTS)/pre_slice.odb FORCE
+	$(call stamp,$@,$(SLICE_CTS)/pre_slice.odb $(SDC_FILE) $(SLICE_ROUTE_SCRIPTS) flow/pre_slice/config.mk tools/hooks/stage.tcl,$(ROUTE_RUN_CHECKS) $(REPAIR_CORNERS))
+
+$(SLICE_ROUTE)/pre_slice.odb: $(SLICE_ROUTE)/inputs.md5
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	RESULTS_DIR=$(SLICE_ROUTE) REPORTS_DIR=$(SLICE_REPORTS) CTS_ODB=$(SLICE_CTS)/pre_slice.odb CORNERS="$(REPAIR_CORNERS)" \
+	  $(call run_layout,$(FLOW_DIR)/route.tcl,$(SLICE_LOGS)/7_route.log,$(ROUTE_RUN_CHECKS),$(ROUTE_ALLOWED))
+
+$(SLICE_ROUTE)/pre_slice.def $(SLICE_ROUTE)/pre_slice.v: $(SLICE_ROUTE)/pre_slice.odb
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics, views and GDS
+# ----------------------------------------------------------------------------
+SLICE_FINAL_SCRIPTS := $(FLOW_DIR)/read_kit.tcl $(FLOW_DIR)/final.tcl
+SLICE_FINAL_VIEWS   := $(SLICE_FINAL)/pre_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/pre_slice_$(corner).lib)
+
+slice-final: $(SLICE_FINAL)/pre_slice.def $(SLICE_FINAL)/pre_slice.v $(SLICE_FINAL)/pre_slice.gds $(SLICE_FINAL_VIEWS)
+
+$(SLICE_FINAL)/inputs.md5: $(SLICE_ROUTE)/pre_slice.odb FORCE
+	$(call stamp,$@,$(SLICE_ROUTE)/pre_slice.odb $(SDC_FILE) $(SLICE_FINAL_SCRIPTS) flow/pre_slice/config.mk tools/hooks/stage.tcl,$(FINAL_RUN_CHECKS))
+
+$(SLICE_FINAL)/pre_slice.odb: $(SLICE_FINAL)/inputs.md5
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	RESULTS_DIR=$(SLICE_FINAL) REPORTS_DIR=$(SLICE_REPORTS) ROUTE_ODB=$(SLICE_ROUTE)/pre_slice.odb FINAL_VIEW=layout \
+	  $(call run_layout,$(FLOW_DIR)/final.tcl,$(SLICE_LOGS)/8_final.log,$(FINAL_RUN_CHECKS),$(FINAL_ALLOWED))
+
+$(SLICE_FINAL)/pre_slice.def $(SLICE_FINAL)/pre_slice.v $(SLICE_FINAL)/pre_slice.lef $(SLICE_FINAL)/pre_slice.spef: $(SLICE_FINAL)/pre_slice.odb
+
+$(SLICE_FINAL)/views.sdc: $(SDC_FILE) $(SLICE_FINAL)/inputs.md5
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_FINAL)/pre_slice_%.lib: $(SLICE_FINAL)/pre_slice.odb $(SLICE_FINAL)/views.sdc
+	RESULTS_DIR=$(SLICE_FINAL) REPORTS_DIR=$(SLICE_REPORTS) FINAL_VIEW=timing CORNER=$* VIEW_SDC=$(SLICE_FINAL)/views.sdc \
+	  $(call run_layout,$(FLOW_DIR)/final.tcl,$(SLICE_LOGS)/8_timing_$*.log,$(VIEW_RUN_CHECKS),$(VIEW_ALLOWED))
+
+# The stream reader takes the LEFs from a run-time copy of the platform's
+# technology file, with absolute paths, so that no via is lost.
+$(SLICE_FINAL)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(SLICE_FINAL)/inputs.md5
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
+
+$(SLICE_FINAL)/pre_slice.gds: $(SLICE_FINAL)/pre_slice.def $(SLICE_FINAL)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(SLICE_FINAL)/pre_slice.def -rd in_files="$(GDS_FILES)" \
+	  -rd tech_file=$(SLICE_FINAL)/klayout.lyt -rd layer_map= -rd seal_file= \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE_LOGS)/8_gds.log
+
+# ----------------------------------------------------------------------------
 # Abstract and timing views
 # ----------------------------------------------------------------------------
 # Each corner is written in a session of its own from constraints without
@@ -183,9 +234,11 @@ model:
 model-test:
 	python3 -m pytest -q model
 
+CI_CORES ?= 12
+
 ci-function:
-	signoff run signoff/galatea_pre.toml --only lock,design,bench --out build/signoff/ci_galatea_pre
-	signoff run signoff/pre_slice.toml --only lock,design,bench --out build/signoff/ci_pre_slice
+	signoff run signoff/galatea_pre.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_galatea_pre
+	signoff run signoff/pre_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_pre_slice
 
 ci-top-early: slice-views top-synth
 	signoff run signoff/galatea_pre.toml --early $(TOP_SYNTH)/galatea_pre.v --out build/signoff/ci_galatea_pre_early

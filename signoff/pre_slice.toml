@@ -50,3 +50,21 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx4f_ASAP7_75t_R"
 load_ff   = 10
+
+# Crossings between ring_clk and clk, all inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "toggle request and acknowledge of the status snapshot handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.holding"]
+to     = ["u_ring_node.snapshot"]
+reason = "snapshot held in clk until the ring side has copied it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.control_sent"]
+to     = ["u_ring_node.control_clk"]
+reason = "CONTROL held in ring_clk and loaded into clk on the synchronized request toggle"

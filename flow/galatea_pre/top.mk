@@ -23,6 +23,13 @@ TOP_CELL_LIBS    := $(foreach vt,$(TOP_VT_TAGS),\
                       $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                       $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                       $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TOP_CELL_LIBS_FF := $(foreach vt,$(TOP_VT_TAGS),\
+                      $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                      $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                      $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                      $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                      $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+TOP_CELL_GDS     := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_TECH_LEF     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
 TOP_SC_LEF       := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 TOP_VT_LEFS      := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -30,9 +37,13 @@ TOP_VT_LEFS      := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 
 # The slice abstract is needed from the floorplan on and its slow timing
 # view from synthesis on. An empty TOP_SLICE_LIB runs the top with untimed
-# slices before the slice flow has written its views.
-TOP_SLICE_LEF    ?= build/pre_slice/pre_slice.lef
-TOP_SLICE_LIB    ?= build/pre_slice/pre_slice_ss.lib
+# slices before the slice flow has written its views. The routed slice's
+# views replace the placement views as soon as they exist.
+TOP_SLICE_DIR    := $(if $(wildcard build/pre_slice/final/pre_slice.lef),build/pre_slice/final,build/pre_slice)
+TOP_SLICE_LEF    ?= $(TOP_SLICE_DIR)/pre_slice.lef
+TOP_SLICE_LIB    ?= $(TOP_SLICE_DIR)/pre_slice_ss.lib
+TOP_SLICE_LIB_FF ?= $(TOP_SLICE_DIR)/pre_slice_ff.lib
+TOP_SLICE_GDS    := build/pre_slice/final/pre_slice.gds
 
 # The spine's hierarchy, and of the slice only the file that declares the
 # black box, so that work on the slice's units never stops the top.
@@ -61,12 +72,20 @@ top_env = DESIGN_NAME=galatea_pre \
           RESULTS_DIR=$(TOP_RESULTS) \
           REPORTS_DIR=$(TOP_REPORTS)
 
-.PHONY: top-synth top-floorplan top-place top-picture top-early clean-top
+# From the clock tree on, the slow and the fast corner are loaded together.
+top_corner_env = CORNERS="ss ff" \
+                 SS_LIB_FILES="$(TOP_CELL_LIBS) $(TOP_SLICE_LIB)" \
+                 FF_LIB_FILES="$(TOP_CELL_LIBS_FF) $(TOP_SLICE_LIB_FF)"
+
+.PHONY: top-synth top-floorplan top-place top-picture top-early top-cts top-route top-final clean-top
 
 top-synth:     $(TOP_SYNTH)/galatea_pre.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_RESULTS)/3_place.def
 top-picture:   $(TOP_REPORTS)/placed.png
+top-cts:       $(TOP_RESULTS)/4_cts.def
+top-route:     $(TOP_RESULTS)/5_route.def
+top-final:     $(TOP)/final/galatea_pre.def $(if $(wildcard $(TOP_SLICE_GDS)),$(TOP)/final/galatea_pre.gds)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -110,6 +129,66 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/place.md5 $(TOP_RESULTS)/2_floorplan.
 	$(top_env) $(call run_layout,$(TOP_FLOW)/place.tcl,$(TOP_LOGS)/3_place.log,$(TOP_PLACE_CHECKS),$(TOP_RUN_ALLOWED))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------------
+TOP_CTS_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/corners.tcl \
+                   $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/clock_report.tcl
+
+$(TOP_RESULTS)/cts.md5: FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CTS_SCRIPTS) tools/hooks/stage.tcl,$(TOP_CTS_CHECKS))
+
+$(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/cts.md5 $(TOP_RESULTS)/3_place.def
+	$(top_env) $(top_corner_env) \
+	  $(call run_layout,$(TOP_FLOW)/cts.tcl,$(TOP_LOGS)/4_cts.log,$(TOP_CTS_CHECKS),$(TOP_REPAIR_ALLOWED))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_cts.def
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+TOP_ROUTE_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/corners.tcl \
+                     $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl
+
+$(TOP_RESULTS)/route.md5: FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_ROUTE_SCRIPTS) tools/hooks/stage.tcl,$(TOP_ROUTE_CHECKS))
+
+$(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/route.md5 $(TOP_RESULTS)/4_cts.def
+	$(top_env) $(top_corner_env) \
+	  $(call run_layout,$(TOP_FLOW)/route.tcl,$(TOP_LOGS)/5_route.log,$(TOP_ROUTE_CHECKS),$(TOP_REPAIR_ALLOWED))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.def
+
+# ----------------------------------------------------------------------------
+# Final layout, netlist and GDS
+# ----------------------------------------------------------------------------
+TOP_FINAL         := $(TOP)/final
+TOP_FINAL_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/corners.tcl \
+                     $(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock_report.tcl
+
+$(TOP_FINAL)/final.md5: FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_FINAL_SCRIPTS) tools/hooks/stage.tcl,$(TOP_FINAL_CHECKS))
+
+$(TOP_FINAL)/galatea_pre.def: $(TOP_FINAL)/final.md5 $(TOP_RESULTS)/5_route.def
+	@mkdir -p $(TOP_FINAL)
+	$(top_env) $(top_corner_env) FINAL_DIR=$(TOP_FINAL) RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
+	  $(call run_layout,$(TOP_FLOW)/final.tcl,$(TOP_LOGS)/6_final.log,$(TOP_FINAL_CHECKS),$(TOP_REPAIR_ALLOWED))
+
+$(TOP_FINAL)/galatea_pre.v: $(TOP_FINAL)/galatea_pre.def
+
+# The kit's cells and the routed slice are merged into the DEF's layout.
+# The stream reader takes the LEFs, the slice's among them, from a run-time
+# copy of the platform's technology file with absolute paths, so that no
+# via is lost.
+$(TOP_FINAL)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_FINAL)/final.md5
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_VT_LEFS) $(TOP_SLICE_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
+
+$(TOP_FINAL)/galatea_pre.gds: $(TOP_FINAL)/galatea_pre.def $(TOP_FINAL)/klayout.lyt $(TOP_SLICE_GDS)
+	klayout -zz -rd design_name=galatea_pre -rd in_def=$< \
+	  -rd in_files="$(TOP_CELL_GDS) $(TOP_SLICE_GDS)" \
+	  -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd layer_map= -rd seal_file= \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Picture and early sign-off

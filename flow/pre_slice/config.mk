@@ -99,3 +99,37 @@ export PLACE_DENSITY      = 0.62
 export PLACE_SEED         = 1
 export INPUT_PORT_BUFFER  = BUFx2_ASAP7_75t_R
 export OUTPUT_PORT_BUFFER = BUFx6f_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Repair sees setup at SS and hold at FF in one session.
+REPAIR_CORNERS                  = SS FF
+export SRAM_CLOCK_PIN           = clk
+export CTS_WIRE_LAYER           = M5
+export CTS_BUF_LIST             = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUF             = BUFx16f_ASAP7_75t_SL
+export CTS_MAX_SKEW             = 50
+export SETUP_SLACK_MARGIN       = 0
+export HOLD_SLACK_MARGIN        = 10
+export HOLD_MAX_BUFFER_PERCENT  = 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_CLOCK_ROUTING_LAYER      = M4
+export ROUTING_LAYER_ADJUSTMENT     = 0.25
+export DETAILED_ROUTE_END_ITERATION = 64
+export DETAILED_ROUTE_TIME_LIMIT    = 2400
+# Each threshold voltage has its own implant, so each needs its own fillers.
+export FILL_CELLS                   = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Final views and GDS
+# ----------------------------------------------------------------------------
+export RCX_RULES                    = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH_FILE                   = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES                           = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit ships no layout of the SRAM, which stays an empty cell that the
+# sign-off decks treat as a black box.
+GDS_ALLOW_EMPTY                     = $(SRAM_NAME)

@@ -1,0 +1,130 @@
+# ============================================================================
+# cts.tcl : H-tree, station trees, timing repair at both corners
+# ============================================================================
+
+source flow/galatea_pre/corners.tcl
+source flow/galatea_pre/clock_report.tcl
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# The platform prices clock wires at the lower layers' resistance, and the
+# local trees are routed on M5 and above.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# H-tree
+# ----------------------------------------------------------------------------
+source flow/galatea_pre/htree.tcl
+detailed_placement
+
+create_ndr -name $htree_rule -width $htree_width -spacing $htree_spacing
+foreach net $htree_nets {
+    assign_ndr -ndr $htree_rule -net [$net getName]
+}
+foreach inst $htree_buffers {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap net $htree_nets {get_nets [$net getName]}]
+set_dont_touch [lmap inst $htree_buffers {get_cells [$inst getName]}]
+
+# ----------------------------------------------------------------------------
+# Station and ring_clk trees
+# ----------------------------------------------------------------------------
+set tree_nets [concat [lmap net [concat $htree_roots $htree_gated] {$net getName}] ring_clk]
+clock_tree_synthesis \
+    -clk_nets $tree_nets \
+    -buf_list $tree_buffers \
+    -root_buf $tree_root_buffer \
+    -max_skew $tree_max_skew
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Stations balanced to the slices
+# ----------------------------------------------------------------------------
+# Delay buffers go in at the root of a station's tree, ahead of its loads
+# because the H-tree buffer that drives it is under dont_touch, until its
+# registers are clocked with the slice registers of its row at SS.
+set station_pins [station_clock_pins]
+set file [open $reports/cts_station_legs.txt w]
+puts $file [format "%-14s %6s %9s %9s %9s" station stages target before after]
+dict for {station root} $station_roots {
+    set pins   [dict get $station_pins $station]
+    set target [row_register_arrival [station_row $station] ss]
+    set before [mean_arrival $pins ss]
+    set arrival $before
+    set stages 0
+    set driver [lindex [lsearch -all -inline -not [lmap iterm [$root getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ""] 0]
+    lassign [$driver getLocation] driver_x driver_y
+    while {$target - $arrival > $leg_tolerance && $stages < $leg_max_stages} {
+        set loads [lmap iterm [$root getITerms] {
+            expr {[$iterm isInputSignal] ? [get_pins [$iterm getName]] : [continue]}}]
+        insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+            -buffer_name delay_$station -net_name clk_delay_$station \
+            -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins ss]
+        incr stages
+    }
+    puts $file [format "%-14s %6d %9.1f %9.1f %9.1f" $station $stages $target $before $arrival]
+}
+close $file
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets against the tree
+# ----------------------------------------------------------------------------
+# The constraints count the port delays from the mean register arrival once
+# the tree stands, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_clock_report $reports/cts_clock.txt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports at both corners
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+write_clock_report $reports/cts_clock_repaired.txt
+
+report_worst_slack -max -digits 1         > $reports/cts_timing.rpt
+report_tns -max -digits 1                 >> $reports/cts_timing.rpt
+report_worst_slack -min -digits 1         >> $reports/cts_timing.rpt
+report_tns -min -digits 1                 >> $reports/cts_timing.rpt
+report_design_area                        >> $reports/cts_timing.rpt
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    report_checks -path_delay min_max -scene $scene -format end \
+        -group_path_count 5               > $reports/cts_ends_$scene.rpt
+}
+report_checks -path_delay max -scene ss -group_path_count 10 -fields {slew cap fanout} \
+    -format full_clock_expanded -digits 1 > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -scene ff -group_path_count 10 -digits 1 \
+    -format full_clock_expanded           > $reports/cts_hold_paths.rpt
+report_clock_skew                         > $reports/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                          > $reports/cts_electrical.rpt
+
+write_db  $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
