@@ -26,6 +26,18 @@ The table lists the runs in the order they were made.
    6, galatea_pre, "J order one-hot, merges a cycle ahead", placement, -71.8, -102.5, -5.1, n/a, n/a, "122,927 (die)", "Placement timing of the slice and top"
    7, galatea_pre, "select copies (placement moved)", placement, -126.4, "-8,009.9", -5.0, n/a, n/a, "122,835 (die)", "Placement timing of the slice and top"
    8, galatea_pre, "foot egress through a clock gate", placement, +31.8, 0, -5.4, n/a, n/a, "122,923 (die)", "Placement timing of the slice and top"
+   9, galatea_pre, "H-tree, placement-stage slice views", clock tree, n/a, n/a, n/a, n/a, n/a, n/a, "Top level: H-tree, clock trees and first routing"
+   10, galatea_pre, "interim slice views, gates on station trees", clock tree, n/a, n/a, -229.5, n/a, n/a, n/a, "Top level: H-tree, clock trees and first routing"
+   11, galatea_pre, "gates on own roots, legs up to 170 um", clock tree, +19.7, 0, +9.9, n/a, n/a, "123,407 (die)", "Top level: H-tree, clock trees and first routing"
+   12, galatea_pre, "supplies of new cells connected", global route, +11.6, 0, +9.8, "fails, peak 1731%", n/a, "123,462 (die)", "Top level: H-tree, clock trees and first routing"
+   13, galatea_pre, "tree buffers join station groups", global route, +15.3, 0, +9.3, "fails, peak 1670%", n/a, "123,539 (die)", "Top level: H-tree, clock trees and first routing"
+   14, galatea_pre, "taps inside spine rows", global route, +28.0, 0, +9.3, "fails, peak 1695%", n/a, "123,547 (die)", "Top level: H-tree, clock trees and first routing"
+   15, galatea_pre, "final slice views", global route, +26.5, 0, +10.1, "fails, peak 1703%", n/a, "123,539 (die)", "Top level: H-tree, clock trees and first routing"
+   16, pre_slice, "first clock tree, SRAMs on one net", clock tree, -76.4, "-27,242", -165.5, n/a, n/a, n/a, "Slice: first complete layout"
+   17, pre_slice, "SRAM pins on leaf-buffer inputs", clock tree, +17.9, 0, +9.9, n/a, n/a, "7,792", "Slice: first complete layout"
+   18, pre_slice, "first routed layout", "routed, extracted", +15.7, 0, +8.9, 0, 0, "7,859", "Slice: first complete layout"
 
 Overflow and DRC are n/a until global and detailed routing are run. Hold
-at the top is with ideal clocks, before any repair.
+before the clock tree is with ideal clocks and before any repair; after it,
+hold is at FF. Run 18's whole sign-off run measured +25.0 ps of setup and
++8.0 ps of hold with extracted parasitics.
