@@ -35,14 +35,15 @@ R5   a faulted TRANSMIT or a DROP of a queued     serious    one egress token pe
      slot stops egress                                       or skip marker); such a DROP faults
 R6   ADJUST_META then ADJUST_HEAD past meta       serious    every adjust keeps meta <= data and    ``test=ops``
      breaks meta <= data                                     data + 14 <= end <= 2048
-R7   foot clock latency undefined; F to J hold    moderate   F and J on their own legs of equal     first full layout run
-                                                             length, balanced to the common latency (not yet run)
-R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the slice array's        first full layout run
-     19 to 23.5 ps                                           centre, found from the instances       (not yet run)
-R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps first full layout run
-     buses                                                   target between bank and slice          (not yet run)
-R10  insertion margin without the derate          minor      budgets stated with the 5% derate      first full layout run
-                                                             (330 + 230 ps)                         (not yet run)
+R7   foot clock latency undefined; F to J hold    moderate   F and J on their own legs of equal     run 15: legs of 85.5 um;
+                                                             length, balanced to the common latency gated groups still 120 ps
+                                                                                                    late (open)
+R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the slice array's        run 15: 1.4 ps at SS,
+     19 to 23.5 ps                                           centre, found from the instances       0.9 ps at FF
+R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps run 15: 3 of 12 groups
+     buses                                                   target between bank and slice          within 15 ps (open)
+R10  insertion margin without the derate          minor      budgets stated with the 5% derate      runs 15 and 18: 702 ps at
+                                                             (330 + 230 ps)                         the top (open)
 ==== ============================================ ========== ====================================== ==========================
 
 2 Second review
