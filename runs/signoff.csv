@@ -1,0 +1,16 @@
+name,figure,value
+pre_slice,bench_cycles,2651
+pre_slice,bench_throughput_gbps,256.5
+pre_slice,cell_area_um2,4984.09
+pre_slice,core_area_um2,13809.7
+pre_slice,die_area_um2,14626
+pre_slice,excepted_endpoints,400
+pre_slice,exceptions,12
+pre_slice,hold_slack_ns,0.008045
+pre_slice,max_delays_ns,2.889
+pre_slice,period_ns,0.889
+pre_slice,power_mw,30.4012
+pre_slice,setup_slack_ns,0.024975
+pre_slice,synth_cells,25616
+pre_slice,timed_endpoints,30166
+pre_slice,wire_length_um,234186
