@@ -280,8 +280,8 @@ scan-shift-selftest: $(SLICE_PLACE)/pre_slice.v
 .PHONY: xcheck xcheck-selftest
 
 xcheck:
-	tools/poppy_xcheck.sh
+	tools/four_state_check.sh
 
 # An unknown op_valid must make the check fail
 xcheck-selftest:
-	! tools/poppy_xcheck.sh +op_valid_unknown
+	! tools/four_state_check.sh +op_valid_unknown

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# poppy_xcheck.sh : four-state run for unknown control outputs
+# four_state_check.sh : four-state run for unknown control outputs
 # ============================================================================
 
 set -u
