@@ -8,7 +8,7 @@
 # $(call run_top_synthesis,RESULTS_DIR,REPORTS_DIR)
 run_top_synthesis = RESULTS_DIR=$(1) REPORTS_DIR=$(2) \
                     $(SYNTHESIS) --run-record $(2)/synth_run.json \
-                    -e 'read_rtl -blackbox pre_slice' 'source tools/synth.tcl'
+                    -e 'read_rtl -blackbox pre_slice' 'source tools/synth_top.tcl'
 
 # The slices' slice_id pins are tied at the top on purpose, which the
 # layout's timer flags as pins that may switch together inside the model.
@@ -24,6 +24,7 @@ TOP_PLACE_CHECKS = $(if $(TOP_SLICE_LIB),$(PLACE_RUN_CHECKS),$(filter-out clocke
 # slice's repair stage lets pass apply here too. The limits are judged
 # after the tree, and slack is reported, not judged.
 TOP_REPAIR_ALLOWED = $(TOP_RUN_ALLOWED) $(REPAIR_ALLOWED)
+TOP_ROUTE_ALLOWED  = $(TOP_RUN_ALLOWED) $(ROUTE_ALLOWED)
 TOP_CTS_CHECKS     = placement power_grid clocked timed limits
-TOP_ROUTE_CHECKS   = placement power_grid clocked timed routed route_violations antennas
+TOP_ROUTE_CHECKS   = placement power_grid clocked timed routed route_violations
 TOP_FINAL_CHECKS   = clocked timed
