@@ -51,32 +51,98 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Stations balanced to the slices
 # ----------------------------------------------------------------------------
-# Delay buffers go in at the root of a station's tree, ahead of its loads
-# because the H-tree buffer that drives it is under dont_touch, until its
-# registers are clocked with the slice registers of its row at SS.
-set station_pins [station_clock_pins]
-set file [open $reports/cts_station_legs.txt w]
-puts $file [format "%-14s %6s %9s %9s %9s" station stages target before after]
-dict for {station root} $station_roots {
-    set pins   [dict get $station_pins $station]
-    set target [row_register_arrival [station_row $station] ss]
-    set before [mean_arrival $pins ss]
-    set arrival $before
+# Delay buffers go in ahead of a tree's loads, because the H-tree buffer
+# that drives it is under dont_touch, until the registers' mean arrival at
+# SS is within the tolerance of the target. A station's registers and each
+# of its gates are padded on their own, since the gates' trees differ in
+# depth. Each buffer joins the group of the station region that it stands
+# in, or the legalizer would push it out of the region.
+proc pad_clock {name loads pins target location} {
+    regsub -all {[^A-Za-z0-9_]+} $name _ name
+    set arrival [mean_arrival $pins ss]
     set stages 0
-    set driver [lindex [lsearch -all -inline -not [lmap iterm [$root getITerms] {
-        expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ""] 0]
-    lassign [$driver getLocation] driver_x driver_y
-    while {$target - $arrival > $leg_tolerance && $stages < $leg_max_stages} {
-        set loads [lmap iterm [$root getITerms] {
-            expr {[$iterm isInputSignal] ? [get_pins [$iterm getName]] : [continue]}}]
-        insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
-            -buffer_name delay_$station -net_name clk_delay_$station \
-            -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+    while {$target - $arrival > $::leg_tolerance && $stages < $::leg_max_stages} {
+        insert_buffer -buffer_cell $::delay_buffer -load_pins $loads \
+            -buffer_name delay_$name -net_name clk_delay_$name -location $location
+        station_group [load_driver [lindex $loads 0]] $location
         estimate_parasitics -placement
         set arrival [mean_arrival $pins ss]
         incr stages
     }
-    puts $file [format "%-14s %6d %9.1f %9.1f %9.1f" $station $stages $target $before $arrival]
+    list $stages $arrival
+}
+
+# The new buffer ahead of a load pin
+proc load_driver {pin} {
+    set name  [get_full_name $pin]
+    set slash [string last / $name]
+    set inst  [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            return [$driver getInst]
+        }
+    }
+}
+
+proc input_pins {net} {
+    lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? [get_pins [string map {/ \\/} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] : [continue]}
+    }
+}
+
+proc location_of {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# Register clock pins below a clock gate, through the tree's buffers
+proc gate_register_pins {gate} {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set pins {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend pins [get_pins [string map {/ \\/} [$inst getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+set station_pins [station_clock_pins]
+set file [open $reports/cts_station_legs.txt w]
+puts $file [format "%-40s %6s %9s %9s %9s" group stages target before after]
+dict for {group root} $station_roots {
+    set target [row_register_arrival [station_row $group] ss]
+    if {![string match *_gates $group]} {
+        set driver [lindex [lsearch -all -inline -not [lmap iterm [$root getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ""] 0]
+        set pins   [dict get $station_pins $group]
+        set before [mean_arrival $pins ss]
+        lassign [pad_clock $group [input_pins $root] $pins $target [location_of $driver]] stages after
+        puts $file [format "%-40s %6d %9.1f %9.1f %9.1f" $group $stages $target $before $after]
+        continue
+    }
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set gate   [$iterm getInst]
+        set pins   [gate_register_pins $gate]
+        set before [mean_arrival $pins ss]
+        set clock  [get_pins [string map {/ \\/} [$gate getName]]/CLK]
+        lassign [pad_clock [$gate getName] [list $clock] $pins $target [location_of $gate]] stages after
+        puts $file [format "%-40s %6d %9.1f %9.1f %9.1f" [$gate getName] $stages $target $before $after]
+    }
 }
 close $file
 detailed_placement

@@ -128,6 +128,7 @@ foreach iterm [$clock_net getITerms] {
         set station foot
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $station_gate_cell]
         dict lappend station_sinks ${station}_gates $iterm
         foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
             dict set gated_registers [string map {\\ {}} [[$gated getInst] getName]] $station
@@ -191,11 +192,12 @@ dict for {number iterm} $slice_clock_pins {
 # ----------------------------------------------------------------------------
 # Row banks, F and J
 # ----------------------------------------------------------------------------
-# Each bank's tree starts at its row's centre. F and J share one buffer
-# there in row 0 and hang on legs of equal length, down to the foot and up
-# towards J, so that both reach the slice latency with the same padding.
-# A station's registers and its gates each start from a buffer of their
-# own at the end of the station's leg.
+# Each bank's tree starts at its row's centre. F and J hang on legs from the
+# centre of the array, as the rows do, so that their latency is made of the
+# same wires and buffers and tracks the banks' at every corner: F's leg runs
+# down the spine to the foot, J's to the channel above row 0. Padding then
+# makes up the rest. A station's registers and its gates each start from a
+# buffer of their own.
 proc station_buffers {station point input} {
     foreach group [list $station ${station}_gates] {
         if {[dict exists $::station_sinks $group]} {
@@ -209,14 +211,13 @@ for {set row 0} {$row < $row_count} {incr row} {
     station_buffers bank_$row $row_point($row) $row_net($row)
 }
 
-set station_net  [tree_buffer stations $leg_buffer $row_point(0) $row_net(0)]
 set lowest_slice [tcl::mathfunc::min {*}[lmap inst [dict values $slices] {[$inst getBBox] yMin}]]
-set foot_y       [expr {$lowest_slice / 2.0 / $dbu}]
-set leg_length   [expr {[lindex $row_point(0) 1] - $foot_y}]
-set foot_point   [list $spine_x $foot_y]
-set mid_point    [list $spine_x [expr {[lindex $row_point(0) 1] + $leg_length}]]
-station_buffers foot $foot_point [tree_leg foot_leg $leg_buffer $row_point(0) $foot_point $station_net]
-station_buffers mid  $mid_point  [tree_leg mid_leg  $leg_buffer $row_point(0) $mid_point  $station_net]
+set row_0_top    [[dict get $slices 0] getBBox]
+set row_1_bottom [[dict get $slices 2] getBBox]
+set foot_point   [list $spine_x [expr {$lowest_slice / 2.0 / $dbu}]]
+set mid_point    [list $spine_x [expr {([$row_0_top yMax] + [$row_1_bottom yMin]) / 2.0 / $dbu}]]
+station_buffers foot $foot_point [tree_leg foot_leg $row_buffer $array_point $foot_point $array_net]
+station_buffers mid  $mid_point  [tree_leg mid_leg  $row_buffer $array_point $mid_point  $array_net]
 
 # The roots belong to the tree builder and the gate nets to the padding
 # below, so neither carries the H-tree's rule or its dont_touch.
@@ -234,5 +235,5 @@ dict for {group root} $station_roots {
     }
 }
 
-puts [format "H-tree: %d buffers, %d nets, %d station roots, %d gated nets, legs of F and J %.1f um" \
-          [llength $htree_buffers] [llength $htree_nets] [llength $htree_roots] [llength $htree_gated] $leg_length]
+puts [format "H-tree: %d buffers, %d nets, %d station roots, %d gated nets" \
+          [llength $htree_buffers] [llength $htree_nets] [llength $htree_roots] [llength $htree_gated]]

@@ -15,7 +15,7 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_io
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed -skip_io
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -34,7 +34,7 @@ set slice_grid_y      0.192
 # ----------------------------------------------------------------------------
 # Heights of the regions in the spine column
 set row_bank_height  80.0
-set mid_height       56.0
+set mid_height       64.0
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -14,12 +14,18 @@ set tap_buffer       BUFx16f_ASAP7_75t_R
 set leg_buffer       BUFx6f_ASAP7_75t_R
 set delay_buffer     BUFx4f_ASAP7_75t_R
 
+# The stations' clock gates drive trees of about 270 registers, which the
+# smallest gate of the RTL's wrapper delays by 60 to 100 ps at SS.
+set station_gate_cell ICGx4_ASAP7_75t_R
+
 # No H-tree wire runs further than this without a buffer
 set max_leg          170.0
 
-# Double width and spacing on every H-tree net
-set htree_rule       htree_2w2s
-set htree_width      *2
+# Double spacing on every H-tree net. The router tapers wider clock wires
+# back to the least width, because the kit's vias under them can't be as
+# wide, so the rule leaves the width alone.
+set htree_rule       htree_2s
+set htree_width      *1
 set htree_spacing    *2
 
 # Clock latency inside the slice while its timing view has none (placement
@@ -35,8 +41,8 @@ set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_max_skew    15
 
 # Row banks, F and J are padded with delay buffers until their registers
-# are clocked within this of the slices' registers
-set leg_tolerance    6.0
+# are clocked within this of the slices' registers, about half a buffer
+set leg_tolerance    12.0
 set leg_max_stages   24
 
 # ----------------------------------------------------------------------------

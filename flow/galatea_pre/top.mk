@@ -54,9 +54,15 @@ TOP_VERILOG      := $(addprefix rtl/,galatea_pre.sv pre_spine.sv pre_foot_statio
 TOP_SDC          := constraints/galatea_pre_func.sdc
 TOP_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The stations stay modules in synthesis, and every cell is named by its
+# station's path, so that each station's region holds all of its logic.
+TOP_KEEP_MODULES := pre_sync pre_foot_station pre_mid_station pre_row_bank
+
 # Every step runs in the same environment, whatever the slice flow exports.
+# The thread count is pinned, so that a run repeats exactly.
+TOP_CORES        := 8
 top_env = DESIGN_NAME=galatea_pre \
-          NUM_CORES=4 \
+          NUM_CORES=$(TOP_CORES) \
           TECH_LEF=$(TOP_TECH_LEF) \
           SC_LEF=$(TOP_SC_LEF) \
           ADDITIONAL_LEFS="$(TOP_VT_LEFS) $(TOP_SLICE_LEF)" \
@@ -91,14 +97,14 @@ top-final:     $(TOP)/final/galatea_pre.def $(if $(wildcard $(TOP_SLICE_GDS)),$(
 # Synthesis
 # ----------------------------------------------------------------------------
 $(TOP_SYNTH)/inputs.md5: FORCE $(TOP_SLICE_LIB)
-	$(call stamp,$@,$(TOP_VERILOG) $(TOP_SDC) $(TOP_SLICE_LIB) tools/synth.tcl tools/tools_top.mk,$(TOP_CELL_LIBS) $(TOP_SLICE_LIB) $(TOP_DONT_USE))
+	$(call stamp,$@,$(TOP_VERILOG) $(TOP_SDC) $(TOP_SLICE_LIB) tools/synth.tcl tools/synth_top.tcl tools/tools_top.mk,$(TOP_CELL_LIBS) $(TOP_SLICE_LIB) $(TOP_DONT_USE) $(TOP_KEEP_MODULES))
 
 $(TOP_SYNTH)/galatea_pre.v: $(TOP_SYNTH)/inputs.md5 $(TOP_SLICE_LIB)
 	@mkdir -p $(TOP_SYNTH) $(TOP_REPORTS) $(TOP_LOGS)
 	rm -rf $(TOP_SYNTH)/stages
 	$(top_env) LIB_FILES="$(TOP_CELL_LIBS) $(TOP_SLICE_LIB)" ADDITIONAL_LEFS="$(TOP_VT_LEFS)" \
 	  VERILOG_FILES="$(TOP_VERILOG)" VERILOG_TOP_PARAMS= DONT_USE_CELLS="$(TOP_DONT_USE)" \
-	  SYNTH_KEEP_MODULES=pre_sync \
+	  SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	  $(call run_top_synthesis,$(TOP_SYNTH),$(TOP_REPORTS)) 2>&1 | tee $(TOP_LOGS)/1_synth.log
 	python3 flow/common/cell_counts.py $@ | tee $(TOP_REPORTS)/synth_counts.txt
 
@@ -156,7 +162,7 @@ $(TOP_RESULTS)/route.md5: FORCE
 
 $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/route.md5 $(TOP_RESULTS)/4_cts.def
 	$(top_env) $(top_corner_env) \
-	  $(call run_layout,$(TOP_FLOW)/route.tcl,$(TOP_LOGS)/5_route.log,$(TOP_ROUTE_CHECKS),$(TOP_REPAIR_ALLOWED))
+	  $(call run_layout,$(TOP_FLOW)/route.tcl,$(TOP_LOGS)/5_route.log,$(TOP_ROUTE_CHECKS),$(TOP_ROUTE_ALLOWED))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.def
 
