@@ -285,3 +285,8 @@ xcheck:
 # An unknown op_valid must make the check fail
 xcheck-selftest:
 	! tools/four_state_check.sh +op_valid_unknown
+
+# ============================================================================
+# Own measurements of the layout targets
+# ============================================================================
+include scripts/targets/targets.mk

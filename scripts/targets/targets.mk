@@ -1,0 +1,131 @@
+# ============================================================================
+# targets.mk : own measurements of the layout targets, by level
+# ============================================================================
+
+include tools/targets.mk
+
+.PHONY: targets targets-selftest
+
+TARGETS_LEVEL ?= pre_slice
+TARGETS_RUN   ?=
+TARGETS_ROOT  := build/targets
+TARGETS_DIR   := $(TARGETS_ROOT)/$(TARGETS_LEVEL)
+TARGET_SCRIPTS := scripts/targets
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Each may be set on the command line to measure another run. A top that is
+# only placed is named by TARGET_TOP_DB and timed with estimated wires.
+TARGET_SLICE_FINAL ?= build/pre_slice/final
+TARGET_SLICE_IR    ?= build/signoff/pre_slice/ir
+TARGET_TOP_FINAL   ?= build/galatea_pre/final
+TARGET_TOP_DB      ?=
+TARGET_TOP_DEF     ?= $(TARGET_TOP_FINAL)/galatea_pre.def
+TARGET_TOP_IR      ?= build/signoff/galatea_pre/ir
+
+TARGET_SLICE_LEF   := $(TARGET_SLICE_FINAL)/pre_slice.lef
+TARGET_SLICE_DEF   := $(TARGET_SLICE_FINAL)/pre_slice.def
+TARGET_KIT_LEFS    := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# ----------------------------------------------------------------------------
+# Clock arrivals, one session a corner
+# ----------------------------------------------------------------------------
+SLICE_ARRIVALS := $(TARGETS_ROOT)/pre_slice/slice_ss.tsv $(TARGETS_ROOT)/pre_slice/slice_ff.tsv
+TOP_ARRIVALS   := $(TARGETS_ROOT)/galatea_pre/top_ss.tsv $(TARGETS_ROOT)/galatea_pre/top_ff.tsv
+
+slice_libs_ss := $(SS_LIB_FILES)
+slice_libs_ff := $(FF_LIB_FILES)
+top_libs_ss   := $(TOP_CELL_LIBS) $(TARGET_SLICE_FINAL)/pre_slice_ss.lib
+top_libs_ff   := $(TOP_CELL_LIBS_FF) $(TARGET_SLICE_FINAL)/pre_slice_ff.lib
+
+# The stamps hold the sums of the inputs, so that measuring another run
+# redoes the arrivals whatever the dates of its files.
+$(TARGETS_ROOT)/pre_slice/inputs.md5: FORCE
+	$(call stamp,$@,$(TARGET_SLICE_FINAL)/pre_slice.v $(TARGET_SLICE_FINAL)/pre_slice.spef \
+	  constraints/pre_slice_func.sdc $(TARGET_SCRIPTS)/clock_arrivals.tcl,$(SS_LIB_FILES) $(FF_LIB_FILES))
+
+$(TARGETS_ROOT)/galatea_pre/inputs.md5: FORCE
+	$(call stamp,$@,$(if $(TARGET_TOP_DB),$(TARGET_TOP_DB),$(TARGET_TOP_FINAL)/galatea_pre.v $(TARGET_TOP_FINAL)/galatea_pre.spef) \
+	  $(TARGET_SLICE_FINAL)/pre_slice_ss.lib $(TARGET_SLICE_FINAL)/pre_slice_ff.lib constraints/galatea_pre_func.sdc \
+	  $(TARGET_SCRIPTS)/clock_arrivals.tcl $(TARGET_SCRIPTS)/top_estimate_rc.tcl,$(TOP_CELL_LIBS) $(TOP_CELL_LIBS_FF))
+
+$(TARGETS_ROOT)/pre_slice/slice_%.tsv: $(TARGETS_ROOT)/pre_slice/inputs.md5
+	@mkdir -p $(dir $@)
+	DESIGN_NAME=pre_slice CORNER=$* ARRIVALS_FILE=$@ SDC_FILE=constraints/pre_slice_func.sdc \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" LIB_FILES="$(slice_libs_$*)" \
+	  NETLIST=$(TARGET_SLICE_FINAL)/pre_slice.v PARASITICS=$(TARGET_SLICE_FINAL)/pre_slice.spef \
+	  $(call run_timer,$(TARGET_SCRIPTS)/clock_arrivals.tcl,$(@:.tsv=.log))
+
+top_design = $(if $(TARGET_TOP_DB),\
+               DESIGN_DB=$(TARGET_TOP_DB) PARASITICS=estimate SET_RC_TCL=$(TOP_PLATFORM)/setRC.tcl \
+               RC_SETUP_TCL=$(TARGET_SCRIPTS)/top_estimate_rc.tcl,\
+               TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS="$(TOP_SC_LEF) $(TOP_VT_LEFS) $(TARGET_SLICE_LEF)" \
+               NETLIST=$(TARGET_TOP_FINAL)/galatea_pre.v PARASITICS=$(TARGET_TOP_FINAL)/galatea_pre.spef)
+
+$(TARGETS_ROOT)/galatea_pre/top_%.tsv: $(TARGETS_ROOT)/galatea_pre/inputs.md5
+	@mkdir -p $(dir $@)
+	DESIGN_NAME=galatea_pre CORNER=$* ARRIVALS_FILE=$@ SDC_FILE=constraints/galatea_pre_func.sdc \
+	  LIB_FILES="$(top_libs_$*)" $(top_design) \
+	  $(call run_timer,$(TARGET_SCRIPTS)/clock_arrivals.tcl,$(@:.tsv=.log),$(TIMER_TOP_ALLOWED))
+
+# ----------------------------------------------------------------------------
+# Targets of each level
+# ----------------------------------------------------------------------------
+# Every script runs even when one before it fails, and writes its result
+# line only when it could measure. The table counts a missing line as a
+# failure.
+# $(call target,NAME,RESULT,ARGUMENTS)
+target = -python3 $(TARGET_SCRIPTS)/$(1).py $(3) --run "$(TARGETS_RUN)" --result $(TARGETS_DIR)/$(2).result \
+           2>&1 | tee $(TARGETS_DIR)/$(2).txt
+
+ifeq ($(TARGETS_LEVEL),pre_slice)
+TARGET_ARRIVALS := $(SLICE_ARRIVALS)
+TARGET_RESULTS  := insertion slice_skew hold_buffers slvt_share slice_outline
+define target_runs
+	$(call target,insertion,insertion,--slice $(word 1,$(SLICE_ARRIVALS)))
+	$(call target,slice_skew,slice_skew,$(SLICE_ARRIVALS))
+	$(call target,hold_buffers,hold_buffers,--def $(TARGET_SLICE_DEF) --lef $(TARGET_KIT_LEFS) --level slice)
+	$(call target,slvt_share,slvt_share,--def $(TARGET_SLICE_DEF) --lef $(TARGET_KIT_LEFS) --level slice)
+	$(call target,slice_outline,slice_outline,--def $(TARGET_SLICE_DEF) --lef $(TARGET_KIT_LEFS))
+endef
+else ifeq ($(TARGETS_LEVEL),galatea_pre)
+TARGET_ARRIVALS := $(SLICE_ARRIVALS) $(TOP_ARRIVALS)
+TARGET_RESULTS  := insertion level_skew tap_spread bank_skew hold_buffers slvt_share channels ir_sum
+TOP_LEFS        := $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_VT_LEFS) $(TARGET_SLICE_LEF)
+define target_runs
+	$(call target,insertion,insertion,--slice $(word 1,$(SLICE_ARRIVALS)) --top $(word 1,$(TOP_ARRIVALS)))
+	$(call target,level_skew,level_skew,--top $(TOP_ARRIVALS) --slice $(SLICE_ARRIVALS))
+	$(call target,tap_spread,tap_spread,$(TOP_ARRIVALS))
+	$(call target,bank_skew,bank_skew,--top $(word 1,$(TOP_ARRIVALS)) --slice $(word 1,$(SLICE_ARRIVALS)))
+	$(call target,hold_buffers,hold_buffers,--def $(TARGET_TOP_DEF) --lef $(TOP_LEFS) --level top)
+	$(call target,slvt_share,slvt_share,--def $(TARGET_TOP_DEF) --lef $(TOP_LEFS) --level top)
+	$(call target,channels,channels,--def $(TARGET_TOP_DEF) --lef $(TOP_LEFS))
+	$(call target,ir_sum,ir_sum,--top $(TARGET_TOP_IR) --slice $(TARGET_SLICE_IR))
+endef
+else
+$(error TARGETS_LEVEL is pre_slice or galatea_pre, not $(TARGETS_LEVEL))
+endif
+
+targets:
+	@mkdir -p $(TARGETS_DIR)
+	rm -f $(TARGETS_DIR)/*.result
+	-$(MAKE) -k $(TARGET_ARRIVALS)
+	$(target_runs)
+	python3 $(TARGET_SCRIPTS)/table.py $(foreach name,$(TARGET_RESULTS),$(TARGETS_DIR)/$(name).result) \
+	  | tee $(TARGETS_DIR)/table.txt
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+# Each script must fail once on a bad input. The arrivals session is given a
+# netlist that does not exist.
+targets-selftest:
+	python3 tests/targets_selftest.py
+	@mkdir -p $(TARGETS_ROOT)/selftest
+	! DESIGN_NAME=pre_slice CORNER=ss ARRIVALS_FILE=$(TARGETS_ROOT)/selftest/missing.tsv \
+	  SDC_FILE=constraints/pre_slice_func.sdc TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  LIB_FILES="$(slice_libs_ss)" NETLIST=tests/cases/targets/missing.v PARASITICS=tests/cases/targets/missing.spef \
+	  $(call run_timer,$(TARGET_SCRIPTS)/clock_arrivals.tcl,$(TARGETS_ROOT)/selftest/missing.log) > /dev/null
+	test ! -e $(TARGETS_ROOT)/selftest/missing.tsv
+	@echo "arrivals session refused a missing netlist"
