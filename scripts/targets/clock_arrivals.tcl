@@ -29,6 +29,7 @@ if {[info exists ::env(DESIGN_DEF)]} {
     link_design $design
 }
 
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 

@@ -129,3 +129,50 @@ targets-selftest:
 	  $(call run_timer,$(TARGET_SCRIPTS)/clock_arrivals.tcl,$(TARGETS_ROOT)/selftest/missing.log) > /dev/null
 	test ! -e $(TARGETS_ROOT)/selftest/missing.tsv
 	@echo "arrivals session refused a missing netlist"
+
+# ============================================================================
+# Flat timing across both levels
+# ============================================================================
+# One session for each mode and corner. FLAT_LEVEL=pre_slice times the slice
+# alone. A top named by TARGET_TOP_DB is first written out as a netlist with
+# parasitics estimated from its placement.
+.PHONY: flat-timing
+
+FLAT_LEVEL   ?= galatea_pre
+FLAT_DIR     := build/flat/$(FLAT_LEVEL)
+FLAT_RUNS    := func_ss func_ff shift_ss shift_ff
+flat_libs_ss := $(SS_LIB_FILES)
+flat_libs_ff := $(FF_LIB_FILES)
+
+ifeq ($(FLAT_LEVEL),pre_slice)
+flat_design  = DESIGN_NAME=pre_slice NETLISTS=$(TARGET_SLICE_FINAL)/pre_slice.v \
+               SPEF=$(TARGET_SLICE_FINAL)/pre_slice.spef
+flat_allowed =
+else
+FLAT_TOP_NETLIST := $(if $(TARGET_TOP_DB),$(FLAT_DIR)/estimated.v,$(TARGET_TOP_FINAL)/galatea_pre.v)
+FLAT_TOP_SPEF    := $(if $(TARGET_TOP_DB),$(FLAT_DIR)/estimated.spef,$(TARGET_TOP_FINAL)/galatea_pre.spef)
+flat_design  = DESIGN_NAME=galatea_pre NETLISTS="$(FLAT_TOP_NETLIST) $(TARGET_SLICE_FINAL)/pre_slice.v" \
+               SPEF=$(FLAT_TOP_SPEF) BLOCK_SPEF=$(TARGET_SLICE_FINAL)/pre_slice.spef BLOCK_MASTER=pre_slice
+flat_allowed = $(if $(TARGET_TOP_DB),$(TIMER_ESTIMATE_ALLOWED),$(TIMER_FLAT_ALLOWED))
+endif
+
+$(FLAT_DIR)/estimated.v $(FLAT_DIR)/estimated.spef: $(TARGET_TOP_DB) scripts/estimated_parasitics.tcl
+	@mkdir -p $(FLAT_DIR)
+	DESIGN_DB=$(TARGET_TOP_DB) LIB_FILES="$(top_libs_ss)" SDC_FILE=constraints/galatea_pre_func.sdc \
+	  SET_RC_TCL=$(TOP_PLATFORM)/setRC.tcl RC_SETUP_TCL=$(TARGET_SCRIPTS)/top_estimate_rc.tcl \
+	  SPEF_FILE=$(FLAT_DIR)/estimated.spef NETLIST_FILE=$(FLAT_DIR)/estimated.v \
+	  $(call run_timer,scripts/estimated_parasitics.tcl,$(FLAT_DIR)/estimated.log,$(TIMER_TOP_ALLOWED))
+
+FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
+
+$(FLAT_REPORTS): $(FLAT_DIR)/%.rpt: FORCE $(if $(and $(TARGET_TOP_DB),$(filter galatea_pre,$(FLAT_LEVEL))),$(FLAT_DIR)/estimated.v)
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+flat-timing: $(FLAT_REPORTS)
+	@for run in $(FLAT_RUNS); do sed -n 's/^\(worst\|setup\|hold\)/'"$$run"'  &/p' $(FLAT_DIR)/$$run.rpt; done
+
+# $(call flat_session,MODE,CORNER)
+flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt SDC_FILE=constraints/$(FLAT_LEVEL)_$(1).sdc \
+               LIB_FILES="$(flat_libs_$(2))" $(flat_design) \
+               $(call run_timer,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed)) || { $(timer_finished); }
