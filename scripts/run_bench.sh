@@ -17,6 +17,8 @@ sources=(
   tb/pre_tb_pkg.sv
   tb/models/fakeram_256x64.sv
   tb/models/ICGx1_ASAP7_75t_R.sv
+  tb/models/INVx1_ASAP7_75t_R.sv
+  tb/models/AO22x1_ASAP7_75t_R.sv
   rtl/*.sv
   tb/pre_port_agent.sv
   tb/pre_ring_agent.sv
