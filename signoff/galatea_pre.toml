@@ -15,9 +15,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "pre_slice"
-lef  = "build/pre_slice/pre_slice.lef"
+lef  = "build/pre_slice/final/pre_slice.lef"
 gds  = "build/pre_slice/final/pre_slice.gds"
-lib  = { slow = "build/pre_slice/pre_slice_ss.lib", typical = "build/pre_slice/pre_slice_tt.lib", fast = "build/pre_slice/pre_slice_ff.lib" }
+lib  = { slow = "build/pre_slice/final/pre_slice_ss.lib", typical = "build/pre_slice/final/pre_slice_tt.lib", fast = "build/pre_slice/final/pre_slice_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -52,3 +52,37 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Crossings between ring_clk and clk in the spine's ring node
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_ring_node.request", "u_spine.u_ring_node.acknowledge"]
+reason = "toggle request and acknowledge of the status snapshot handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_ring_node.holding"]
+to     = ["u_spine.u_ring_node.snapshot"]
+reason = "snapshot held in clk until the ring side has copied it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_ring_node.control_sent"]
+to     = ["u_spine.u_ring_node.control_clk"]
+reason = "CONTROL held in ring_clk and loaded into clk on the synchronized request toggle"
+
+# Resets: each raw reset reaches only its synchronizer, whose output resets
+# the domain synchronously (interface specification, section 1.2)
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_spine.u_reset_sync.u_sync.sync_stage1", "u_spine.u_reset_sync.u_sync.sync_stage2"]
+modes  = ["func"]
+reason = "rst_n asserts at any time and is released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_spine.u_ring_reset_sync.u_sync.sync_stage1", "u_spine.u_ring_reset_sync.u_sync.sync_stage2"]
+modes  = ["func"]
+reason = "ring_rst_n asserts at any time and is released through a two-stage synchronizer on ring_clk"
