@@ -30,9 +30,39 @@ proc slice_tree_latency {{scene ss}} {
     return $::slice_tree_budget
 }
 
+# Names of the top's registers behind a clock gate, found through the
+# gates' trees once these are built
+proc find_gated_registers {} {
+    set gated [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match u_slice_* [$inst getName]]} {
+            continue
+        }
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                    lappend nets [[$load findITerm Y] getNet]
+                } else {
+                    dict set gated [string map {\\ {}} [$load getName]] 1
+                }
+            }
+        }
+    }
+    return $gated
+}
+
 # Register clock pins of clk by station, those behind its clock gates
 # apart, slices left out
 proc station_clock_pins {} {
+    if {![info exists ::gated_registers]} {
+        set ::gated_registers [find_gated_registers]
+    }
     set pins [dict create]
     foreach pin [all_registers -clock clk -clock_pins] {
         set name [string map {\\ {}} [get_full_name [$pin instance]]]

@@ -43,7 +43,8 @@ clock_tree_synthesis \
     -clk_nets $tree_nets \
     -buf_list $tree_buffers \
     -root_buf $tree_root_buffer \
-    -max_skew $tree_max_skew
+    -max_skew $tree_max_skew \
+    -max_sink_slew $tree_max_sink_slew
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

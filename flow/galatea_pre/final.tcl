@@ -5,7 +5,7 @@
 source flow/galatea_pre/corners.tcl
 source flow/galatea_pre/clock_report.tcl
 
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -22,6 +22,16 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # ----------------------------------------------------------------------------
 source flow/galatea_pre/scan.tcl
 stitch_top_chains [ord::get_db_block] $::env(REPORTS_DIR)/scan_chains.txt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Each input gets a small buffer at its pin and each output leaves from a
+# strong one, after the chains are stitched, so that the scan ports are
+# buffered too.
+buffer_ports -inputs  -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement

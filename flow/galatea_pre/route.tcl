@@ -32,10 +32,9 @@ report_tns -min -digits 1                 >> $reports/groute_timing.rpt
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
-# The kit's LEF carries no antenna rules, so the check below has nothing
-# to hold the wires to and no diode cell exists to repair with.
+# The kit's technology LEF states no antenna rules and the kit has no
+# diode cell, so there is no antenna check or repair.
 detailed_route -output_drc $reports/route_drc.rpt -or_seed $route_seed
-check_antennas -report_file $reports/route_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -120,12 +120,21 @@ proc stitch_segment {block flops index slice pin} {
         set net [scan_output_net $block $flop]
     }
 
-    # The RTL ties the slice's chain input low; the tie goes once nothing
-    # else reads it.
+    # The RTL ties the slice's chain input low. The segment enters the
+    # slice through an AND with scan_en, so that the pin keeps that value
+    # outside shift and the slice's inputs equal the RTL's in function.
+    set last  [lindex $flops end]
+    set gate  [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_gate_cell] scan_gate_$index]
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block scan_gated_$index]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm Y] connect $gated
     set iterm [[$block findInst $slice] findITerm $pin]
     set tied  [$iterm getNet]
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $gated
     if {$tied eq "NULL" || [llength [$tied getBTerms]] > 0} {
         return
     }

@@ -59,11 +59,13 @@ set rail_width       0.018
 set rail_pitch       0.54
 
 # Straps             width   pitch   offset
+# M8 and M9 carry supply only and run at half the first pitch, because the
+# foot strip's drop was 3.2% on VSS with one M8 strap of each net across it.
 set strap_m5       { 0.120    5.40    0.300 }
 set strap_m6       { 0.288    5.40    0.513 }
 set strap_m7       { 0.544   10.80    2.000 }
-set strap_m8       { 1.600   21.60    5.000 }
-set strap_m9       { 1.600   21.60   10.000 }
+set strap_m8       { 1.600   10.80    2.500 }
+set strap_m9       { 1.600   10.80    5.000 }
 
 # Cut pitches that keep the stacked vias above M6 apart as the rule deck
 # wants
@@ -79,3 +81,9 @@ set m9_resistance    8.9e-3
 # ----------------------------------------------------------------------------
 set place_density    0.55
 set place_seed       1
+
+# Scan segments enter the slices through this gate, and the ports are
+# buffered with these cells
+set scan_gate_cell   AND2x2_ASAP7_75t_R
+set input_buffer     BUFx2_ASAP7_75t_R
+set output_buffer    BUFx6f_ASAP7_75t_R

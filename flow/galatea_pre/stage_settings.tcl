@@ -40,6 +40,10 @@ set tree_buffers     {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BU
 set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_max_skew    15
 
+# Slew at register clock pins at SS; sign-off allows 60 ps at TT, which 32
+# of J's pins missed by up to 4 ps with the tree builder's own aim.
+set tree_max_sink_slew 60
+
 # Row banks, F and J are padded with delay buffers until their registers
 # are clocked within this of the slices' registers, about half a buffer
 set leg_tolerance    12.0
@@ -55,12 +59,26 @@ set hold_buffer_share 20
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_adjustment  0.25
+# Global routing keeps 15% of each layer's tracks in reserve. With 20% the
+# foot strip's centre asked for up to 160% of its tracks.
+set route_adjustment  0.15
 set route_seed        1
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed top
+# ----------------------------------------------------------------------------
+set eco_setup_margin      5
+set eco_hold_margin       5
+set eco_hold_buffer_share 2
 
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
-set fill_cells       {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                      DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                      FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so each needs its own decaps
+# and fillers.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
