@@ -1292,6 +1292,7 @@ module galatea_pre_tb;
              port.delayed, port.ops_accepted, port.held_cycles);
     contend_slices();
     merge_responses();
+    contention_corners();
   endtask
 
   // Loads to one slice nearly every cycle while the same slice sends a frame
@@ -1506,6 +1507,7 @@ module galatea_pre_tb;
     settle();
     test_mode = 0;
     check_ports("reset in test mode");
+    check_reset_bypass();
   endtask
 
   // ==========================================================================
@@ -1949,6 +1951,177 @@ module galatea_pre_tb;
     item.frame = frame;
     item.after_ends = frame + 1;
     port.op_queue.push_back(item);
+  endtask
+
+  // ==========================================================================
+  // Reset bypass in test mode
+  // ==========================================================================
+
+  // rising edges of clk from a release until in_ready and op_ready are high
+  task automatic clk_open_edges(output int edges);
+    edges = 0;
+    while (edges < 40) begin
+      @(posedge clk);
+      edges++;
+      #(clk_high_ps * 1ps / 2);
+      if (in_ready === 1'b1 && op_ready === 1'b1) break;
+    end
+  endtask
+
+  // In test mode each synchronized reset follows its input, without the two
+  // synchronizer stages, so both domains open two edges earlier than in
+  // functional mode. The clock gates stay open in test mode, and only
+  // resets and ring traffic run there.
+  task automatic check_reset_bypass();
+    int functional_edges;
+    int bypass_edges;
+    int base;
+    int waited;
+
+    wait_idle("before the reset bypass");
+    clk_reset(16);
+    clk_open_edges(functional_edges);
+    wait_open();
+    settle();
+    test_mode = 1;
+    clk_reset(16);
+    clk_open_edges(bypass_edges);
+    wait_open();
+    $display("NOTE ports open %0d edges after a release, %0d in test mode", functional_edges, bypass_edges);
+    if (functional_edges > 16 || bypass_edges != functional_edges - 2)
+      report_error($sformatf("test mode: ports open %0d edges after a release, %0d in functional mode",
+                             bypass_edges, functional_edges));
+
+    // a frame from the 2nd ring edge after release is taken
+    ring.open_edge = 2;
+    ring_reset(4);
+    base = ring.received.size();
+    ring.queue_bytes(ring.frame(0, 0, REG_SCRATCH, 16'hFFFF, 8'h40), 0, 2);
+    waited = 0;
+    while (ring.received.size() < base + 4 && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring.received.size() < base + 4)
+      report_error("test mode: frame from the 2nd ring edge after release did not come back");
+    else if ({ring.received[base], ring.received[base + 1], ring.received[base + 2], ring.received[base + 3]} !==
+             ring.frame(0, 0, REG_SCRATCH, 16'h0000, 8'h41))
+      report_error($sformatf("test mode: first ring frame after release came back as %h%h%h%h",
+                             ring.received[base], ring.received[base + 1], ring.received[base + 2],
+                             ring.received[base + 3]));
+    ring_expect(5, REG_CONTROL, CONTROL_RESET, "CONTROL after a ring reset in test mode");
+    settle();
+    test_mode = 0;
+    ring.open_edge = 4;
+
+    // back in functional mode after a reset of each domain
+    both_reset();
+    wait_open();
+    check_ports("after the reset bypass");
+  endtask
+
+  // ==========================================================================
+  // Contention corners
+  // ==========================================================================
+
+  // An adjust that finds the side register taken by a crossed adjust of
+  // another slot, while a store to its own slot is in flight, goes back to
+  // the op queue, and the ops to its slot behind it keep their order.
+  task automatic replayed_adjusts();
+    int slot;
+    int slot_a;
+    int slot_b;
+    int other;
+    logic [3:0] code;
+
+    fresh();
+    for (int index = 0; index < 24; index++) ingest(96, 470 + index, slot);
+    wait_cycles(40);
+    for (int slice = 0; slice < 8; slice++) begin
+      slot_a = 4 * slice;
+      slot_b = 4 * slice + 1;
+      other = 4 * slice + 2;
+      for (int lead = 0; lead < 4; lead++) begin
+        code = lead % 2 ? OP_ADJUST_META : OP_ADJUST_TAIL;
+        port.queue_op(OP_STORE, slot_a, 2, 1, random.word());
+        port.queue_op(OP_ADJUST_HEAD, slot_a, 10, 0);
+        for (int step = 0; step < lead; step++) port.queue_op(OP_LOAD, other, 8 * step, 3);
+        port.queue_op(OP_STORE, slot_b, 40, 2, random.word());
+        port.queue_op(code, slot_b, lead % 2 ? -8 : -30, 0);
+        port.queue_op(OP_LOAD, slot_b, 36, 3);
+        port.queue_op(OP_READ_POINTERS, slot_b);
+        port.queue_op(OP_LOAD, slot_a, 0, 3);
+        wait_ops();
+        port.queue_op(code, slot_b, lead % 2 ? 8 : 30, 0);
+        port.queue_op(OP_ADJUST_HEAD, slot_a, -10, 0);
+        wait_ops();
+      end
+    end
+    send_remaining();
+  endtask
+
+  // Loads to one slice every cycle while the slice sends one frame and
+  // receives another. The start of the frame is swept against the TRANSMIT,
+  // so that at some offset ingress and egress wait from the same cycle, come
+  // due together and then take the port in turn.
+  task automatic urgent_rows();
+    int slot;
+    int frame;
+    int sent;
+    int offset;
+    int sending;
+    longint start;
+    longint loads_done;
+
+    fresh();
+    for (int index = 0; index < 24; index++) ingest(index < 8 ? 1200 : 96, 500 + index, slot);
+    wait_cycles(40);
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        offset = 8 * round + slice - 8;
+        sending = round == 0 ? 4 * slice : 4 * slice + 3;
+        sent = port.egress_frames;
+        start = port.cycle;
+        port.queue_op(OP_TRANSMIT, sending, 0, 0, 64'h0, offset > 0 ? offset : 0);
+        frame = port.queue_frame(1200, 530 + 8 * round + slice, offset < 0 ? -offset : 0);
+        for (int index = 0; index < 640; index++) port.queue_op(OP_LOAD, 4 * slice + 1, random.range(0, 56), 3);
+        while (port.op_queue.size() > 0) @(posedge clk);
+        loads_done = port.cycle;
+        $display("NOTE slice %0d, frame %0d cycles after the TRANSMIT: end beat after %0d, frame sent after %0d",
+                 slice, -offset, port.end_beat_cycle - start, port.egress_end_cycle - start);
+        if (port.started_slot[frame] / 4 != slice)
+          report_error($sformatf("urgent rows: frame went to slot %0d, not to slice %0d", port.started_slot[frame], slice));
+        if (port.frames_closed <= frame || port.end_beat_cycle > loads_done)
+          report_error($sformatf("urgent rows: ingress to slice %0d did not finish while loads kept its port busy", slice));
+        if (port.egress_frames == sent || port.egress_end_cycle > loads_done)
+          report_error($sformatf("urgent rows: egress from slice %0d did not finish while loads kept its port busy", slice));
+        wait_idle("loads against ingress and egress");
+      end
+    end
+    send_remaining();
+  endtask
+
+  // A TRANSMIT that reaches the spine as the only frame in egress leaves,
+  // swept over the gap between the two TRANSMITs
+  task automatic transmit_behind_last();
+    int first;
+    int second;
+
+    fresh();
+    for (int gap = 0; gap < 40; gap++) begin
+      ingest(32, 540 + gap, first);
+      ingest(33 + gap, 580 + gap, second);
+      wait_cycles(20);
+      port.queue_op(OP_TRANSMIT, first);
+      port.queue_op(OP_TRANSMIT, second, 0, 0, 64'h0, gap);
+      wait_idle("TRANSMIT behind the last frame");
+    end
+  endtask
+
+  task automatic contention_corners();
+    replayed_adjusts();
+    urgent_rows();
+    transmit_behind_last();
   endtask
 
   // ==========================================================================

@@ -36,6 +36,10 @@ module pre_ring_agent
   int     ignored_bytes   = 0;
   int     bytes_in        = 0;
 
+  // first edge after release at which the ring takes a byte; the reset
+  // bypass of test mode brings it two edges forward
+  int     open_edge       = 4;
+
   initial begin
     ring_in_valid <= 0;
     ring_in_data <= 8'h00;
@@ -78,7 +82,7 @@ module pre_ring_agent
 
       // bytes sampled before the 4th edge after release are ignored
       if (ring_in_valid) begin
-        if (release_edges >= 4) begin
+        if (release_edges >= open_edge) begin
           flight_edge.push_back(ring_cycle);
           bytes_in++;
         end else begin
@@ -97,7 +101,7 @@ module pre_ring_agent
           void'(flight_edge.pop_front());
           received.push_back(ring_out_data);
         end
-      end else if (ring_out_valid !== 1'b0 && release_edges > 4) begin
+      end else if (ring_out_valid !== 1'b0 && release_edges > open_edge) begin
         error("ring_out_valid unknown");
       end
 
