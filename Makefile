@@ -237,8 +237,8 @@ model-test:
 CI_CORES ?= 12
 
 ci-function:
-	signoff run signoff/galatea_pre.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_galatea_pre
-	signoff run signoff/pre_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_pre_slice
+	signoff run signoff/galatea_pre.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_galatea_pre
+	signoff run signoff/pre_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_pre_slice
 
 ci-top-early: slice-views top-synth
 	signoff run signoff/galatea_pre.toml --early $(TOP_SYNTH)/galatea_pre.v --out build/signoff/ci_galatea_pre_early
