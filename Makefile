@@ -277,6 +277,32 @@ scan-shift: $(SLICE_PLACE)/pre_slice.v
 scan-shift-selftest: $(SLICE_PLACE)/pre_slice.v
 	python3 tests/scan_shift_selftest.py
 
+# The top's nine chains, with the slice's routed netlist in every slice. The
+# top's netlist is written from its placed database until the routed one
+# exists, and TOP_SCAN_NETLIST can name any other.
+.PHONY: scan-shift-top scan-shift-top-selftest
+
+TOP_SCAN_ODB       ?= $(TOP_RESULTS)/3_place.odb
+TOP_SCAN_NETLIST   ?= $(TOP)/scan_shift/galatea_pre.v
+TOP_SCAN_CHAINS    ?= $(TOP_REPORTS)/scan_chains.txt
+SLICE_SCAN_NETLIST ?= $(SLICE_FINAL)/pre_slice.v
+SLICE_SCAN_CHAINS  ?= $(SLICE_PLACE)/scan_chains.txt
+
+scan_shift_top_inputs = --top-netlist $(TOP_SCAN_NETLIST) --slice-netlist $(SLICE_SCAN_NETLIST) \
+                        --top-chains $(TOP_SCAN_CHAINS) --slice-chains $(SLICE_SCAN_CHAINS)
+
+$(TOP)/scan_shift/galatea_pre.v: $(TOP_SCAN_ODB) $(TOP_FLOW)/netlist.tcl
+	@mkdir -p $(dir $@) $(TOP_LOGS)
+	NETLIST_ODB=$< NETLIST_FILE=$@ \
+	  $(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_LOGS)/scan_netlist.log,$(VIEW_RUN_CHECKS))
+
+scan-shift-top: $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST)
+	python3 scripts/scan_shift_top.py $(scan_shift_top_inputs)
+
+# Slice 2 passes by its own chain 2, so chain 2 alone must fail
+scan-shift-top-selftest: $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST)
+	python3 tests/scan_shift_top_selftest.py $(scan_shift_top_inputs)
+
 .PHONY: xcheck xcheck-selftest
 
 xcheck:

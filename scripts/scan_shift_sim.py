@@ -20,6 +20,7 @@ FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 FLAVOURS = ("R", "L", "SL")
 MARGIN = 64
+SIMULATE = ROOT / "tools" / "netlist_sim.sh"
 
 
 def read_chains(path):
@@ -102,6 +103,23 @@ def write_bench(folder, top, chains, pattern_length, seed):
     return bench, patterns
 
 
+def simulate(work, sources, timeout):
+    """Output of the bench, or None after printing why the run failed."""
+    file_list = work / "files.f"
+    file_list.write_text("".join(f"{pathlib.Path(source).resolve()}\n" for source in sources))
+    command = [str(SIMULATE), str(file_list), "scan_shift_bench", str(work.resolve())]
+    try:
+        run = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        print(f"the simulation did not end within {timeout} s")
+        return None
+    (work / "scan_shift.log").write_text(run.stdout + run.stderr)
+    if run.returncode != 0 or "OUT " not in run.stdout:
+        print(run.stdout[-2000:] + run.stderr[-2000:])
+        return None
+    return run.stdout
+
+
 def judge(output, chains, patterns):
     observed = {}
     for line in output.splitlines():
@@ -123,8 +141,20 @@ def judge(output, chains, patterns):
             print(f"PASS chain {chain} on {clock}: {length} flops, output {polarity}")
         else:
             failures.append(chain)
-            print(f"FAIL chain {chain} on {clock}: the output does not repeat the input after {length} cycles")
+            found = observed_length(samples, pattern)
+            seen = f", but after {found}" if found else ""
+            print(f"FAIL chain {chain} on {clock}: the output does not repeat the input after {length} cycles{seen}")
     return failures
+
+
+def observed_length(samples, pattern):
+    """Chain length that the samples show, in either polarity, or None."""
+    for delay in range(len(pattern) - MARGIN // 2):
+        window = range(delay, len(pattern))
+        for polarity in (0, 1):
+            if all(samples[cycle] == str(pattern[cycle - delay] ^ polarity) for cycle in window):
+                return delay + 1
+    return None
 
 
 def main():
@@ -144,21 +174,11 @@ def main():
     pattern_length = max(length for _, length in chains.values()) + MARGIN
     bench, patterns = write_bench(arguments.work, arguments.top, chains, pattern_length, arguments.seed)
 
-    program = arguments.work / "scan_shift.vvp"
-    compile_command = ["iverilog", "-g2012", "-o", str(program), "-s", "scan_shift_bench",
-                       str(bench), str(arguments.netlist), str(cells), *arguments.models]
-    compiled = subprocess.run(compile_command, capture_output=True, text=True, timeout=arguments.timeout)
-    if compiled.returncode != 0:
-        print(compiled.stdout + compiled.stderr)
-        print("0 passed, 1 failed")
+    output = simulate(arguments.work, [bench, arguments.netlist, cells, *arguments.models], arguments.timeout)
+    if output is None:
+        print(f"0 passed, {len(chains)} failed")
         return 1
-    run = subprocess.run(["vvp", "-n", str(program)], capture_output=True, text=True, timeout=arguments.timeout)
-    (arguments.work / "scan_shift.log").write_text(run.stdout + run.stderr)
-    if run.returncode != 0 or "OUT " not in run.stdout:
-        print(run.stdout[-2000:] + run.stderr[-2000:])
-        print("0 passed, 1 failed")
-        return 1
-    failures = judge(run.stdout, chains, patterns)
+    failures = judge(output, chains, patterns)
     print(f"{len(chains) - len(failures)} passed, {len(failures)} failed")
     return 1 if failures else 0
 
