@@ -179,10 +179,17 @@ to the slice pins. Every tap sees the same wire, buffers and load. The strong
 drivers sit in the trunk, so that little latency lies below the first split.
 
 At each row the tap point also feeds a local tree for that row's bank,
-balanced to the slice's own pin-to-register latency. The registers of F and
-J hang on their own legs of equal length, balanced to the same latency,
-because the port budgets count from the mean clock arrival at the top's
-registers.
+balanced to the slice's own pin-to-register latency. F and J hang on legs
+from the centre of the slice array, as the row pairs do: F's leg runs down
+the spine to the foot strip in two buffered sections and J's to the channel
+above row 0 in one. Their latency is then made of the same wires and
+buffers as the banks' and tracks it at SS and at FF. Each station's
+registers and each of its clock gates start from a root of their own and are
+padded with delay buffers until their mean arrival at SS is within 12 ps of
+the slice registers of their row, because the port budgets count from the
+mean clock arrival at the top's registers and the gates' trees differ in
+depth. The stations' clock gates are the kit's ICGx4 cell, since each drives
+a tree of up to 270 registers.
 
 The latency budget, with the 5% late derate, is given below.
 
@@ -243,12 +250,26 @@ band.
 5.2 Top
 -------
 
-A foot strip about 20 um high holds the port registers along the south edge,
-with about 740 pins on M5 and M7 over about 150 um centred on the spine.
-Above it are four rows of slice pairs with plain channels of 8 um between
-rows. The spine is about 40 um wide. The die is about 226 x 622 um. The top
-routes signals on M1 to M7, and M8 and M9 carry only power straps, which
-reach the slices' M6 straps through M7 straps over the slices.
+A foot strip 20 um high holds F along the south edge, with about 740 pins
+on M5 and M7 over 150 um centred on the spine. Above it are four rows of
+slice pairs with plain channels of 8 um between rows. The spine is 40 um
+wide. The die is 233.8 x 648.3 um. Each station is a module of its own in
+synthesis, so that every cell of it carries its name and its region holds
+all of its logic: F the whole foot strip, J 64 um of the spine centred on the
+channel above row 0, and each row bank 80 um centred on its row. Without
+that, the stations' logic spread out of their regions and about 4,400 nets
+crossed the foot's edge, where the spine has about 3,400 tracks.
+
+Every port has a buffer at its pin. The outputs' and the control inputs'
+buffers keep to a band of six rows under the pins, which no other cell may
+take; the data inputs' buffers are the kit's hold buffers (HB2xp67), because
+their least delay outside is 0 from the mean arrival. Each scan segment
+enters its slice through an AND with ``scan_en``, so that the slice's chain
+input keeps its functional value of 0 outside shift.
+
+The top routes signals on M2 to M7, and M8 and M9 carry only power straps at
+a pitch of 10.8 um, which reach the slices' M6 straps through M7 straps over
+the slices. Global routing keeps 15% of each layer in reserve.
 
 6 Budgets
 =========

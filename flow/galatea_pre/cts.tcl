@@ -12,6 +12,7 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # The platform prices clock wires at the lower layers' resistance, and the
 # local trees are routed on M5 and above.

@@ -13,6 +13,7 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 set reports $::env(REPORTS_DIR)
 set block   [ord::get_db_block]
@@ -61,6 +62,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets with markers left by detailed routing are routed again too
+set file [open $reports/route_drc.rpt]
+foreach line [split [read $file] \n] {
+    foreach source [regexp -all -inline {net:[^ ]+} $line] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+close $file
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -15,7 +15,64 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed -skip_io
+# Each input gets a small buffer at its pin and each output leaves from a
+# strong one. They go in ahead of placement, and the plain buffers keep to
+# a band of rows under the pins; left free, they were placed in the spine
+# above the full foot strip.
+buffer_ports -inputs  -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
+
+# Data inputs have no hold time outside (their least delay is 0 from the
+# mean arrival), so their port buffers are the kit's hold buffers. Hold
+# repair then has little left to add at the registers, where its buffers
+# also sat on the long paths of the valid inputs' enables. These buffers
+# are placed freely: kept in the band as well, global routing overflowed
+# at the corner of slice 0 and J (467%).
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [lsearch -glob $control_inputs $name] >= 0 || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $input_delay_cell]
+        }
+    }
+}
+
+proc port_buffers {block} {
+    set buffers [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                dict set buffers [$inst getName] $inst
+            }
+        }
+    }
+    dict values $buffers
+}
+
+# Port band: rows under the pins that only the plain port buffers take
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set band   [odb::dbRegion_create $block ports]
+$band setRegionType EXCLUSIVE
+odb::dbBox_create $band [expr {$centre - round($pin_span / 2 * $dbu) - round(2 * $dbu)}] 0 \
+    [expr {$centre + round($pin_span / 2 * $dbu) + round(2 * $dbu)}] [expr {round($port_band_height * $dbu)}]
+set port_group [odb::dbGroup_create $band ports]
+foreach buffer [port_buffers $block] {
+    $port_group addInst $buffer
+}
+
+global_placement -density $place_density -random_seed $place_seed -skip_io
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -24,14 +81,22 @@ source flow/galatea_pre/scan.tcl
 stitch_top_chains [ord::get_db_block] $::env(REPORTS_DIR)/scan_chains.txt
 global_connect
 
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-# Each input gets a small buffer at its pin and each output leaves from a
-# strong one, after the chains are stitched, so that the scan ports are
-# buffered too.
-buffer_ports -inputs  -buffer_cell $input_buffer
-buffer_ports -outputs -buffer_cell $output_buffer
+# The scan inputs are connected only now, and get their buffers here
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $input_buffer -net [get_nets [$bterm getName]] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] 1.0]
+}
+foreach buffer [port_buffers [ord::get_db_block]] {
+    if {[$buffer getGroup] eq "NULL"} {
+        $port_group addInst $buffer
+    }
+}
+global_connect
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement
@@ -47,8 +112,13 @@ dict for {master port} $ties {
     repair_tie_fanout -separation 1.0 $master/$port
 }
 
+# Case analysis holds scan_en and test_mode, which would leave their nets
+# without buffers, so they are freed for the electrical repair alone.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design
+read_sdc $::env(SDC_FILE)
 detailed_placement
 
 estimate_parasitics -placement

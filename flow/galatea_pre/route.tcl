@@ -34,7 +34,7 @@ report_tns -min -digits 1                 >> $reports/groute_timing.rpt
 # ----------------------------------------------------------------------------
 # The kit's technology LEF states no antenna rules and the kit has no
 # diode cell, so there is no antenna check or repair.
-detailed_route -output_drc $reports/route_drc.rpt -or_seed $route_seed
+detailed_route -output_drc $reports/route_drc.rpt -or_seed $route_seed -droute_end_iter $route_end_iteration
 
 # ----------------------------------------------------------------------------
 # Fill

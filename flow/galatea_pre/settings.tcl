@@ -11,6 +11,11 @@ set slice_master     pre_slice
 set tap_master       TAPCELL_ASAP7_75t_R
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# The kit's hold buffers fall under the *xp* pattern. Hold repair may use
+# them, because every input path needs about 50 ps at FF (its least delay
+# is 0 from the mean arrival), which takes three or four plain buffers.
+set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -87,3 +92,8 @@ set place_seed       1
 set scan_gate_cell   AND2x2_ASAP7_75t_R
 set input_buffer     BUFx2_ASAP7_75t_R
 set output_buffer    BUFx6f_ASAP7_75t_R
+set port_band_height 1.62
+
+# Data inputs get the kit's hold buffer at their pin instead
+set input_delay_cell HB2xp67_ASAP7_75t_R
+set control_inputs   {clk ring_clk rst_n ring_rst_n test_mode scan_en scan_in* *_valid eg_ready}

@@ -64,6 +64,11 @@ set hold_buffer_share 20
 set route_adjustment  0.15
 set route_seed        1
 
+# Detailed routing stops here. The few markers that it leaves at the foot's
+# corners, where it went on for a dozen rounds with about 30, are routed
+# again by the ECO stage.
+set route_end_iteration 20
+
 # ----------------------------------------------------------------------------
 # Timing repair on the routed top
 # ----------------------------------------------------------------------------

@@ -53,7 +53,6 @@ TOP_VERILOG      := $(addprefix rtl/,galatea_pre.sv pre_spine.sv pre_foot_statio
                       pre_slice.sv)
 TOP_SDC          := constraints/galatea_pre_func.sdc
 
-TOP_FLOW_SDC     := constraints/galatea_pre_flow.sdc
 TOP_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The stations stay modules in synthesis, and every cell is named by its
@@ -74,7 +73,7 @@ top_env = DESIGN_NAME=galatea_pre \
           SET_RC_TCL=$(TOP_PLATFORM)/setRC.tcl \
           COMMON_DIR=flow/common \
           SCAN_EXCLUDE="*sync_stage*" \
-          SDC_FILE=$(TOP_FLOW_SDC) \
+          SDC_FILE=$(TOP_SDC) \
           SDC_DIR=/opt/signoff \
           SYNTH_NETLIST_FILES=$(TOP_SYNTH)/galatea_pre.v \
           RESULTS_DIR=$(TOP_RESULTS) \
@@ -105,7 +104,7 @@ $(TOP_SYNTH)/inputs.md5: FORCE $(TOP_SLICE_LIB)
 $(TOP_SYNTH)/galatea_pre.v: $(TOP_SYNTH)/inputs.md5 $(TOP_SLICE_LIB)
 	@mkdir -p $(TOP_SYNTH) $(TOP_REPORTS) $(TOP_LOGS)
 	rm -rf $(TOP_SYNTH)/stages
-	$(top_env) SDC_FILE=$(TOP_SDC) LIB_FILES="$(TOP_CELL_LIBS) $(TOP_SLICE_LIB)" ADDITIONAL_LEFS="$(TOP_VT_LEFS)" \
+	$(top_env) LIB_FILES="$(TOP_CELL_LIBS) $(TOP_SLICE_LIB)" ADDITIONAL_LEFS="$(TOP_VT_LEFS)" \
 	  VERILOG_FILES="$(TOP_VERILOG)" VERILOG_TOP_PARAMS= DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	  $(call run_top_synthesis,$(TOP_SYNTH),$(TOP_REPORTS)) 2>&1 | tee $(TOP_LOGS)/1_synth.log
@@ -118,8 +117,8 @@ TOP_FLOORPLAN_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLO
                          $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl \
                          flow/common/scan_swap.tcl flow/common/top_pin_order.txt
 
-$(TOP_RESULTS)/floorplan.md5: FORCE $(TOP_SYNTH)/galatea_pre.v $(TOP_SLICE_LEF) $(TOP_FLOW_SDC)
-	$(call stamp,$@,$(TOP_SYNTH)/galatea_pre.v $(TOP_SLICE_LEF) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_FLOORPLAN_SCRIPTS) tools/hooks/stage.tcl,$(FLOORPLAN_RUN_CHECKS))
+$(TOP_RESULTS)/floorplan.md5: FORCE $(TOP_SYNTH)/galatea_pre.v $(TOP_SLICE_LEF)
+	$(call stamp,$@,$(TOP_SYNTH)/galatea_pre.v $(TOP_SLICE_LEF) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) tools/hooks/stage.tcl,$(FLOORPLAN_RUN_CHECKS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.md5 $(TOP_SYNTH)/galatea_pre.v $(TOP_SLICE_LEF)
 	@mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
@@ -132,7 +131,7 @@ TOP_PLACE_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/p
                      $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl
 
 $(TOP_RESULTS)/place.md5: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_PLACE_SCRIPTS) tools/hooks/stage.tcl,$(TOP_PLACE_CHECKS))
+	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) tools/hooks/stage.tcl,$(TOP_PLACE_CHECKS))
 
 $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/place.md5 $(TOP_RESULTS)/2_floorplan.odb
 	$(top_env) $(call run_layout,$(TOP_FLOW)/place.tcl,$(TOP_LOGS)/3_place.log,$(TOP_PLACE_CHECKS),$(TOP_RUN_ALLOWED))
@@ -146,7 +145,7 @@ TOP_CTS_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP
                    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/clock_report.tcl
 
 $(TOP_RESULTS)/cts.md5: FORCE $(TOP_RESULTS)/3_place.odb
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CTS_SCRIPTS) tools/hooks/stage.tcl,$(TOP_CTS_CHECKS))
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CTS_SCRIPTS) tools/hooks/stage.tcl,$(TOP_CTS_CHECKS))
 
 $(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/cts.md5 $(TOP_RESULTS)/3_place.def
 	$(top_env) $(top_corner_env) \
@@ -161,7 +160,7 @@ TOP_ROUTE_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(T
                      $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl
 
 $(TOP_RESULTS)/route.md5: FORCE $(TOP_RESULTS)/4_cts.odb
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_ROUTE_SCRIPTS) tools/hooks/stage.tcl,$(TOP_ROUTE_CHECKS))
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_ROUTE_SCRIPTS) tools/hooks/stage.tcl,$(TOP_ROUTE_CHECKS))
 
 $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/route.md5 $(TOP_RESULTS)/4_cts.def
 	$(top_env) $(top_corner_env) \
@@ -176,11 +175,11 @@ TOP_ECO_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP
                    $(TOP_FLOW)/eco.tcl
 
 $(TOP_RESULTS)/eco.md5: FORCE $(TOP_RESULTS)/5_route.odb
-	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_ECO_SCRIPTS) tools/hooks/stage.tcl,$(TOP_ROUTE_CHECKS))
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) tools/hooks/stage.tcl,$(TOP_ECO_CHECKS))
 
 $(TOP_RESULTS)/5_eco.def: $(TOP_RESULTS)/eco.md5 $(TOP_RESULTS)/5_route.def
 	$(top_env) $(top_corner_env) RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
-	  $(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/5_eco.log,$(TOP_ROUTE_CHECKS),$(TOP_ROUTE_ALLOWED))
+	  $(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/5_eco.log,$(TOP_ECO_CHECKS),$(TOP_ROUTE_ALLOWED))
 
 $(TOP_RESULTS)/5_eco.odb: $(TOP_RESULTS)/5_eco.def
 
@@ -192,7 +191,7 @@ TOP_FINAL_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(T
                      $(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock_report.tcl
 
 $(TOP_FINAL)/final.md5: FORCE $(TOP_RESULTS)/5_eco.odb
-	$(call stamp,$@,$(TOP_RESULTS)/5_eco.odb $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_FINAL_SCRIPTS) tools/hooks/stage.tcl,$(TOP_FINAL_CHECKS))
+	$(call stamp,$@,$(TOP_RESULTS)/5_eco.odb $(TOP_SDC) $(TOP_FINAL_SCRIPTS) tools/hooks/stage.tcl,$(TOP_FINAL_CHECKS))
 
 $(TOP_FINAL)/galatea_pre.def: $(TOP_FINAL)/final.md5 $(TOP_RESULTS)/5_eco.def
 	@mkdir -p $(TOP_FINAL)
