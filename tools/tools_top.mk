@@ -26,5 +26,6 @@ TOP_PLACE_CHECKS = $(if $(TOP_SLICE_LIB),$(PLACE_RUN_CHECKS),$(filter-out clocke
 TOP_REPAIR_ALLOWED = $(TOP_RUN_ALLOWED) $(REPAIR_ALLOWED)
 TOP_ROUTE_ALLOWED  = $(TOP_RUN_ALLOWED) $(ROUTE_ALLOWED)
 TOP_CTS_CHECKS     = placement power_grid clocked timed limits
-TOP_ROUTE_CHECKS   = placement power_grid clocked timed routed route_violations
+TOP_ROUTE_CHECKS   = placement power_grid clocked timed routed
+TOP_ECO_CHECKS     = placement power_grid clocked timed routed route_violations
 TOP_FINAL_CHECKS   = clocked timed
