@@ -987,6 +987,135 @@ module galatea_pre_tb;
   endtask
 
   // ==========================================================================
+  // test=crossing
+  // ==========================================================================
+
+  // Clears the counters of every node, so that COUNT2 starts from zero
+  task automatic clear_counters();
+    ring_write_all(REG_CONTROL, 16'h0003);
+    wait_control();
+    ring_write_all(REG_CONTROL, 16'h0001);
+    wait_control();
+  endtask
+
+  // One adjust of slot_a right behind a store to slot_a, with 0 to 2 stores
+  // to slot_b ahead of that store so that it holds its tracker entry
+  // beside others. A READ_POINTERS of slot_a follows the adjust, and a
+  // second adjust undoes the first once the stores have retired.
+  task automatic adjust_beside_store(int slot_a, int slot_b, int lead, logic [3:0] code, int amount,
+                                     int store_offset, int store_size);
+    for (int index = 0; index < lead; index++) port.queue_op(OP_STORE, slot_b, 64 + 8 * index, 3, random.word());
+    port.queue_op(OP_STORE, slot_a, store_offset, store_size, random.word());
+    port.queue_op(code, slot_a, amount, 0);
+    port.queue_op(OP_READ_POINTERS, slot_a);
+    wait_ops();
+    port.queue_op(code, slot_a, -amount, 0);
+    wait_ops();
+  endtask
+
+  task automatic test_crossing();
+    int slot;
+    int slot_a;
+    int slot_b;
+    int crossings;
+    logic [15:0] counts[RING_NODES];
+    logic [3:0]  codes[$];
+    int          amounts[$];
+    int          offsets[$];
+    int          sizes[$];
+
+    for (int index = 0; index < 16; index++) ingest(200, 20 + index, slot);
+    wait_cycles(40);
+
+    // meta = 224, data = 256, end = 456 in the first two slots of each slice
+    for (int slice = 0; slice < 8; slice++) begin
+      port.queue_op(OP_ADJUST_META, 4 * slice, -32, 0);
+      port.queue_op(OP_ADJUST_META, 4 * slice + 1, -32, 0);
+    end
+    wait_ops();
+    clear_counters();
+
+    // Adjusts that end exactly at a byte of a store in flight but take none
+    // of its bytes. No adjust may wait, so every response keeps the fixed
+    // latency and COUNT2 stays at zero.
+    codes   = '{OP_ADJUST_HEAD, OP_ADJUST_HEAD, OP_ADJUST_HEAD, OP_ADJUST_HEAD, OP_ADJUST_HEAD,
+                OP_ADJUST_HEAD, OP_ADJUST_HEAD, OP_ADJUST_TAIL, OP_ADJUST_TAIL, OP_ADJUST_TAIL,
+                OP_ADJUST_META, OP_ADJUST_META, OP_ADJUST_META};
+    amounts = '{8, 12, 4, 1, 24, 40, -8, -8, -10, 8, 8, 16, -8};
+    offsets = '{8, 12, 4, 1, 24, 40, 0, 184, 182, 192, -24, -16, 0};
+    sizes   = '{3, 2, 0, 1, 3, 3, 3, 3, 3, 3, 3, 2, 3};
+    port.strict_latency = 1;
+    for (int slice = 0; slice < 8; slice++) begin
+      slot_a = 4 * slice;
+      slot_b = 4 * slice + 1;
+      for (int lead = 0; lead < 3; lead++)
+        foreach (codes[index])
+          adjust_beside_store(slot_a, slot_b, lead, codes[index], amounts[index], offsets[index], sizes[index]);
+    end
+    port.strict_latency = 0;
+    wait_snapshot();
+    ring_read_all(REG_COUNT2, counts);
+    for (int slice = 0; slice < 8; slice++)
+      if (counts[slice + 1] != 16'd0)
+        report_error($sformatf("crossing: slice %0d COUNT2 is %0d after adjusts that cross no store",
+                               slice, counts[slice + 1]));
+
+    // The same adjusts one byte further, so that each takes exactly one byte
+    // of the store. Every one of them waits at least one cycle.
+    clear_counters();
+    codes   = '{OP_ADJUST_HEAD, OP_ADJUST_HEAD, OP_ADJUST_HEAD, OP_ADJUST_HEAD, OP_ADJUST_TAIL,
+                OP_ADJUST_TAIL, OP_ADJUST_META, OP_ADJUST_META};
+    amounts = '{9, 13, 41, -8, -9, -10, 9, 8};
+    offsets = '{8, 12, 40, -8, 184, 183, -24, -32};
+    sizes   = '{3, 2, 3, 3, 3, 3, 3, 1};
+    for (int slice = 0; slice < 8; slice++) begin
+      slot_a = 4 * slice;
+      slot_b = 4 * slice + 1;
+      for (int lead = 0; lead < 3; lead++)
+        foreach (codes[index])
+          adjust_beside_store(slot_a, slot_b, lead, codes[index], amounts[index], offsets[index], sizes[index]);
+    end
+    crossings = 3 * codes.size();
+    wait_snapshot();
+    ring_read_all(REG_COUNT2, counts);
+    for (int slice = 0; slice < 8; slice++)
+      if (counts[slice + 1] < 16'(crossings))
+        report_error($sformatf("crossing: slice %0d COUNT2 is %0d after %0d adjusts that each crossed a store",
+                               slice, counts[slice + 1], crossings));
+
+    // An adjust of slot_b while the side register holds a crossed adjust of
+    // slot_a and a store to slot_b is in flight goes back to the op queue.
+    // It must still be carried out once, in order with the ops behind it.
+    // Up to three ops to a third slot shift the queue entries that they use.
+    for (int slice = 0; slice < 8; slice++) begin
+      slot_a = 4 * slice;
+      slot_b = 4 * slice + 1;
+      for (int lead = 0; lead < 4; lead++) begin
+        for (int crossed = 0; crossed < 2; crossed++) begin
+          for (int index = 0; index < lead; index++) port.queue_op(OP_READ_POINTERS, 4 * slice + 2);
+          port.queue_op(OP_STORE, slot_a, 0, 3, random.word());
+          port.queue_op(OP_STORE, slot_b, 40, 2, random.word());
+          port.queue_op(OP_ADJUST_HEAD, slot_a, 4, 0);
+          if (crossed) port.queue_op(OP_ADJUST_HEAD, slot_b, 44, 0);
+          else port.queue_op(OP_ADJUST_TAIL, slot_b, -10, 0);
+          port.queue_op(OP_READ_POINTERS, slot_b);
+          port.queue_op(OP_LOAD, slot_b, 0, 3);
+          port.queue_op(OP_STORE, slot_b, 8, 3, random.word());
+          port.queue_op(OP_LOAD, slot_b, 4, 3);
+          port.queue_op(OP_READ_POINTERS, slot_a);
+          wait_ops();
+          port.queue_op(OP_ADJUST_HEAD, slot_a, -4, 0);
+          if (crossed) port.queue_op(OP_ADJUST_HEAD, slot_b, -44, 0);
+          else port.queue_op(OP_ADJUST_TAIL, slot_b, 10, 0);
+          port.queue_op(OP_READ_POINTERS, slot_b);
+          wait_ops();
+        end
+      end
+    end
+    send_remaining();
+  endtask
+
+  // ==========================================================================
   // test=order
   // ==========================================================================
 
@@ -1993,6 +2122,7 @@ module galatea_pre_tb;
       "ops":          test_ops();
       "hazards":      test_hazards();
       "order":        test_order();
+      "crossing":     test_crossing();
       "ingress":      test_ingress();
       "backpressure": test_backpressure();
       "reset_clk":    test_reset_clk();
