@@ -65,7 +65,6 @@
       "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec",
       "+test=ops",
       "+test=hazards",
-      "+test=crossing",
       "+test=order",
       "+test=ingress",
       "+test=backpressure +seed=3",

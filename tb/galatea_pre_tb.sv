@@ -984,10 +984,13 @@ module galatea_pre_tb;
                                  slice, stores));
     end
     send_remaining();
+
+    fresh();
+    adjusts_beside_stores();
   endtask
 
   // ==========================================================================
-  // test=crossing
+  // test=hazards: adjusts beside stores in flight
   // ==========================================================================
 
   // Clears the counters of every node, so that COUNT2 starts from zero
@@ -1013,7 +1016,7 @@ module galatea_pre_tb;
     wait_ops();
   endtask
 
-  task automatic test_crossing();
+  task automatic adjusts_beside_stores();
     int slot;
     int slot_a;
     int slot_b;
@@ -1057,7 +1060,7 @@ module galatea_pre_tb;
     ring_read_all(REG_COUNT2, counts);
     for (int slice = 0; slice < 8; slice++)
       if (counts[slice + 1] != 16'd0)
-        report_error($sformatf("crossing: slice %0d COUNT2 is %0d after adjusts that cross no store",
+        report_error($sformatf("hazards: slice %0d COUNT2 is %0d after adjusts that cross no store",
                                slice, counts[slice + 1]));
 
     // The same adjusts one byte further, so that each takes exactly one byte
@@ -1080,7 +1083,7 @@ module galatea_pre_tb;
     ring_read_all(REG_COUNT2, counts);
     for (int slice = 0; slice < 8; slice++)
       if (counts[slice + 1] < 16'(crossings))
-        report_error($sformatf("crossing: slice %0d COUNT2 is %0d after %0d adjusts that each crossed a store",
+        report_error($sformatf("hazards: slice %0d COUNT2 is %0d after %0d adjusts that each crossed a store",
                                slice, counts[slice + 1], crossings));
 
     // An adjust of slot_b while the side register holds a crossed adjust of
@@ -2122,7 +2125,6 @@ module galatea_pre_tb;
       "ops":          test_ops();
       "hazards":      test_hazards();
       "order":        test_order();
-      "crossing":     test_crossing();
       "ingress":      test_ingress();
       "backpressure": test_backpressure();
       "reset_clk":    test_reset_clk();
