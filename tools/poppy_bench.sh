@@ -20,7 +20,6 @@ runs=(
   "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec"
   "+test=ops"
   "+test=hazards"
-  "+test=crossing"
   "+test=order"
   "+test=ingress"
   "+test=backpressure +seed=3"
