@@ -19,6 +19,38 @@ set reports $::env(REPORTS_DIR)
 set block   [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Markers of detailed routing
+# ----------------------------------------------------------------------------
+# The nets of the markers that detailed routing left are routed again
+# first, because extraction refuses a layout with shorts.
+proc destroy_wires {nets} {
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+set marked [dict create]
+set file [open $reports/route_drc.rpt]
+foreach line [split [read $file] \n] {
+    foreach source [regexp -all -inline {net:[^ ]+} $line] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set marked [$net getName] $net
+        }
+    }
+}
+close $file
+puts "ECO: [dict size $marked] nets with markers to route again"
+
+remove_fillers
+global_route -start_incremental
+destroy_wires $marked
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_markers_drc.rpt -or_seed $route_seed
+
+# ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
@@ -41,7 +73,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -62,23 +93,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets with markers left by detailed routing are routed again too
-set file [open $reports/route_drc.rpt]
-foreach line [split [read $file] \n] {
-    foreach source [regexp -all -inline {net:[^ ]+} $line] {
-        set net [$block findNet [string range $source 4 end]]
-        if {$net ne "NULL"} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-close $file
-
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+destroy_wires $touched
 puts "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental
@@ -90,6 +105,17 @@ detailed_route -output_drc $reports/eco_drc.rpt -or_seed $route_seed
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Parasitics of the repaired layout
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
+report_worst_slack -max -digits 1         >> $reports/eco_timing.rpt
+report_worst_slack -min -digits 1         >> $reports/eco_timing.rpt
 
 write_db  $::env(RESULTS_DIR)/5_eco.odb
 write_def $::env(RESULTS_DIR)/5_eco.def

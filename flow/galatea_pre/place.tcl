@@ -37,6 +37,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         set inst [$iterm getInst]
         if {[regexp {^BUF} [[$inst getMaster] getName]]} {
             $inst swapMaster [[ord::get_db] findMaster $input_delay_cell]
+            [[ord::get_db_block] findGroup foot] addInst $inst
         }
     }
 }

@@ -19,7 +19,7 @@ set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set foot_height      20.0
+set foot_height      22.0
 set spine_width      40.0
 set row_channel       8.0
 set slice_rows        4
@@ -28,7 +28,7 @@ set tap_distance     25.0
 # Rows stop this far from a slice, leaving its pin band free for the wires
 # that enter it on M4 and M6.
 set slice_halo_x      2.0
-set slice_halo_y      1.0
+set slice_halo_y      3.0
 
 # Slice pins lie on horizontal M4 and M6 tracks. A slice origin on a multiple
 # of both pitches keeps every pin on a top-level track.
