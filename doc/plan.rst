@@ -250,22 +250,25 @@ band.
 5.2 Top
 -------
 
-A foot strip 20 um high holds F along the south edge, with about 740 pins
-on M5 and M7 over 150 um centred on the spine. Above it are four rows of
-slice pairs with plain channels of 8 um between rows. The spine is 40 um
-wide. The die is 233.8 x 648.3 um. Each station is a module of its own in
-synthesis, so that every cell of it carries its name and its region holds
-all of its logic: F the whole foot strip, J 64 um of the spine centred on the
-channel above row 0, and each row bank 80 um centred on its row. Without
-that, the stations' logic spread out of their regions and about 4,400 nets
-crossed the foot's edge, where the spine has about 3,400 tracks.
+A foot strip 22 um high holds F along the south edge, with about 740 pins on
+M5 and M7 over 150 um centred on the spine. Its rows stop 3 um below the
+slices, which leaves a channel for the wires that turn from the foot into
+the spine. Above it are four rows of slice pairs with plain channels of 8 um
+between rows. The spine is 40 um wide. The die is 233.8 x 650.2 um. Each
+station is a module of its own in synthesis, so that every cell of it
+carries its name and its region holds all of its logic: F the whole foot
+strip, J 64 um of the spine centred on the channel above row 0, and each row
+bank 80 um centred on its row. Without that, the stations' logic spread out
+of their regions and about 4,400 nets crossed the foot's edge, where the
+spine has about 3,400 tracks.
 
 Every port has a buffer at its pin. The outputs' and the control inputs'
 buffers keep to a band of six rows under the pins, which no other cell may
-take; the data inputs' buffers are the kit's hold buffers (HB2xp67), because
-their least delay outside is 0 from the mean arrival. Each scan segment
-enters its slice through an AND with ``scan_en``, so that the slice's chain
-input keeps its functional value of 0 outside shift.
+take. The data inputs' buffers are the kit's hold buffers (HB2xp67), because
+their least delay outside is 0 from the mean arrival, and they belong to F's
+region. Each scan segment enters its slice through an AND with ``scan_en``,
+so that the slice's chain input keeps its functional value of 0 outside
+shift.
 
 The top routes signals on M2 to M7, and M8 and M9 carry only power straps at
 a pitch of 10.8 um, which reach the slices' M6 straps through M7 straps over

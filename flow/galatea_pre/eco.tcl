@@ -19,6 +19,36 @@ set reports $::env(REPORTS_DIR)
 set block   [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Port band
+# ----------------------------------------------------------------------------
+# F's region covers the whole foot strip, the port band under the pins too.
+# Where two regions overlap, the sign-off's placement check takes every cell
+# of the band as misplaced, so F's region is cut around the band; no cell
+# moves. The same cut made before placement gave a placement that did not
+# route (run 35).
+set band    [lindex [[$block findRegion ports] getBoundaries] 0]
+set foot    [$block findRegion foot]
+set outline [lindex [$foot getBoundaries] 0]
+set outline_box [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+set members [[$block findGroup foot] getInsts]
+foreach inst $members {
+    [$block findGroup foot] removeInst $inst
+}
+odb::dbGroup_destroy [$block findGroup foot]
+odb::dbRegion_destroy $foot
+
+lassign $outline_box x_low y_low x_high y_high
+set foot [odb::dbRegion_create $block foot]
+$foot setRegionType INCLUSIVE
+odb::dbBox_create $foot $x_low [$band yMax] $x_high $y_high
+odb::dbBox_create $foot $x_low $y_low [$band xMin] [$band yMax]
+odb::dbBox_create $foot [$band xMax] $y_low $x_high [$band yMax]
+set group [odb::dbGroup_create $foot foot]
+foreach inst $members {
+    $group addInst $inst
+}
+
+# ----------------------------------------------------------------------------
 # Markers of detailed routing
 # ----------------------------------------------------------------------------
 # The nets of the markers that detailed routing left are routed again
