@@ -84,7 +84,7 @@ top_corner_env = CORNERS="ss ff" \
                  SS_LIB_FILES="$(TOP_CELL_LIBS) $(TOP_SLICE_LIB)" \
                  FF_LIB_FILES="$(TOP_CELL_LIBS_FF) $(TOP_SLICE_LIB_FF)"
 
-.PHONY: top-synth top-floorplan top-place top-picture top-early top-cts top-route top-eco top-final clean-top
+.PHONY: top-synth top-floorplan top-place top-picture top-early top-cts top-route top-eco top-final top-views clean-top
 
 top-synth:     $(TOP_SYNTH)/galatea_pre.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -94,6 +94,7 @@ top-cts:       $(TOP_RESULTS)/4_cts.def
 top-route:     $(TOP_RESULTS)/5_route.def
 top-eco:       $(TOP_RESULTS)/5_eco.def
 top-final:     $(TOP)/final/galatea_pre.def $(if $(wildcard $(TOP_SLICE_GDS)),$(TOP)/final/galatea_pre.gds)
+top-views:     $(TOP)/final/galatea_pre.lef $(foreach corner,ss tt ff,$(TOP)/final/galatea_pre_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -212,6 +213,27 @@ $(TOP_FINAL)/galatea_pre.gds: $(TOP_FINAL)/galatea_pre.def $(TOP_FINAL)/klayout.
 	  -rd in_files="$(TOP_CELL_GDS) $(TOP_SLICE_GDS)" \
 	  -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd layer_map= -rd seal_file= \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_LOGS)/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Abstract and timing views for chip integration
+# ----------------------------------------------------------------------------
+# One session a corner, each with only that corner's libraries loaded.
+TOP_VIEW_SDC := $(TOP_FINAL)/views.sdc
+top_view_libs_ss := $(TOP_CELL_LIBS) $(TOP_SLICE_LIB)
+top_view_libs_ff := $(TOP_CELL_LIBS_FF) $(TOP_SLICE_LIB_FF)
+top_view_libs_tt := $(subst _SS_,_TT_,$(TOP_CELL_LIBS)) $(TOP_SLICE_DIR)/pre_slice_tt.lib
+
+$(TOP_VIEW_SDC): $(TOP_SDC) $(TOP_FINAL)/galatea_pre.def
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_FINAL)/galatea_pre.lef: $(TOP_FINAL)/galatea_pre.def $(TOP_FLOW)/views.tcl
+	$(top_env) FINAL_DIR=$(TOP_FINAL) VIEW=abstract \
+	  $(call run_layout,$(TOP_FLOW)/views.tcl,$(TOP_LOGS)/7_abstract.log,$(VIEW_RUN_CHECKS),$(TOP_RUN_ALLOWED) $(VIEW_ALLOWED))
+
+$(TOP_FINAL)/galatea_pre_%.lib: $(TOP_FINAL)/galatea_pre.def $(TOP_VIEW_SDC) $(TOP_FLOW)/views.tcl
+	$(top_env) FINAL_DIR=$(TOP_FINAL) VIEW=timing CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) \
+	  LIB_FILES="$(top_view_libs_$*)" ADDITIONAL_LIBS= \
+	  $(call run_layout,$(TOP_FLOW)/views.tcl,$(TOP_LOGS)/7_timing_$*.log,$(VIEW_RUN_CHECKS),$(TOP_RUN_ALLOWED) $(VIEW_ALLOWED))
 
 # ----------------------------------------------------------------------------
 # Picture and early sign-off
