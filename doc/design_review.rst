@@ -35,15 +35,18 @@ R5   a faulted TRANSMIT or a DROP of a queued     serious    one egress token pe
      slot stops egress                                       or skip marker); such a DROP faults
 R6   ADJUST_META then ADJUST_HEAD past meta       serious    every adjust keeps meta <= data and    ``test=ops``
      breaks meta <= data                                     data + 14 <= end <= 2048
-R7   foot clock latency undefined; F to J hold    moderate   F and J on their own legs of equal     run 15: legs of 85.5 um;
-                                                             length, balanced to the common latency gated groups still 120 ps
-                                                                                                    late (open)
-R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the slice array's        run 15: 1.4 ps at SS,
-     19 to 23.5 ps                                           centre, found from the instances       0.9 ps at FF
-R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps run 15: 3 of 12 groups
-     buses                                                   target between bank and slice          within 15 ps (open)
-R10  insertion margin without the derate          minor      budgets stated with the 5% derate      runs 15 and 18: 702 ps at
-                                                             (330 + 230 ps)                         the top (open)
+R7   foot clock latency undefined; F to J hold    moderate   F and J on legs from the array centre, run 34: station means 576
+                                                             each gate padded to the slice latency  to 620 ps at SS, 351 to
+                                                                                                    383 ps at FF; sign-off's
+                                                                                                    clocks check passes
+R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the slice array's        run 21: 1.4 ps at SS on
+     19 to 23.5 ps                                           centre, found from the instances       estimates; run 34 routed:
+                                                                                                    22.9 ps SS, 20.0 ps FF
+                                                                                                    (open)
+R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps run 34: every bank group
+     buses                                                   target between bank and slice          within 15 ps at SS
+R10  insertion margin without the derate          minor      budgets stated with the 5% derate      run 34: 644.0 ps at SS
+                                                             (330 + 230 ps)                         against 595 (open)
 ==== ============================================ ========== ====================================== ==========================
 
 2 Second review

@@ -38,8 +38,26 @@ The table lists the runs in the order they were made.
    16, pre_slice, "first clock tree, SRAMs on one net", clock tree, -76.4, "-27,242", -165.5, n/a, n/a, n/a, "Slice: first complete layout"
    17, pre_slice, "SRAM pins on leaf-buffer inputs", clock tree, +17.9, 0, +9.9, n/a, n/a, "7,792", "Slice: first complete layout"
    18, pre_slice, "first routed layout", "routed, extracted", +15.7, 0, +8.9, 0, 0, "7,859", "Slice: first complete layout"
+   19, galatea_pre, "stations named by path, all logic in regions", placement, -151.5, -419.4, -7.8, "passes at placement", n/a, "123,358 (die)", "Top level: routing the spine and foot"
+   20, galatea_pre, "as 19", clock tree, +22.1, 0, +10.0, n/a, n/a, "123,667 (die)", "Top level: routing the spine and foot"
+   21, galatea_pre, "F and J legs from the array centre, gates padded one by one, ICGx4", clock tree, +12.7, 0, +10.0, n/a, n/a, "123,641 (die)", "Top level: routing the spine and foot"
+   22, galatea_pre, "as 21, routed", "routed, extracted", -5.1, -13.1, -0.6, none, 0, "123,641 (die)", "Top level: routing the spine and foot"
+   23, galatea_pre, "port buffers, test controls, scan gates, M8 and M9 at 10.8 um", clock tree, +12.5, 0, +6.3, "fails, 149%", n/a, n/a, "Top level: routing the spine and foot"
+   24, galatea_pre, "foot strip 28 um", clock tree, -47.2, "-1,542.6", +0.1, n/a, n/a, n/a, "Top level: routing the spine and foot"
+   25, galatea_pre, "F 20 ps ahead of the slices", clock tree, -26.3, -366.8, +0.8, "fails, 149%", n/a, n/a, "Top level: routing the spine and foot"
+   26, galatea_pre, "kit hold cells allowed", clock tree, +0.4, 0, +10.0, "fails, 149%", n/a, n/a, "Top level: routing the spine and foot"
+   27, galatea_pre, "timing-driven placement, foot 24 um", clock tree, -105.6, "-16,874.5", +3.7, "fails, 204%", n/a, n/a, "Top level: routing the spine and foot"
+   28, galatea_pre, "spine 50 um", clock tree, -67.4, -414.6, +6.0, "fails, 140%", n/a, n/a, "Top level: routing the spine and foot"
+   29, galatea_pre, "foot strip 30 um", clock tree, -71.3, -176.2, +2.4, "fails, 193%", n/a, n/a, "Top level: routing the spine and foot"
+   30, galatea_pre, "port buffers in F's region, foot 24 um", clock tree, -125.5, "-4,068.1", +0.1, passes, n/a, n/a, "Top level: routing the spine and foot"
+   31, galatea_pre, "as 30, test controls under case analysis", clock tree, -26.0, -875.3, +2.5, "fails, 279%", n/a, n/a, "Top level: routing the spine and foot"
+   32, galatea_pre, "placement density 0.45, spine 50 um", clock tree, -177.8, "-8,190.9", +0.8, n/a, n/a, n/a, "Top level: routing the spine and foot"
+   33, galatea_pre, "port band, hold buffers at the data inputs", clock tree, +6.8, 0, +2.0, passes, "21 to 30", n/a, "Top level: routing the spine and foot"
+   34, galatea_pre, "foot 22 um, 3 um channel under the slices, ECO", "routed, extracted", -0.7, -1.2, -7.8, passes, 0, "123,276 (die)", "Top level: routing the spine and foot"
+   35, galatea_pre, "as 34, F's region cut around the port band before placement", clock tree, -34.9, "-1,589.4", +2.5, "fails", n/a, n/a, "Top level: routing the spine and foot"
 
-Overflow and DRC are n/a until global and detailed routing are run. Hold
+Overflow and DRC are n/a until global and detailed routing are run; DRC
+here counts the router's markers. Hold
 before the clock tree is with ideal clocks and before any repair; after it,
 hold is at FF. Run 18's whole sign-off run measured +25.0 ps of setup and
 +8.0 ps of hold with extracted parasitics.
