@@ -261,7 +261,7 @@ handoff: layout
 	cp $(addprefix $(TOP_FINAL)/galatea_pre,.gds .lef .v .spef _ss.lib _tt.lib _ff.lib) $(HANDOFF)/
 	cp $(addprefix $(SLICE_FINAL)/pre_slice,.gds .lef .v .spef _ss.lib _tt.lib _ff.lib) $(HANDOFF)/
 	cp constraints/galatea_pre_func.sdc constraints/galatea_pre_shift.sdc \
-	   constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc $(HANDOFF)/
+	   constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc flow/galatea_pre/htree.tcl $(HANDOFF)/
 	sed -n '/^# Port budgets/,/^# Crossings/p' constraints/pre_slice_func.sdc \
 	  | grep -v -e '^# -*$$' -e '^# Crossings' > $(HANDOFF)/pre_slice_port_budgets.sdc
 

@@ -43,8 +43,10 @@ R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the s
      19 to 23.5 ps                                           centre, found from the instances       estimates; run 34 routed:
                                                                                                     22.9 ps SS, 20.0 ps FF
                                                                                                     (open)
-R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps run 34: every bank group
-     buses                                                   target between bank and slice          within 15 ps at SS
+R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps run 34: 7 of 8 bank groups
+     buses                                                   target between bank and slice          within 15 ps, worst 16.4
+                                                                                                    ps (open); hold buffers
+                                                                                                    4.21% of cell area
 R10  insertion margin without the derate          minor      budgets stated with the 5% derate      run 34: 644.0 ps at SS
                                                              (330 + 230 ps)                         against 595 (open)
 ==== ============================================ ========== ====================================== ==========================

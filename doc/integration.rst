@@ -26,10 +26,11 @@ GDS                  ``galatea_pre.gds`` with the slice merged, and
 LEF                  abstracts of both levels
 Liberty              timing views of both levels at SS, TT and FF
 netlist              final Verilog of both levels
-SPEF                 extracted parasitics of both levels per corner
+SPEF                 extracted parasitics of both levels (one set of RC rules
+                     serves every corner)
 SDC                  constraints by mode (``func``, ``shift``) and level
-port budgets         the slice's port budgets (implementation specification,
-                     section 6.1)
+port budgets         the slice's port budgets as its functional constraints
+                     state them (implementation specification, section 6.1)
 H-tree script        the clock distribution of the top
 ==================== =========================================================
 
@@ -38,7 +39,7 @@ H-tree script        the clock distribution of the top
 
 All ports of ``galatea_pre`` lie on its south edge, centred on the spine, in
 the core cluster's pin order, on M5 and M7. ``clk`` enters at the middle of
-the south edge. The block uses M1 to M7 for signals and M8 and M9 for power
+the south edge. The block uses M2 to M7 for signals and M8 and M9 for power
 only. Supply must be brought in on M9 over the whole block.
 
 3 Bring-up

@@ -74,34 +74,34 @@ not add to it.
 
 The figures below were measured with ``make targets`` on three layouts: the
 slice's final layout (run 18 of the runs table), the top after its clock
-tree (run 15, estimated wires) and the top's first routed and extracted
-layout, which has no run number yet. Each top row uses the slice's run 18
-arrivals and timing views.
+tree (run 15, estimated wires) and the routed and extracted top of run 34.
+Each top row uses the slice's run 18 arrivals and timing views, and the IR
+drop of both levels reads the whole sign-off runs of both levels.
 
 ====================================== ============ =============== =============== ================
-Target                                 Limit        Slice, run 18   Top, run 15     Top, routed
+Target                                 Limit        Slice, run 18   Top, run 15     Top, run 34
 ====================================== ============ =============== =============== ================
-insertion delay at SS                  595 ps       211.9 ps (230)  702.1 ps, fails 647.8 ps, fails
+insertion delay at SS                  595 ps       211.9 ps (230)  702.1 ps, fails 644.0 ps, fails
 skew in the slice, worst of SS and FF  80 ps        56.4 ps (SS)    n/a             n/a
-skew between levels, worst corner      100 ps       n/a             203.7 ps, fails 82.1 ps (SS)
-H-tree tap spread, SS and FF           20 ps        n/a             1.4 ps          21.0 ps, fails
+skew between levels, worst corner      100 ps       n/a             203.7 ps, fails 89.1 ps (SS)
+H-tree tap spread, SS and FF           20 ps        n/a             1.4 ps          22.9 ps, fails
 row bank to slices at SS               15 ps        n/a             3 of 8 within,  7 of 8 within,
-                                                                    65.5 ps, fails  15.9 ps, fails
-hold buffers                           8%, 10%      4.42%           9.31%           9.53%
-SLVT share of cells                    25%          1.71%           4.67%           4.13%
+                                                                    65.5 ps, fails  16.4 ps, fails
+hold buffers                           8%, 10%      4.42%           9.31%           4.21%
+SLVT share of cells                    25%          1.71%           4.67%           4.59%
 slice utilization and aspect           53%, 1.6     56.4%, 1.60     n/a             n/a
 channels between slice rows            10 um        n/a             8.05 um         8.05 um
-IR drop of both levels                 2.5%         n/a             not measured    not measured
+IR drop of both levels                 2.5%         n/a             not measured    1.56% (VDD)
 ====================================== ============ =============== =============== ================
 
-The top's IR drop of both levels is not measured, because the top has no
-sign-off run with IR reports yet, and the script stops for want of them.
-The slice's own worst drop in its whole sign-off run is 0.53% (VSS), which
-the top's drop at the slice pins will be added to. In run 15 the latest top
-registers are J's gated ones (702.1 ps). In the routed top the latest sink
-is a register of row bank 1 (647.8 ps), the taps of rows 0 and 1 arrive
-about 20 ps after those of rows 2 and 3, and bank 3's plain registers are
-15.9 ps early on their slices. The slice core is 92.8 x 148.8 um.
+In run 15 the latest top registers are J's gated ones (702.1 ps). In run 34
+the latest sink is a register of row bank 0 (644.0 ps), the taps of rows 0
+and 1 arrive about 22 ps after those of rows 2 and 3, and bank 2's registers
+are 16.4 ps off its slices. The IR drop of both levels adds the top's drop at
+each slice's supply pins (worst 1.05% on VDD at ``u_slice_3``) to the slice's
+own worst drop (0.51% on VDD, 0.53% on VSS); the top's own worst VSS drop,
+2.43% in the foot strip, lies away from the slices. The slice core is 92.8 x
+148.8 um.
 
 3 Flat timing
 =============
@@ -124,17 +124,21 @@ slice alone, run 18               func    +15.7    +28.1   +271.8   +8.9
 \                                 shift   +686.7   +28.1   +792.2   +8.9
 top run 15, estimated top wires   func    +15.7    -27.9   +195.6   -4.3
 \                                 shift   +3995.5  -27.9   +4450.3  -4.3
-top routed, extracted             func    +13.3    +6.0    +196.4   -11.9
+top run 22, extracted             func    +13.3    +6.0    +196.4   -11.9
 \                                 shift   +3079.8  +6.0    +4036.2  -11.9
+top run 34, extracted             func    -10.1    +22.4   +150.3   +5.2
+\                                 shift   +3598.2  +22.4   +4301.1  +5.2
 ================================= ======= ======== ======= ======== =======
 
 Port budgets in a flat session count from the mean clock arrival over the
 registers of both levels, not over the top's alone, so port paths time
 differently from the top's own session. The worst hold paths are such port
 paths: ``op_head`` at the foot from the op inputs in run 15 (133 endpoints
-at SS), and one endpoint in the routed top, ``scan_in[3]`` into bank 0's
+at SS), and one endpoint in run 22, ``scan_in[3]`` into bank 0's
 ``slice_ig_data[251]`` at FF, which the top's own final timing has at
--0.6 ps. The crossings between ``clk`` and ``ring_clk`` inside the slices are
+-0.6 ps. In run 34 the worst setup paths are the op ports' paths into ``op_head``
+at the foot (-10.1 ps), which the top's own sign-off run has at -21.8 ps.
+The crossings between ``clk`` and ``ring_clk`` inside the slices are
 bounded by the top's constraints (one ``clk`` period), not by the slice's
 2 ns. The SRAMs' doubled derate is set in the session, as the slice's
 constraints set it.
@@ -142,7 +146,7 @@ constraints set it.
 In run 15 the estimated top parasitics leave 448 top nets without
 parasitics (buffer nets that the estimate does not write), and the top's
 part of a slice port net is not joined to the slice's part, so that run is
-an estimate only. In the routed top only the slice's own six unannotated
+an estimate only. In the routed tops only the slice's own six unannotated
 drivers remain in each copy. The timer sums the entries of two nets in each
 slice copy when it reads the slice's SPEF beneath the instance, and the
 cause was not found.
