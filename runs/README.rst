@@ -8,8 +8,9 @@ Galatea-PRE runs
 =================
 
 Each run that decided something has a record beside this table.
-``signoff.csv`` holds the main figures of the slice's whole sign-off run and
-is written by ``signoff run signoff/pre_slice.toml --record``. Timing is
+``signoff.csv`` holds the main figures of both levels' whole sign-off runs
+and is written by ``signoff run signoff/NAME.toml --record`` (record *Whole
+sign-off runs of both levels*). Timing is
 setup and hold at SS with 5% OCV and 27 ps of uncertainty, at the stage
 reached. Before the clock tree, clocks are ideal and hold is not repaired.
 Area is the placed standard-cell and SRAM area as the placement report gives

@@ -1,4 +1,19 @@
 name,figure,value
+galatea_pre,bench_cycles,2651
+galatea_pre,bench_throughput_gbps,256.5
+galatea_pre,cell_area_um2,6084.06
+galatea_pre,core_area_um2,152020
+galatea_pre,die_area_um2,152020
+galatea_pre,excepted_endpoints,2114
+galatea_pre,exceptions,18
+galatea_pre,hold_slack_ns,0.003897
+galatea_pre,max_delays_ns,15.889
+galatea_pre,period_ns,0.889
+galatea_pre,power_mw,266.133
+galatea_pre,setup_slack_ns,-0.021803
+galatea_pre,synth_cells,26277
+galatea_pre,timed_endpoints,43587
+galatea_pre,wire_length_um,926430
 pre_slice,bench_cycles,2651
 pre_slice,bench_throughput_gbps,256.5
 pre_slice,cell_area_um2,4984.09
