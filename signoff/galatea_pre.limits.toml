@@ -64,3 +64,9 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 200
+
+# Outline at RTL freeze: four rows of slice pairs, the spine, the foot strip
+# and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 155000

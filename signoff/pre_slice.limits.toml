@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# Outline at RTL freeze: the frozen netlist with scan at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14700
