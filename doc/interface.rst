@@ -336,7 +336,7 @@ Bits           Field
 -----------
 
 Without contention, the response to an op accepted at rising edge *n* is
-sampled by the core cluster at edge *n* + 11, for every op and every slice.
+sampled by the core cluster at edge *n* + 12, for every op and every slice.
 Responses then leave in op order. Contention delays a response and can
 reorder responses; the tag matches them. Contention is any of the following:
 

@@ -74,22 +74,62 @@ merge in TRANSMIT order without a bubble between frames.
 ----------------
 
 The core cluster's scoreboard depends on a bound of 13 cycles from op to
-response. The table gives the planned path, 11 cycles, which leaves two
-cycles for one more station in each direction if placed timing needs it.
+response. The table gives the path, 12 cycles, which leaves one cycle for one
+more station if placed timing needs it. The second edge at F is the port
+register stage of section 2.3.
 
 ======== ===============================================================
 Edge     Stage
 ======== ===============================================================
-1        op captured at F
-2, 3     J, then the row bank of the op's slice
-4        slice input register
-5        decode, pointer check, address and tracker compare; SRAM captures
-6        SRAM read data register
-7        extract and merge
-8        slice response register
-9, 10    row bank, then J
-11       response register at F, on the pins; the core samples at edge 12
+1        op captured by F's port register
+2        F's skid buffer and head; classification and dispatch
+3, 4     J, then the row bank of the op's slice
+5        slice input register
+6        decode, pointer check, address and tracker compare; SRAM captures
+7        SRAM read data register
+8        extract and merge
+9        slice response register
+10, 11   row bank, then J
+12       response register at F, on the pins; the core samples at edge 13
 ======== ===============================================================
+
+2.3 Port registers
+------------------
+
+Every input of ``galatea_pre`` reaches its first register through its port
+buffer and hold delay cell alone, and the load enable of that register, where
+it has one, comes from registers only. The port registers of F capture
+``in_*`` and ``op_*`` in every cycle, with a copy of the ready that was shown,
+and F's classification, slot lookups, dispatch and credits work on these
+registers one cycle later. Ingress and ops are delayed alike, so an op is
+still classified against the slot state as it was before the edge that
+accepted it. ``in_ready`` and ``op_ready`` come from registers and leave room
+for the beat or op in the port register as well as the two skid entries.
+
+Two handshake paths cannot wait for a register without changing the
+interface. ``in_slot`` must show the next slot in the cycle after a start
+beat is accepted (interface specification, section 3.3), so the allocator
+takes ``in_valid``, ``in_sop`` and the registered ``in_ready`` through one
+gate into its slot register. ``eg_ready`` decides at the edge whether the
+output registers load the next token, so it reaches their clock gate's
+enable and the skid's valid bits through at most two gates. Every output is
+driven by a register through its port buffer alone.
+
+The table gives the logic depth of each port group to its first register or
+from its last one, counted in cells between the port buffer and the register.
+
+================== ====================== =====================================
+Group              Depth                  Note
+================== ====================== =====================================
+``op_*``           0                      port register
+``in_*``           0                      port register
+``in_valid``,      2 into the allocator   ``in_slot`` handshake
+``in_sop``
+``eg_ready``       2 into the clock gate  output handshake
+                   enables
+``ring_in_*``      0                      ring node 0 input register
+outputs            0                      from their registers
+================== ====================== =====================================
 
 3 Slice
 =======
