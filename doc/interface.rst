@@ -137,7 +137,8 @@ Port               Dir Width Meaning
 
 A transfer on a valid/ready interface takes place at a rising edge of ``clk``
 at which both valid and ready are high. ``in_ready`` and ``op_ready`` are
-driven from registers, and each input has a two-entry skid buffer behind it.
+driven from registers, and each input has a port register and a two-entry
+skid buffer behind it.
 The source may assert valid at any time and must hold the beat or op stable
 until the transfer. The spine's egress output follows the same rule, and
 ``eg_ready`` may change in any cycle.
@@ -352,6 +353,9 @@ reorder responses; the tag matches them. Contention is any of the following:
 * An op to the same slot right behind an adjust that waits, which is sent
   back to the op queue ahead of younger ops.
 * Two responses that meet at a merge point of the spine.
+* An op held at the foot, because its slot's ready bit is not yet set, its
+  slice has no op credit or it is a TRANSMIT beyond the limit of section
+  5.6, and the ops behind it.
 
 5 Ordering where requests meet
 ==============================
@@ -416,8 +420,10 @@ and serves the head of the queue once its outcome is known. The spine merges
 the slices' tokens in the order of the TRANSMIT ops, so a skip marker keeps
 the order moving. Each slice may hold at most 4 TRANSMIT ops that have not
 left egress. A further TRANSMIT to it is held at the foot, where it and the
-ops behind it fill the two-entry skid buffer before ``op_ready`` falls, so
-at most 6 TRANSMITs to one slice are accepted while its egress is stopped.
+ops behind it fill the two-entry skid buffer and the port register before
+``op_ready`` falls, so at most 7 TRANSMITs to one slice are accepted while
+its egress is stopped. A frame counts as left egress one cycle after its
+end beat is taken at ``eg_*``.
 
 5.7 Ingress and ops to a slot being received
 --------------------------------------------
@@ -487,13 +493,15 @@ Reg  Name        Access Reset     Content
 
 The counters are 16 bits wide and wrap. They count in the ``clk`` domain
 while CONTROL bit 0 is 1 and bit 1 is 0, and read as zero while bit 1 is 1.
+The spine's counters count an event at the edge after the transfer.
 
 ========= ====================================== =============================
 Register  Slice                                  Spine
 ========= ====================================== =============================
 COUNT0    ops issued                             ops accepted at ``op_*``
-COUNT1    fault responses                        cycles with an op held at
-                                                 the foot
+COUNT1    fault responses                        cycles in which the op at
+                                                 the head of the foot cannot
+                                                 be dispatched
 COUNT2    cycles an adjust waited in the side    end beats accepted at
           register                               ``in_*``
 COUNT3    frames whose end row was written       frames sent at ``eg_*``

@@ -75,8 +75,8 @@ merge in TRANSMIT order without a bubble between frames.
 
 The core cluster's scoreboard depends on a bound of 13 cycles from op to
 response. The table gives the path, 12 cycles, which leaves one cycle for one
-more station if placed timing needs it. The second edge at F is the port
-register stage of section 2.3.
+more station if placed timing needs it. Edge 1 is the port register stage of
+section 2.3, and edge 2 holds what was F's first edge before that stage.
 
 ======== ===============================================================
 Edge     Stage
@@ -96,37 +96,64 @@ Edge     Stage
 2.3 Port registers
 ------------------
 
-Every input of ``galatea_pre`` reaches its first register through its port
-buffer and hold delay cell alone, and the load enable of that register, where
-it has one, comes from registers only. The port registers of F capture
-``in_*`` and ``op_*`` in every cycle, with a copy of the ready that was shown,
-and F's classification, slot lookups, dispatch and credits work on these
-registers one cycle later. Ingress and ops are delayed alike, so an op is
-still classified against the slot state as it was before the edge that
-accepted it. ``in_ready`` and ``op_ready`` come from registers and leave room
-for the beat or op in the port register as well as the two skid entries.
+Every functional input on ``clk`` and ``ring_clk`` reaches its first
+register through its port buffer alone, and the load enable of that
+register, where it has one, comes from registers only. The data inputs'
+port buffers are the kit's hold buffer (section 5.2), so no further delay
+cell stands between pin and register. The test and reset inputs
+(``scan_en``, ``test_mode``, ``scan_in``, ``rst_n``, ``ring_rst_n``) are
+outside the rule, because they are constant in functional mode and run at
+100 MHz in shift.
 
-Two handshake paths cannot wait for a register without changing the
-interface. ``in_slot`` must show the next slot in the cycle after a start
-beat is accepted (interface specification, section 3.3), so the allocator
-takes ``in_valid``, ``in_sop`` and the registered ``in_ready`` through one
-gate into its slot register. ``eg_ready`` decides at the edge whether the
-output registers load the next token, so it reaches their clock gate's
-enable and the skid's valid bits through at most two gates. Every output is
-driven by a register through its port buffer alone.
+F's port registers capture ``in_*`` and ``op_*`` at the edge that accepts a
+beat or op, together with the ready that was shown. The ingress port
+register also captures the ``in_slot`` that was shown and whether a slot was
+allocated. A port register holds its content while its skid buffer is full
+and the head does not leave, through a clock gate whose enable comes from
+registers. The port register and the two skid entries therefore give three
+places behind each input, and ``in_ready`` and ``op_ready`` load high only
+if the entries in use after the edge, the port register and one possible
+arrival fit in these three.
 
-The table gives the logic depth of each port group to its first register or
-from its last one, counted in cells between the port buffer and the register.
+F's classification, slot lookups, frame close, dispatch, credits and
+counters take a port register's content once, at the first edge after the
+transfer, and the classification is stored with the op. Ingress and ops are
+delayed alike, so an op is still classified against the slot state as it
+was before the edge that accepted it, and an op that waits in the port
+register is never classified against later state. The spine's statistics
+counters count at the edge after the transfer.
+
+Three handshake paths cannot wait for a register without changing the
+interface, and each keeps to at most three cells:
+
+* ``in_slot`` must show the next slot in the cycle after a start beat is
+  accepted, so the allocator's shown slot takes ``in_valid``, ``in_sop`` and
+  the registered ``in_ready``. The rest of the allocator's update works from
+  registers.
+* ``in_ready`` must be low whenever no slot is allocated and the next beat
+  would be a start beat (interface specification, section 3.3), so the
+  frame-open bit and ``in_ready`` take ``in_valid``, ``in_sop`` and
+  ``in_eop``.
+* ``eg_ready`` decides at the edge whether the output registers load the
+  next token, so it reaches their clock gate's enable and the skid's valid
+  bits. A port register copies each egress transfer, and the TRANSMIT counts
+  and COUNT3 take that copy one cycle later.
+
+Every output is driven by a register through its port buffer alone. The
+table gives the logic depth of each port group, counted in cells between
+the port buffer and its first register, or between its last register and
+the port buffer.
 
 ================== ====================== =====================================
 Group              Depth                  Note
 ================== ====================== =====================================
 ``op_*``           0                      port register
 ``in_*``           0                      port register
-``in_valid``,      2 into the allocator   ``in_slot`` handshake
-``in_sop``
-``eg_ready``       2 into the clock gate  output handshake
-                   enables
+``in_valid``,      3 at most              shown slot, frame-open bit and
+``in_sop``,                               ``in_ready``
+``in_eop``
+``eg_ready``       3 at most              output clock gate enables, skid
+                                          valid bits and transfer copy
 ``ring_in_*``      0                      ring node 0 input register
 outputs            0                      from their registers
 ================== ====================== =====================================
