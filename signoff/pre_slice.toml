@@ -28,20 +28,41 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
 # Port budgets of the slice toward its row bank (implementation
-# specification, section 6.1)
+# specification, section 6.1). The first entry that matches a port binds, so
+# the ring_clk ports come ahead of the rest.
+[[timing.port]]
+name      = "ring_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4f_ASAP7_75t_R"
+load_ff   = 24
+
+[[timing.port]]
+name      = "slice_id*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx4f_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_in[4]"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx4f_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[4]"
+modes     = ["func"]
+output_ns = [0.0, 2.5]
+load_ff   = 24
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver    = "BUFx4f_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "ring_*"
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+load_ff   = 24
 
 [[timing.port]]
 name      = "*"
@@ -49,7 +70,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx4f_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 24
 
 # Crossings between ring_clk and clk, all inside the ring node
 [[crossing]]
