@@ -264,6 +264,7 @@ handoff: layout
 	   constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc flow/galatea_pre/htree.tcl $(HANDOFF)/
 	sed -n '/^# Port budgets/,/^# Crossings/p' constraints/pre_slice_func.sdc \
 	  | grep -v -e '^# -*$$' -e '^# Crossings' > $(HANDOFF)/pre_slice_port_budgets.sdc
+	cp build/doc_tables/pre_slice_port_slack.csv $(HANDOFF)/
 
 # The slice first, because the top's run asks for the slice's verdict
 signoff: layout

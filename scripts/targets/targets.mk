@@ -176,3 +176,29 @@ flat-timing: $(FLAT_REPORTS)
 flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt SDC_FILE=constraints/$(FLAT_LEVEL)_$(1).sdc \
                LIB_FILES="$(flat_libs_$(2))" $(flat_design) \
                $(call run_timer,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed)) || { $(timer_finished); }
+
+# ============================================================================
+# Generated document tables
+# ============================================================================
+# Flat timing runs again first, so the slice port tables always come from
+# the databases named by TARGET_TOP_FINAL and TARGET_SLICE_FINAL. DOC_RUN
+# names the runs in the documents.
+.PHONY: doc-tables
+
+DOC_RUN          ?= run 34 of the top and run 18 of the slice
+DOC_TABLES       := scripts/doc_tables
+DOC_PORT_CSV     := build/doc_tables/pre_slice_port_slack.csv
+DOC_SLICE_SYNTH  ?= build/pre_slice/synth/pre_slice.v
+DOC_TOP_SYNTH    ?= build/galatea_pre/synth/galatea_pre.v
+DOC_SLICE_FLOORPLAN ?= build/pre_slice/floorplan/pre_slice.def
+
+doc-tables: flat-timing
+	python3 $(DOC_TABLES)/port_tables.py --sdc constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc \
+	  --pins flow/common/slice_pin_order.txt --slack-dir build/flat/galatea_pre --run "$(DOC_RUN)" \
+	  --integration doc/integration.rst --section 7 --plan doc/plan.rst --csv $(DOC_PORT_CSV)
+	python3 $(DOC_TABLES)/spine_cells.py --top $(DOC_TOP_SYNTH) --slice $(DOC_SLICE_SYNTH) --rtl rtl \
+	  --run "$(DOC_RUN)" --plan doc/plan.rst
+	python3 $(DOC_TABLES)/slice_utilization.py --floorplan $(DOC_SLICE_FLOORPLAN) --final $(TARGET_SLICE_DEF) \
+	  --lef $(TARGET_KIT_LEFS) --run "run 18" --readme README.rst
+	python3 $(DOC_TABLES)/clock_ir.py --targets $(TARGETS_ROOT) --limits signoff/pre_slice.limits.toml signoff/galatea_pre.limits.toml \
+	  --run "$(DOC_RUN)" --integration doc/integration.rst
