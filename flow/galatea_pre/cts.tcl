@@ -4,6 +4,7 @@
 
 source flow/galatea_pre/corners.tcl
 source flow/galatea_pre/clock_report.tcl
+source flow/galatea_pre/groups.tcl
 
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
@@ -167,6 +168,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 repair_timing -setup -setup_margin $setup_margin
+
+# The timing repair's new logic can break a slew limit again
+repair_design
+join_station_groups
 detailed_placement
 global_connect
 check_placement -verbose

@@ -89,6 +89,13 @@ write_spef $::env(RESULTS_DIR)/5_route.spef
 foreach corner $corners {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
+# The constraints count the port budgets from the mean register arrival,
+# which they take when read, so they are read again once the extracted
+# wires are in. Read before them, on the layout's first arrivals, the op
+# ports' budgets started 25 ps late, and the routed top read -0.7 ps where
+# sign-off read -21.8 ps.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1         > $reports/eco_timing.rpt
 report_worst_slack -min -digits 1         >> $reports/eco_timing.rpt
@@ -144,6 +151,8 @@ write_spef $::env(RESULTS_DIR)/5_eco.spef
 foreach corner $corners {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1         >> $reports/eco_timing.rpt
 report_worst_slack -min -digits 1         >> $reports/eco_timing.rpt
 

@@ -25,6 +25,13 @@ write_spef $final/galatea_pre.spef
 foreach corner $corners {
     read_spef -corner $corner $final/galatea_pre.spef
 }
+# The constraints count the port budgets from the mean register arrival,
+# which they take when read, so they are read again once the extracted
+# wires are in. Read before them, on the layout's first arrivals, the op
+# ports' budgets started 25 ps late, and the routed top read -0.7 ps where
+# sign-off read -21.8 ps.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Reports

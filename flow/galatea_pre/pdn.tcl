@@ -27,6 +27,31 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
 }
 
+# Spine edge straps. The spine's rows end between two M5 straps, and at the
+# left edge the first VSS strap stood 3.9 um in, so the clock leaves there
+# drew their current along the 18 nm M2 rails and VSS dropped twice as far
+# as VDD (2.43% against 1.24%). A net whose first strap lies further in than
+# the limit gets one more strap just inside that edge. The grid places its
+# first net, VSS, at the offset.
+set core_rows [[ord::get_db_block] getRows]
+set spine_box [lindex [lsort -command {apply {{a b} {expr {[$a dx] - [$b dx]}}}} \
+                   [lmap row $core_rows {$row getBBox}]] 0]
+set dbu         [[ord::get_db_block] getDbUnitsPerMicron]
+set spine_edges [list [expr {[$spine_box xMin] / double($dbu)}] [expr {[$spine_box xMax] / double($dbu)}]]
+lassign $strap_m5 width pitch offset
+foreach {net first inset} [list VSS $offset $edge_strap_inset VDD [expr {$offset + $pitch / 2}] \
+                              [expr {$edge_strap_inset + 0.5}]] {
+    foreach edge $spine_edges side {1 -1} {
+        set inward [expr {fmod($side * ($first - $edge) + 100 * $pitch, $pitch)}]
+        if {$inward > $edge_strap_limit} {
+            set x [expr {$edge + $side * $inset}]
+            add_pdn_stripe -grid core -layer M5 -nets $net -width $width -offset $x \
+                -pitch $pitch -number_of_straps 1
+            puts [format "edge strap: %s at %.3f um, regular strap %.2f um in" $net $x $inward]
+        }
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -100,8 +100,18 @@ foreach buffer [port_buffers [ord::get_db_block]] {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Static nets
+# ----------------------------------------------------------------------------
+source flow/galatea_pre/static_nets.tcl
+global_connect
+set_dont_touch [lmap net $static_nets {get_nets [$net getName]}]
+set_dont_touch [lmap inst $static_cells {get_cells [$inst getName]}]
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
+source flow/galatea_pre/groups.tcl
+
 # Each tied pin, the slices' slice_id among them, gets a tie cell of its own
 set ties [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -120,10 +130,12 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
 read_sdc $::env(SDC_FILE)
+join_station_groups
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+join_station_groups
 detailed_placement
 check_placement -verbose
 

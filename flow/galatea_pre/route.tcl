@@ -20,10 +20,19 @@ set reports $::env(REPORTS_DIR)
 # Global routing
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Layers and lengths of the H-tree's legs, in the router's own terms
+if {[info exists ::env(HTREE_ROUTING_TCL)]} {
+    source $::env(HTREE_ROUTING_TCL)
+}
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
+
+# Port budgets count from the mean register arrival on these wires
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1         > $reports/groute_timing.rpt
 report_tns -max -digits 1                 >> $reports/groute_timing.rpt
 report_worst_slack -min -digits 1         >> $reports/groute_timing.rpt

@@ -72,6 +72,11 @@ set strap_m7       { 0.544   10.80    2.000 }
 set strap_m8       { 1.600   10.80    2.500 }
 set strap_m9       { 1.600   10.80    5.000 }
 
+# Extra M5 straps at the spine column's edges: where a net's first strap
+# lies further in than the limit, one goes this far inside the edge
+set edge_strap_limit  2.0
+set edge_strap_inset  0.3
+
 # Cut pitches that keep the stacked vias above M6 apart as the rule deck
 # wants
 set cut_pitch_m6_m7  {0.078 0.078}
@@ -93,6 +98,14 @@ set scan_gate_cell   AND2x2_ASAP7_75t_R
 set input_buffer     BUFx2_ASAP7_75t_R
 set output_buffer    BUFx6f_ASAP7_75t_R
 set port_band_height 1.62
+
+# Test controls run up the spine on repeaters, one at each station, left of
+# the clock trunk, and each repeater feeds a branch buffer for the station
+set static_ports          {test_mode scan_en}
+set static_repeater       BUFx6f_ASAP7_75t_R
+set static_branch         BUFx4f_ASAP7_75t_R
+set static_trunk_offset   6.0
+set static_trunk_spacing  4.0
 
 # Data inputs get the kit's hold buffer at their pin instead
 set input_delay_cell HB2xp67_ASAP7_75t_R

@@ -21,12 +21,17 @@ set station_gate_cell ICGx4_ASAP7_75t_R
 # No H-tree wire runs further than this without a buffer
 set max_leg          170.0
 
-# Double spacing on every H-tree net. The router tapers wider clock wires
-# back to the least width, because the kit's vias under them can't be as
-# wide, so the rule leaves the width alone.
-set htree_rule       htree_2s
-set htree_width      *1
+# Double width and spacing on every H-tree net. With the least width the
+# 170 um legs took 80 to 100 ps a stage at SS, most of it in the wire.
+set htree_rule       htree_2w2s
+set htree_width      *2
 set htree_spacing    *2
+
+# The legs run up and down the spine on M7 and across it on M6, and the legs
+# of one level are matched in length to within this many um
+set htree_vertical_layer   M7
+set htree_horizontal_layer M6
+set htree_match_length     1.0
 
 # Clock latency inside the slice while its timing view has none (placement
 # views are written with an ideal clock)

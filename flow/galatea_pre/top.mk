@@ -77,7 +77,8 @@ top_env = DESIGN_NAME=galatea_pre \
           SDC_DIR=/opt/signoff \
           SYNTH_NETLIST_FILES=$(TOP_SYNTH)/galatea_pre.v \
           RESULTS_DIR=$(TOP_RESULTS) \
-          REPORTS_DIR=$(TOP_REPORTS)
+          REPORTS_DIR=$(TOP_REPORTS) \
+          HTREE_ROUTING_TCL=tools/hooks/htree_routing.tcl
 
 # From the clock tree on, the slow and the fast corner are loaded together.
 top_corner_env = CORNERS="ss ff" \
@@ -128,7 +129,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.md5 $(TOP_SYNTH)/galate
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-TOP_PLACE_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/place.tcl \
+TOP_PLACE_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/static_nets.tcl $(TOP_FLOW)/groups.tcl \
                      $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl
 
 $(TOP_RESULTS)/place.md5: FORCE $(TOP_RESULTS)/2_floorplan.odb
@@ -143,7 +144,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.def
 # Clock trees and timing repair
 # ----------------------------------------------------------------------------
 TOP_CTS_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/corners.tcl \
-                   $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/clock_report.tcl
+                   $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/clock_report.tcl \
+                   $(TOP_FLOW)/groups.tcl
 
 $(TOP_RESULTS)/cts.md5: FORCE $(TOP_RESULTS)/3_place.odb
 	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CTS_SCRIPTS) tools/hooks/stage.tcl,$(TOP_CTS_CHECKS))
@@ -158,7 +160,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_cts.def
 # Routing and fill
 # ----------------------------------------------------------------------------
 TOP_ROUTE_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/corners.tcl \
-                     $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl
+                     $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl tools/hooks/htree_routing.tcl
 
 $(TOP_RESULTS)/route.md5: FORCE $(TOP_RESULTS)/4_cts.odb
 	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_ROUTE_SCRIPTS) tools/hooks/stage.tcl,$(TOP_ROUTE_CHECKS))
