@@ -9,7 +9,7 @@
 set block [ord::get_db_block]
 set legs  [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^htree_(trunk|pair|row|tap|foot_leg|mid_leg)_(\d+_)?(\d+)$} [$inst getName] -> level branch stage]} {
+    if {![regexp {^htree_(trunk|pair|row|tap|legs|foot_leg|mid_leg)_(\d+_)?(\d+)$} [$inst getName] -> level branch stage]} {
         continue
     }
     set net [[$inst findITerm Y] getNet]
