@@ -216,8 +216,13 @@ set row_0_top    [[dict get $slices 0] getBBox]
 set row_1_bottom [[dict get $slices 2] getBBox]
 set foot_point   [list $spine_x [expr {$lowest_slice / 2.0 / $dbu}]]
 set mid_point    [list $spine_x [expr {([$row_0_top yMax] + [$row_1_bottom yMin]) / 2.0 / $dbu}]]
-station_buffers foot $foot_point [tree_leg foot_leg $row_buffer $array_point $foot_point $array_net]
-station_buffers mid  $mid_point  [tree_leg mid_leg  $row_buffer $array_point $mid_point  $array_net]
+# F's and J's legs leave from a buffer of their own at the array centre.
+# Hung on the trunk's last net directly, they ran beside the lower pair's
+# leg and loaded only the downward branch, so the lower rows' taps came
+# about 20 ps after the upper rows'.
+set legs_net [tree_buffer legs_0 $row_buffer $array_point $array_net]
+station_buffers foot $foot_point [tree_leg foot_leg $row_buffer $array_point $foot_point $legs_net]
+station_buffers mid  $mid_point  [tree_leg mid_leg  $row_buffer $array_point $mid_point  $legs_net]
 
 # The roots belong to the tree builder and the gate nets to the padding
 # below, so neither carries the H-tree's rule or its dont_touch.

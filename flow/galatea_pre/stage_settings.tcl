@@ -6,25 +6,35 @@
 # ----------------------------------------------------------------------------
 # H-tree
 # ----------------------------------------------------------------------------
-# Buffers           trunk and splits, strongest first
-set trunk_buffer     BUFx24_ASAP7_75t_R
-set pair_buffer      BUFx16f_ASAP7_75t_R
-set row_buffer       BUFx16f_ASAP7_75t_R
-set tap_buffer       BUFx16f_ASAP7_75t_R
-set leg_buffer       BUFx6f_ASAP7_75t_R
-set delay_buffer     BUFx4f_ASAP7_75t_R
+# Buffers           trunk and splits, strongest first. The H-tree's own
+# buffers are SLVT: at SS a stage of RVT BUFx24 with 170 um of M7 took 107 to
+# 115 ps, most of it in the cell, and the tree 458 ps to the latest tap, so
+# that with the slice's 212 ps the latest sink came at 682 ps against 595.
+set trunk_buffer     BUFx24_ASAP7_75t_SL
+set pair_buffer      BUFx16f_ASAP7_75t_SL
+set row_buffer       BUFx16f_ASAP7_75t_SL
+set tap_buffer       BUFx16f_ASAP7_75t_SL
+# The stations' roots and clock gates are SLVT as well. With RVT the row
+# banks' egress gates reached their registers 10 to 30 ps after the slices'
+# port registers with no padding at all, since padding can only add delay.
+set leg_buffer       BUFx6f_ASAP7_75t_SL
+# A padding stage of RVT BUFx4f added up to 40 ps at SS and overshot the
+# target by 20; this one adds about half of that
+set delay_buffer     BUFx2_ASAP7_75t_SL
 
 # The stations' clock gates drive trees of about 270 registers, which the
 # smallest gate of the RTL's wrapper delays by 60 to 100 ps at SS.
-set station_gate_cell ICGx4_ASAP7_75t_R
+set station_gate_cell ICGx4_ASAP7_75t_SL
 
 # No H-tree wire runs further than this without a buffer
 set max_leg          170.0
 
-# Double width and spacing on every H-tree net. With the least width the
-# 170 um legs took 80 to 100 ps a stage at SS, most of it in the wire.
-set htree_rule       htree_2w2s
-set htree_width      *2
+# Double spacing on every H-tree net. The router tapers wider clock wires
+# back to the least width, because the kit's vias under them can't be as
+# wide: with a double width rule every routed segment of the legs was still
+# of the least width, so the rule leaves the width alone.
+set htree_rule       htree_2s
+set htree_width      *1
 set htree_spacing    *2
 
 # The legs run up and down the spine on M7 and across it on M6, and the legs
@@ -41,8 +51,10 @@ set slice_tree_budget 230.0
 # Local trees
 # ----------------------------------------------------------------------------
 set clock_wire_layer M5
-set tree_buffers     {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set tree_root_buffer BUFx12f_ASAP7_75t_R
+# SLVT, so that no station's tree, the gated ones included, comes later than
+# the slices' port registers before padding
+set tree_buffers     {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set tree_max_skew    15
 
 # Slew at register clock pins at SS; sign-off allows 60 ps at TT, which 32
@@ -50,8 +62,8 @@ set tree_max_skew    15
 set tree_max_sink_slew 60
 
 # Row banks, F and J are padded with delay buffers until their registers
-# are clocked within this of the slices' registers, about half a buffer
-set leg_tolerance    12.0
+# are clocked within this of the slices' registers, about half a stage
+set leg_tolerance     8.0
 set leg_max_stages   24
 
 # ----------------------------------------------------------------------------
