@@ -91,12 +91,13 @@ define target_runs
 endef
 else ifeq ($(TARGETS_LEVEL),galatea_pre)
 TARGET_ARRIVALS := $(SLICE_ARRIVALS) $(TOP_ARRIVALS)
-TARGET_RESULTS  := insertion level_skew tap_spread bank_skew hold_buffers slvt_share channels ir_sum
+TARGET_RESULTS  := insertion level_skew tap_spread htree_legs bank_skew hold_buffers slvt_share channels ir_sum
 TOP_LEFS        := $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_VT_LEFS) $(TARGET_SLICE_LEF)
 define target_runs
 	$(call target,insertion,insertion,--slice $(word 1,$(SLICE_ARRIVALS)) --top $(word 1,$(TOP_ARRIVALS)))
 	$(call target,level_skew,level_skew,--top $(TOP_ARRIVALS) --slice $(SLICE_ARRIVALS))
 	$(call target,tap_spread,tap_spread,$(TOP_ARRIVALS))
+	$(call target,htree_legs,htree_legs,--def $(TARGET_TOP_DEF))
 	$(call target,bank_skew,bank_skew,--top $(word 1,$(TOP_ARRIVALS)) --slice $(word 1,$(SLICE_ARRIVALS)))
 	$(call target,hold_buffers,hold_buffers,--def $(TARGET_TOP_DEF) --lef $(TOP_LEFS) --level top)
 	$(call target,slvt_share,slvt_share,--def $(TARGET_TOP_DEF) --lef $(TOP_LEFS) --level top)
