@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/galatea_pre/corners.tcl
+source flow/galatea_pre/groups.tcl
 
 read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
@@ -114,6 +115,50 @@ global_route -start_incremental
 
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_share
+
+# Slew on the extracted wires: each net with a pin over its limit gets a
+# buffer right after its driver, and no other net is touched. The router's
+# electrical repair also buffers long wires and nets over the slices that no
+# limit asks for: on run 34's top it found 128 slew misses where sign-off
+# saw 5, 945 long wires and 3,683 nets into or over the slices, and buffered
+# 3,135 nets.
+proc slew_violating_nets {report} {
+    report_check_types -max_slew -violators > $report
+    set nets [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "slew report names $name, which is neither a pin nor a port"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    close $file
+    dict values $nets
+}
+
+foreach net [slew_violating_nets $reports/eco_slew_before.rpt] {
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [$driver getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $eco_slew_buffer -net $net -buffer_name eco_slew \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts "ECO: slew buffer on [get_full_name $net]"
+}
+join_station_groups
 detailed_placement
 
 set touched [dict create]

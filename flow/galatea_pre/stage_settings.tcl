@@ -92,6 +92,7 @@ set route_end_iteration 20
 set eco_setup_margin      5
 set eco_hold_margin       5
 set eco_hold_buffer_share 2
+set eco_slew_buffer       BUFx12f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Finish

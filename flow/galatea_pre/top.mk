@@ -175,7 +175,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.def
 # Timing repair on the routed database
 # ----------------------------------------------------------------------------
 TOP_ECO_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/corners.tcl \
-                   $(TOP_FLOW)/eco.tcl
+                   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/groups.tcl
 
 $(TOP_RESULTS)/eco.md5: FORCE $(TOP_RESULTS)/5_route.odb
 	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_ECO_SCRIPTS) tools/hooks/stage.tcl,$(TOP_ECO_CHECKS))
