@@ -252,22 +252,45 @@ the spine to the foot strip in two buffered sections and J's to the channel
 above row 0 in one. Their latency is then made of the same wires and
 buffers as the banks' and tracks it at SS and at FF. Each station's
 registers and each of its clock gates start from a root of their own and are
-padded with delay buffers until their mean arrival at SS is within 12 ps of
+padded with delay buffers until their mean arrival at SS is within 8 ps of
 the slice registers of their row, because the port budgets count from the
 mean clock arrival at the top's registers and the gates' trees differ in
 depth. The stations' clock gates are the kit's ICGx4 cell, since each drives
 a tree of up to 270 registers.
 
-The latency budget, with the 5% late derate, is given below.
+The H-tree's buffers, the stations' roots, clock gates and local trees are
+SLVT cells. The legs run on M7 up and down the spine and on M6 across it,
+with double spacing, and the legs of one level are matched in length. The
+router keeps clock wires at the least width whatever the rule asks, so a
+stage's delay is set by the cell and the length of its leg. With RVT
+buffers a 170 um stage took 107 to 115 ps at SS, most of it in the cell, and
+the latest sink came 682 ps after the pin. F's and J's legs start from a
+buffer of their own at the array centre, so that the trunk's last net is
+loaded alike up and down. Hung on that net directly, they loaded only its
+downward branch, and the lower rows' taps came about 20 ps after the upper
+rows'.
 
-============================== ==========
-Segment                        Latency
-============================== ==========
-clock pin to slice clock pin   330 ps
-slice clock pin to registers   230 ps
-total                          560 ps
-limit                          595 ps
-============================== ==========
+The table gives the latency budget from the stage delays measured on the
+routed top at SS, late, with the 5% derate (run 40 of the run table).
+
+=========================== ========== ====================== ==========
+Stage                       Cell       Wire                   Delay
+=========================== ========== ====================== ==========
+pin buffer                  BUFx24     at the pin             31 ps
+trunk, two stages           BUFx24     170 um of M7 each      70, 75 ps
+row pair leg                BUFx16f    152 um of M7           66 ps
+row leg                     BUFx16f    76 um of M7            40 ps
+tap leg                     BUFx16f    35 um of M6            25 ps
+clock pin to slice pin      6 stages                          282 ps
+slice pin to its latest                                       212 ps
+register
+total                                                         494 ps
+limit                                                         595 ps
+=========================== ========== ====================== ==========
+
+The margin of 101 ps is left to the slice's own tree and to the stations'
+padding, which only adds delay. The padding stages are SLVT BUFx2 cells of
+about 15 ps each.
 
 Inside a slice the SRAM clock pins are driven from an earlier point of the
 tree than the registers that feed them, within the 80 ps slice skew, so that
@@ -335,11 +358,32 @@ take. The data inputs' buffers are the kit's hold buffers (HB2xp67), because
 their least delay outside is 0 from the mean arrival, and they belong to F's
 region. Each scan segment enters its slice through an AND with ``scan_en``,
 so that the slice's chain input keeps its functional value of 0 outside
-shift.
+shift. The gate stands in the row bank's region, level with the slice's
+pin. Left to placement, slice 4's gate sat 290 um from its pin in row bank
+0, and its wire reached 660 ps of slew once routed.
+
+``test_mode`` and ``scan_en`` run up the spine on repeaters (BUFx6f), one at
+each station, and each repeater feeds a branch buffer (BUFx4f) that carries
+that station's loads and the two slices of its row. Repeaters and branches
+keep their place and size, and only the branch nets are left to the
+electrical repair, whose wires are short there. Built on estimated wires
+alone, these nets had up to 323 um between buffers and up to 851 ps of slew
+after routing.
+
+The legalizer keeps cells that belong to no group out of the station
+regions, so every repair cell that stands inside a region joins that
+region's group before each legalization. Left out, one of J's reset
+buffers was pushed 136 um below its region and drove 280 um of wire.
 
 The top routes signals on M2 to M7, and M8 and M9 carry only power straps at
 a pitch of 10.8 um, which reach the slices' M6 straps through M7 straps over
-the slices. Global routing keeps 15% of each layer in reserve.
+the slices. The M5 straps stand 5.4 um apart, VSS and VDD 2.7 um apart, and
+the spine's rows end between two of them. At the left edge the first VSS
+strap stood 3.9 um in, so the foot's clock leaves at that edge drew their
+current along the 18 nm M2 rails, and VSS dropped 2.43% where VDD dropped
+1.24%. A net whose first M5 strap lies more than 2 um inside an edge of the
+spine column gets one more strap 0.3 um (VDD 0.8 um) inside that edge,
+which gave 1.26% on both rails. Global routing keeps 15% of each layer in reserve.
 
 6 Budgets
 =========

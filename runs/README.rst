@@ -56,6 +56,11 @@ The table lists the runs in the order they were made.
    33, galatea_pre, "port band, hold buffers at the data inputs", clock tree, +6.8, 0, +2.0, passes, "21 to 30", n/a, "Top level: routing the spine and foot"
    34, galatea_pre, "foot 22 um, 3 um channel under the slices, ECO", "routed, extracted", -0.7, -1.2, -7.8, passes, 0, "123,276 (die)", "Top level: routing the spine and foot"
    35, galatea_pre, "as 34, F's region cut around the port band before placement", clock tree, -34.9, "-1,589.4", +2.5, "fails", n/a, n/a, "Top level: routing the spine and foot"
+   36, galatea_pre, "spine-edge M5 straps, test control trunks, repair cells in station groups, legs on M7 and M6", "routed, extracted", +0.1, 0, -9.3, passes, 0, "123,001 (die)", "Top level: closure of clocks, supply and static nets"
+   37, galatea_pre, "as 36, SLVT H-tree, F and J legs from their own root", "routed, extracted", +6.9, 0, +5.3, passes, 0, n/a, "Top level: closure of clocks, supply and static nets"
+   38, galatea_pre, "as 37, SLVT station roots and clock gates", "routed, extracted", +23.1, 0, +5.9, passes, 0, n/a, "Top level: closure of clocks, supply and static nets"
+   39, galatea_pre, "as 38, SLVT local trees, 15 ps padding stages", "routed, extracted", +16.2, 0, +5.2, passes, 0, n/a, "Top level: closure of clocks, supply and static nets"
+   40, galatea_pre, "as 39, ECO buffers the nets over their slew limit", "routed, extracted", +16.5, 0, +5.2, passes, 0, "122,934 (die)", "Top level: closure of clocks, supply and static nets"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold
