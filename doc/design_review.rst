@@ -39,16 +39,16 @@ R7   foot clock latency undefined; F to J hold    moderate   F and J on legs fro
                                                              each gate padded to the slice latency  to 620 ps at SS, 351 to
                                                                                                     383 ps at FF; sign-off's
                                                                                                     clocks check passes
-R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the slice array's        run 21: 1.4 ps at SS on
-     19 to 23.5 ps                                           centre, found from the instances       estimates; run 34 routed:
-                                                                                                    22.9 ps SS, 20.0 ps FF
-                                                                                                    (open)
-R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps run 34: 7 of 8 bank groups
-     buses                                                   target between bank and slice          within 15 ps, worst 16.4
-                                                                                                    ps (open); hold buffers
-                                                                                                    4.21% of cell area
-R10  insertion margin without the derate          minor      budgets stated with the 5% derate      run 34: 644.0 ps at SS
-                                                             (330 + 230 ps)                         against 595 (open)
+R8   trunk ends at the die centre, tap spread     moderate   trunk ends at the slice array's        run 40 routed: 3.9 ps at
+     19 to 23.5 ps                                           centre, found from the instances; F    SS, 3.1 ps at FF (late
+                                                             and J legs from their own root         arrivals); legs on their
+                                                                                                    layers within 1.8 um
+R9   cross-level skew eats hold on the broadcast  moderate   one row bank per row at its tap; 15 ps run 40: 8 of 8 bank groups
+     buses                                                   target between bank and slice          within 15 ps, worst 6.2
+                                                                                                    ps; hold buffers 3.47%
+                                                                                                    of cell area
+R10  insertion margin without the derate          minor      budget from measured stages with the   run 40: 494.2 ps at SS
+                                                             5% derate (282 + 212 ps)               against 595
 ==== ============================================ ========== ====================================== ==========================
 
 2 Second review
