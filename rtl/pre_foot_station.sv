@@ -112,6 +112,35 @@ module pre_foot_station (
   } beat_t;
 
   typedef struct packed {
+    logic         valid;
+    logic         ready;
+    logic [255:0] data;
+    logic         sop;
+    logic         eop;
+    logic [5:0]   bytes;
+    logic [4:0]   slot;
+    logic         allocated;
+  } in_port_t;
+
+  typedef struct packed {
+    logic [4:0] slot;
+    logic       eop;
+    logic       keep;
+    logic       close_previous;
+  } beat_class_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        ready;
+    logic [3:0]  code;
+    logic [4:0]  tag;
+    logic [4:0]  slot;
+    logic [15:0] offset;
+    logic [1:0]  size;
+    logic [63:0] wdata;
+  } op_port_t;
+
+  typedef struct packed {
     logic [3:0]  code;
     logic [4:0]  tag;
     logic [4:0]  slot;
@@ -160,23 +189,28 @@ module pre_foot_station (
   logic [31:0]     ready_bits;
   logic [31:0]     end_accepted;
   logic [31:0]     end_set;
-  logic            allocate;
   logic            slot_valid;
-  logic            slot_valid_next;
+  logic            slot_candidate;
   logic [5:0]      free_count;
   logic [5:0]      ready_count;
   logic [3:0][3:0] ready_partial;
   logic [3:0][3:0] ready_partial_next;
+  in_port_t        in_port;
+  logic            in_port_new;
 
   pre_slot_allocator u_allocator (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .allocate        (allocate),
-    .free_report     (mid_free_report),
-    .slot            (in_slot),
-    .slot_valid      (slot_valid),
-    .slot_valid_next (slot_valid_next),
-    .free_count      (free_count)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .start_valid    (in_valid),
+    .start_sop      (in_sop),
+    .start_ready    (in_ready),
+    .consume_valid  (in_port_new && in_port.sop && in_port.allocated),
+    .consume_slot   (in_port.slot),
+    .free_report    (mid_free_report),
+    .slot           (in_slot),
+    .slot_valid     (slot_valid),
+    .slot_candidate (slot_candidate),
+    .free_count     (free_count)
   );
 
   always_ff @(posedge clk) begin
@@ -213,23 +247,182 @@ module pre_foot_station (
   // Ingress port
   // ==========================================================================
 
-  logic       in_accept;
-  logic       in_frame;
-  logic       in_frame_next;
-  logic       kept_open;
-  logic [4:0] frame_slot;
-  logic [5:0] beat_index;
-  logic [5:0] next_index;
-  logic       last_kept;
-  beat_t      arriving;
+  logic in_frame;
+  logic in_frame_next;
+  logic in_accept;
+  logic ready_base;
+  logic ready_idle;
+  logic ready_after_start;
+  logic ready_after_single;
+  logic ready_after_end;
+  logic ready_after_beat;
 
-  logic  beat_head_valid;
-  logic  beat_skid_valid;
-  logic  beat_head_valid_next;
-  logic  beat_skid_valid_next;
+  logic     in_port_clock;
+  logic     in_port_load;
+  logic     in_port_fresh;
+  logic     in_port_accepted;
+  logic     in_port_hold;
+  logic     in_port_move;
+
+  logic beat_head_valid;
+  logic beat_skid_valid;
+  logic beat_head_valid_next;
+  logic beat_skid_valid_next;
+  logic beat_take;
+
+  // Frame-open bit at the port. It sees in_eop at the accepting edge, so
+  // in_ready can fall ahead of a start beat that would find no slot.
+  assign in_accept     = in_valid && in_ready;
+  assign in_frame_next = in_accept ? ((in_sop || in_frame) && !in_eop) : in_frame;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_frame <= 1'b0;
+    end else begin
+      in_frame <= in_frame_next;
+    end
+  end
+
+  // Port register. It loads in every cycle but one in which it holds a beat
+  // that has no place in the skid buffer.
+  assign in_port_accepted = in_port.valid && in_port.ready;
+  assign in_port_new      = in_port_fresh && in_port_accepted;
+  assign in_port_hold     = in_port_accepted && beat_head_valid && beat_skid_valid && !beat_take;
+  assign in_port_move     = in_port_accepted && !in_port_hold;
+  assign in_port_load     = !in_port_hold;
+
+  pre_clock_gate u_in_port_gate (
+    .clk       (clk),
+    .enable    (in_port_load),
+    .test_mode (test_mode),
+    .gclk      (in_port_clock)
+  );
+
+  always_ff @(posedge in_port_clock) begin
+    in_port <= '{valid: in_valid, ready: in_ready, data: in_data, sop: in_sop, eop: in_eop,
+                 bytes: in_bytes, slot: in_slot, allocated: slot_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_port_fresh <= 1'b0;
+    end else begin
+      in_port_fresh <= in_port_load;
+    end
+  end
+
+  // Ready, split on in_valid, in_sop and in_eop so that each of them passes
+  // only the last muxes. A possible arrival counts as held in the port
+  // register.
+  assign ready_base         = ports_open && !(beat_skid_valid_next && (in_port_hold || in_ready));
+  assign ready_idle         = ready_base && (in_frame || slot_valid || slot_candidate);
+  assign ready_after_start  = ready_base;
+  assign ready_after_single = ready_base && slot_candidate;
+  assign ready_after_end    = ready_base && (slot_valid || slot_candidate);
+  assign ready_after_beat   = in_sop ? (in_eop ? ready_after_single : ready_after_start)
+                                     : (in_eop ? ready_after_end : ready_idle);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= in_accept ? ready_after_beat : ready_idle;
+    end
+  end
+
+  // ==========================================================================
+  // Ingress classification
+  // ==========================================================================
+
+  logic        kept_open;
+  logic [4:0]  frame_slot;
+  logic [5:0]  beat_index;
+  logic [5:0]  next_index;
+  beat_class_t class_found;
+  beat_class_t class_kept;
+  beat_class_t class_used;
+  logic        last_kept;
+  beat_t       arriving;
+
+  assign next_index = beat_index + 6'd1;
+
+  // Beat tag, found at the first edge after the transfer and kept while the
+  // beat waits in the port register
+  always_comb begin
+    class_found = '0;
+    if (in_port.sop) begin
+      class_found.slot           = in_port.slot;
+      class_found.eop            = in_port.eop;
+      class_found.keep           = in_port.allocated;
+      class_found.close_previous = kept_open;
+    end else begin
+      class_found.slot = frame_slot;
+      class_found.eop  = in_port.eop || next_index == LAST_BEAT;
+      class_found.keep = kept_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_port_new) begin
+      class_kept <= class_found;
+    end
+  end
+
+  assign class_used = in_port_fresh ? class_found : class_kept;
+  assign last_kept  = class_found.keep && class_found.eop;
+
+  always_comb begin
+    arriving                     = '0;
+    arriving.beat.data           = in_port.data;
+    arriving.beat.sop            = in_port.sop;
+    arriving.beat.bytes          = FULL_BEAT;
+    arriving.beat.slot           = class_used.slot;
+    arriving.beat.eop            = class_used.eop;
+    arriving.keep                = class_used.keep;
+    arriving.close_previous      = class_used.close_previous;
+    if (in_port.eop && in_port.bytes != 6'd0 && in_port.bytes < FULL_BEAT) begin
+      arriving.beat.bytes = in_port.bytes;
+    end
+  end
+
+  // A start beat inside a frame ends that frame, and beats past the 56th
+  // are dropped, so every frame sent on ends with an end beat.
+  always_comb begin
+    end_set = 32'd0;
+    if (in_port_new) begin
+      if (in_port.sop && kept_open) begin
+        end_set[frame_slot] = 1'b1;
+      end
+      if (last_kept) begin
+        end_set[class_found.slot] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      kept_open  <= 1'b0;
+      frame_slot <= 5'd0;
+      beat_index <= 6'd0;
+    end else if (in_port_new) begin
+      if (in_port.sop) begin
+        frame_slot <= in_port.slot;
+        beat_index <= 6'd0;
+      end else if (kept_open) begin
+        beat_index <= next_index;
+      end
+      if (in_port.sop || kept_open) begin
+        kept_open <= class_found.keep && !class_found.eop;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ingress skid buffer and dispatch
+  // ==========================================================================
+
   beat_t beat_head;
   beat_t beat_skid;
-  logic  beat_take;
   beat_t beat_loaded;
 
   // The skid select is copied once per group of lanes to keep its fanout
@@ -244,89 +437,20 @@ module pre_foot_station (
   logic  held_release;
   logic  held_dispatch;
 
-  assign in_accept  = in_valid && in_ready;
-  assign allocate   = in_accept && in_sop && slot_valid;
-  assign next_index = beat_index + 6'd1;
-
-  // Beat tag
-  always_comb begin
-    arriving                = '0;
-    arriving.beat.data      = in_data;
-    arriving.beat.sop       = in_sop;
-    arriving.beat.bytes     = FULL_BEAT;
-    if (in_eop && in_bytes != 6'd0 && in_bytes < FULL_BEAT) begin
-      arriving.beat.bytes = in_bytes;
-    end
-    if (in_sop) begin
-      arriving.beat.slot      = in_slot;
-      arriving.beat.eop       = in_eop;
-      arriving.keep           = slot_valid;
-      arriving.close_previous = kept_open;
-    end else begin
-      arriving.beat.slot      = frame_slot;
-      arriving.beat.eop       = in_eop || next_index == LAST_BEAT;
-      arriving.keep           = kept_open;
-    end
-  end
-
-  assign last_kept = arriving.keep && arriving.beat.eop;
-
-  // A start beat inside a frame ends that frame, and beats past the 56th
-  // are dropped, so every frame sent on ends with an end beat.
-  always_comb begin
-    end_set = 32'd0;
-    if (in_accept) begin
-      if (in_sop && kept_open) begin
-        end_set[frame_slot] = 1'b1;
-      end
-      if (last_kept) begin
-        end_set[arriving.beat.slot] = 1'b1;
-      end
-    end
-  end
-
-  assign in_frame_next = in_accept ? ((in_sop || in_frame) && !in_eop) : in_frame;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_frame   <= 1'b0;
-      kept_open  <= 1'b0;
-      frame_slot <= 5'd0;
-      beat_index <= 6'd0;
-    end else begin
-      in_frame <= in_frame_next;
-      if (in_accept) begin
-        if (in_sop) begin
-          frame_slot <= in_slot;
-          beat_index <= 6'd0;
-        end else if (kept_open) begin
-          beat_index <= next_index;
-        end
-        if (in_sop || kept_open) begin
-          kept_open <= arriving.keep && !arriving.beat.eop;
-        end
-      end
-    end
-  end
-
-  // Port skid buffer
   assign beat_take            = beat_head_valid && (!held_valid || held_dispatch);
-  assign beat_head_valid_next = (!beat_head_valid || beat_take) ? (beat_skid_valid || in_accept) : 1'b1;
-  assign beat_skid_valid_next = (!beat_head_valid || beat_take) ? (beat_skid_valid && in_accept)
-                                                                : (beat_skid_valid || in_accept);
+  assign beat_head_valid_next = (!beat_head_valid || beat_take) ? (beat_skid_valid || in_port_move) : 1'b1;
+  assign beat_skid_valid_next = (!beat_head_valid || beat_take) ? (beat_skid_valid && in_port_move)
+                                                                : (beat_skid_valid || in_port_move);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_head_valid <= 1'b0;
       beat_skid_valid <= 1'b0;
       beat_select     <= '0;
-      in_ready        <= 1'b0;
     end else begin
       beat_head_valid <= beat_head_valid_next;
       beat_skid_valid <= beat_skid_valid_next;
       beat_select     <= {SELECT_COPIES{beat_skid_valid_next}};
-      in_ready        <= ports_open && !(beat_head_valid_next && beat_skid_valid_next)
-                         && (in_frame_next || slot_valid_next);
     end
   end
 
@@ -335,11 +459,11 @@ module pre_foot_station (
   logic beat_head_clock;
   logic beat_head_load;
 
-  assign beat_head_load = (!beat_head_valid || beat_take) && (beat_skid_valid || in_accept);
+  assign beat_head_load = (!beat_head_valid || beat_take) && (beat_skid_valid || in_port_move);
 
   pre_clock_gate u_beat_skid_gate (
     .clk       (clk),
-    .enable    (in_accept),
+    .enable    (in_port_move),
     .test_mode (test_mode),
     .gclk      (beat_skid_clock)
   );
@@ -428,7 +552,17 @@ module pre_foot_station (
   // Op port and dispatch
   // ==========================================================================
 
-  logic op_accept;
+  op_port_t op_port;
+  logic     op_port_clock;
+  logic     op_port_load;
+  logic     op_port_fresh;
+  logic     op_port_accepted;
+  logic     op_port_new;
+  logic     op_port_hold;
+  logic     op_port_move;
+  logic     end_seen_found;
+  logic     end_seen_kept;
+
   op_t  op_arriving;
   logic op_head_valid;
   logic op_skid_valid;
@@ -455,17 +589,54 @@ module pre_foot_station (
   logic [7:0]      transmit_skipped;
   logic [7:0]      transmit_left;
 
-  assign op_accept   = op_valid && op_ready;
-  // An op is classified against its slot as it was before the accepting
-  // edge, so that waiting at the foot never changes its outcome
-  assign op_arriving = '{code: op_code, tag: op_tag, slot: op_slot, offset: op_offset,
-                         size: op_size, wdata: op_wdata, end_seen: end_accepted[op_slot]};
+  // Port register, loaded as the ingress one
+  assign op_port_accepted = op_port.valid && op_port.ready;
+  assign op_port_new      = op_port_fresh && op_port_accepted;
+  assign op_port_hold     = op_port_accepted && op_head_valid && op_skid_valid && !op_take;
+  assign op_port_move     = op_port_accepted && !op_port_hold;
+  assign op_port_load     = !op_port_hold;
 
-  // Port skid buffer
+  pre_clock_gate u_op_port_gate (
+    .clk       (clk),
+    .enable    (op_port_load),
+    .test_mode (test_mode),
+    .gclk      (op_port_clock)
+  );
+
+  always_ff @(posedge op_port_clock) begin
+    op_port <= '{valid: op_valid, ready: op_ready, code: op_code, tag: op_tag, slot: op_slot,
+                 offset: op_offset, size: op_size, wdata: op_wdata};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      op_port_fresh <= 1'b0;
+    end else begin
+      op_port_fresh <= op_port_load;
+    end
+  end
+
+  // The op is classified at the first edge after the transfer, from the
+  // slot as it was before that edge. Ingress reaches end_accepted one edge
+  // late as well, so the outcome is the one of the accepting edge.
+  assign end_seen_found = end_accepted[op_port.slot];
+
+  always_ff @(posedge clk) begin
+    if (op_port_new) begin
+      end_seen_kept <= end_seen_found;
+    end
+  end
+
+  assign op_arriving = '{code: op_port.code, tag: op_port.tag, slot: op_port.slot,
+                         offset: op_port.offset, size: op_port.size, wdata: op_port.wdata,
+                         end_seen: op_port_fresh ? end_seen_found : end_seen_kept};
+
+  // Skid buffer. A possible arrival counts as held in the port register, so
+  // op_valid reaches no logic.
   assign op_take            = op_head_valid && op_dispatch;
-  assign op_head_valid_next = (!op_head_valid || op_take) ? (op_skid_valid || op_accept) : 1'b1;
-  assign op_skid_valid_next = (!op_head_valid || op_take) ? (op_skid_valid && op_accept)
-                                                          : (op_skid_valid || op_accept);
+  assign op_head_valid_next = (!op_head_valid || op_take) ? (op_skid_valid || op_port_move) : 1'b1;
+  assign op_skid_valid_next = (!op_head_valid || op_take) ? (op_skid_valid && op_port_move)
+                                                          : (op_skid_valid || op_port_move);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -475,7 +646,7 @@ module pre_foot_station (
     end else begin
       op_head_valid <= op_head_valid_next;
       op_skid_valid <= op_skid_valid_next;
-      op_ready      <= ports_open && !(op_head_valid_next && op_skid_valid_next);
+      op_ready      <= ports_open && !(op_skid_valid_next && (op_port_hold || op_ready));
     end
   end
 
@@ -483,7 +654,7 @@ module pre_foot_station (
 
   pre_clock_gate u_op_skid_gate (
     .clk       (clk),
-    .enable    (op_accept),
+    .enable    (op_port_move),
     .test_mode (test_mode),
     .gclk      (op_skid_clock)
   );
@@ -495,7 +666,7 @@ module pre_foot_station (
   // The head stays on the plain clock, because its load waits for the
   // dispatch decision
   always_ff @(posedge clk) begin
-    if ((!op_head_valid || op_take) && (op_skid_valid || op_accept)) begin
+    if ((!op_head_valid || op_take) && (op_skid_valid || op_port_move)) begin
       op_head <= op_skid_valid ? op_skid : op_arriving;
     end
   end
@@ -626,7 +797,7 @@ module pre_foot_station (
       eg_valid      <= eg_head_valid_next;
       eg_skid_valid <= eg_skid_valid_next;
       eg_select     <= {SELECT_COPIES{eg_skid_valid_next}};
-      mid_eg_ready  <= !(eg_head_valid_next && eg_skid_valid_next);
+      mid_eg_ready  <= !eg_skid_valid_next;
     end
   end
 
@@ -673,31 +844,54 @@ module pre_foot_station (
     end
   end
 
+  // Transfer copy. The late eg_ready stops here, and the TRANSMIT counts and
+  // COUNT3 take the frame one cycle after its end beat left.
+  logic       sent_copy;
+  logic [2:0] sent_slice;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sent_copy  <= 1'b0;
+      sent_slice <= 3'd0;
+    end else begin
+      sent_copy  <= eg_frame_sent;
+      sent_slice <= eg_slot[4:2];
+    end
+  end
+
   always_comb begin
     transmit_skipped = 8'd0;
     transmit_left    = 8'd0;
     transmit_skipped[mid_eg_slot[4:2]] = skip_consumed;
-    transmit_left[eg_slot[4:2]]        = eg_frame_sent;
+    transmit_left[sent_slice]          = sent_copy;
   end
 
   // ==========================================================================
   // Statistics
   // ==========================================================================
 
+  logic             head_stalled;
+  logic             skip_seen;
   logic [4:0]       count_event;
   logic [4:0][15:0] counts;
 
+  // Port transfers count from the port registers and the transfer copy, at
+  // the edge after the transfer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count_event <= 5'd0;
+      head_stalled <= 1'b0;
+      skip_seen    <= 1'b0;
     end else begin
-      count_event <= {skip_consumed,
-                      eg_frame_sent,
-                      in_accept && in_eop,
-                      op_head_valid && !op_dispatch,
-                      op_accept};
+      head_stalled <= op_head_valid && !op_dispatch;
+      skip_seen    <= skip_consumed;
     end
   end
+
+  assign count_event = {skip_seen,
+                        sent_copy,
+                        in_port_new && in_port.eop,
+                        head_stalled,
+                        op_port_new};
 
   for (genvar counter = 0; counter < 5; counter++) begin : g_counter
     always_ff @(posedge clk) begin

@@ -5,16 +5,25 @@
 module pre_slot_allocator (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        allocate,
+  input  logic        start_valid,
+  input  logic        start_sop,
+  input  logic        start_ready,
+  input  logic        consume_valid,
+  input  logic [4:0]  consume_slot,
   input  logic [31:0] free_report,
   output logic [4:0]  slot,
   output logic        slot_valid,
-  output logic        slot_valid_next,
+  output logic        slot_candidate,
   output logic [5:0]  free_count
 );
 
-  // Slots that are FREE and not shown on in_slot
+  // Slots that are FREE. The shown slot and the one just taken by a start
+  // beat in the port register stay in free_slots until that beat's first
+  // edge, and are masked from the choice until then.
   logic [31:0] free_slots;
+  logic [31:0] shown;
+  logic [31:0] consumed;
+  logic [31:0] available;
 
   logic [7:0]      slice_free;
   logic [7:0]      slice_after_last;
@@ -23,20 +32,25 @@ module pre_slot_allocator (
   logic [7:0][1:0] slice_lowest;
   logic [2:0]      chosen_slice;
   logic [1:0]      chosen_local;
-  logic            candidate_valid;
-  logic            take;
-  logic [31:0]     taken;
+  logic            start_seen;
+  logic            load_armed;
+  logic            load_idle;
+  logic            load;
   logic [3:0][3:0] free_partial;
   logic [3:0][3:0] free_partial_next;
 
+  assign shown     = slot_valid ? (32'd1 << slot) : 32'd0;
+  assign consumed  = consume_valid ? (32'd1 << consume_slot) : 32'd0;
+  assign available = free_slots & ~shown & ~consumed;
+
   // Lowest free local slot of every slice
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    assign slice_free[slice] = |free_slots[4 * slice +: 4];
+    assign slice_free[slice] = |available[4 * slice +: 4];
 
     always_comb begin
       slice_lowest[slice] = 2'd0;
       for (int index = 3; index >= 0; index--) begin
-        if (free_slots[4 * slice + index]) begin
+        if (available[4 * slice + index]) begin
           slice_lowest[slice] = 2'(index);
         end
       end
@@ -46,7 +60,7 @@ module pre_slot_allocator (
   // Slice choice, round robin after the last allocated slice
   assign slice_pick      = (|(slice_free & slice_after_last)) ? (slice_free & slice_after_last) : slice_free;
   assign slice_chosen    = slice_pick & ~(slice_pick - 8'd1);
-  assign candidate_valid = |slice_free;
+  assign slot_candidate  = |slice_free;
 
   always_comb begin
     chosen_slice = 3'd0;
@@ -59,21 +73,23 @@ module pre_slot_allocator (
     end
   end
 
-  // Allocation
-  assign take            = allocate || !slot_valid;
-  assign slot_valid_next = take ? candidate_valid : slot_valid;
-  assign taken           = (take && candidate_valid) ? (32'd1 << {chosen_slice, chosen_local}) : 32'd0;
+  // Allocation. Only the shown slot takes the accepted start beat from the
+  // port, and it meets terms that are ready from registers.
+  assign start_seen = start_valid && start_sop && start_ready;
+  assign load_armed = start_ready && slot_valid && slot_candidate;
+  assign load_idle  = !slot_valid && slot_candidate;
+  assign load       = (start_valid && start_sop && load_armed) || load_idle;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      free_slots       <= 32'hffff_fffe;
+      free_slots       <= 32'hffff_ffff;
       slot             <= 5'd0;
       slot_valid       <= 1'b1;
       slice_after_last <= 8'hfe;
     end else begin
-      free_slots <= (free_slots | free_report) & ~taken;
-      slot_valid <= slot_valid_next;
-      if (take && candidate_valid) begin
+      free_slots <= (free_slots | free_report) & ~consumed;
+      slot_valid <= slot_candidate || (slot_valid && !start_seen);
+      if (load) begin
         slot             <= {chosen_slice, chosen_local};
         slice_after_last <= ~((slice_chosen << 1) - 8'd1);
       end
@@ -85,7 +101,7 @@ module pre_slot_allocator (
     for (int group = 0; group < 4; group++) begin
       free_partial_next[group] = 4'd0;
       for (int index = 0; index < 8; index++) begin
-        free_partial_next[group] = free_partial_next[group] + 4'(free_slots[8 * group + index]);
+        free_partial_next[group] = free_partial_next[group] + 4'(available[8 * group + index]);
       end
     end
   end

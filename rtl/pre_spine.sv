@@ -650,14 +650,28 @@ module pre_spine (
   // Control ring
   // ==========================================================================
 
+  // Ring input register. The node decodes the byte from here, so the port
+  // reaches a register directly.
+  // The register has no reset of its own, and a byte it took in the last
+  // cycle of the ring reset is masked by ring_port_open.
+  logic       ring_port_valid;
+  logic [7:0] ring_port_data;
+  logic       ring_port_open;
+
+  always_ff @(posedge ring_clk) begin
+    ring_port_valid <= ring_in_valid;
+    ring_port_data  <= ring_in_data;
+    ring_port_open  <= slice_ring_rst_n;
+  end
+
   pre_ring_node u_ring_node (
     .clk        (clk),
     .rst_n      (foot_reset_n),
     .ring_clk   (ring_clk),
     .ring_rst_n (slice_ring_rst_n),
     .node_id    (4'd0),
-    .in_valid   (ring_in_valid),
-    .in_data    (ring_in_data),
+    .in_valid   (ring_port_valid && ring_port_open),
+    .in_data    (ring_port_data),
     .out_valid  (slice_ring_in_valid),
     .out_data   (slice_ring_in_data),
     .count0     (count0),
@@ -670,22 +684,22 @@ module pre_spine (
     .count_hold (count_hold)
   );
 
-  // Return from slice 7 to the foot. Four stages make twelve ring_clk
-  // cycles from ring_in to ring_out with one per node.
-  logic [3:0]      return_valid;
-  logic [3:0][7:0] return_data;
+  // Return from slice 7 to the foot. With the input register, three stages
+  // make twelve ring_clk cycles from ring_in to ring_out.
+  logic [2:0]      return_valid;
+  logic [2:0][7:0] return_data;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      return_valid <= 4'd0;
+      return_valid <= 3'd0;
       return_data  <= '0;
     end else begin
-      return_valid <= {return_valid[2:0], slice_ring_out_valid};
-      return_data  <= {return_data[2:0], slice_ring_out_data};
+      return_valid <= {return_valid[1:0], slice_ring_out_valid};
+      return_data  <= {return_data[1:0], slice_ring_out_data};
     end
   end
 
-  assign ring_out_valid = return_valid[3];
-  assign ring_out_data  = return_data[3];
+  assign ring_out_valid = return_valid[2];
+  assign ring_out_data  = return_data[2];
 
 endmodule
