@@ -142,21 +142,23 @@ interface, and each keeps to at most three cells:
 Every output is driven by a register through its port buffer alone. The
 table gives the logic depth of each port group, counted in cells between
 the port buffer and its first register, or between its last register and
-the port buffer.
+the port buffer, with the depth measured on the synthesized netlist by the
+port depth script. The inverter on a register's QN output counts with the
+register, because the flops in use have no Q output.
 
-================== ====================== =====================================
-Group              Depth                  Note
-================== ====================== =====================================
-``op_*``           0                      port register
-``in_*``           0                      port register
-``in_valid``,      3 at most              shown slot, frame-open bit and
-``in_sop``,                               ``in_ready``
-``in_eop``
-``eg_ready``       3 at most              output clock gate enables, skid
-                                          valid bits and transfer copy
-``ring_in_*``      0                      ring node 0 input register
-outputs            0                      from their registers
-================== ====================== =====================================
+================== ========== ======== ========================================
+Group              Depth      Measured Note
+================== ========== ======== ========================================
+``op_*``           0          0        port register
+``in_*``           0          0        port register
+``in_valid``,      3 at most  8        shown slot, frame-open bit and
+``in_sop``,                            ``in_ready``; the allocator's
+``in_eop``                             round-robin pointer is still deeper
+``eg_ready``       3 at most  3        output clock gate enables, skid
+                                       valid bits and transfer copy
+``ring_in_*``      0          0        ring node 0 input register
+outputs            0          0        from their registers
+================== ========== ======== ========================================
 
 3 Slice
 =======
