@@ -707,6 +707,56 @@ module galatea_pre_tb;
     op(OP_TRANSMIT, slot_a);
     port.strict_latency = 0;
     wait_idle("ops");
+    ops_beside_end_beats();
+  endtask
+
+  // Checks that a marked op was taken at the given edge, so that a case
+  // which missed its timing fails instead of passing on other timing.
+  function automatic void expect_mark(int mark, longint expected_edge, string what);
+    if (!port.mark_cycle.exists(mark))
+      report_error($sformatf("%s: op never taken", what));
+    else if (port.mark_cycle[mark] != expected_edge)
+      report_error($sformatf("%s: op taken at edge %0d, the case needs edge %0d", what,
+                             port.mark_cycle[mark], expected_edge));
+  endfunction
+
+  // An op presented with its slot's end beat is taken at the same edge and
+  // rejected with STATE at the fixed latency. An op one edge later waits at
+  // the foot for the end row and is carried out.
+  task automatic ops_beside_end_beats();
+    logic [3:0] codes[$];
+    int         frame;
+    int         slot;
+    op_t        item;
+
+    codes = '{OP_LOAD, OP_READ_POINTERS, OP_STORE, OP_ADJUST_HEAD, OP_ADJUST_TAIL, OP_ADJUST_META,
+              OP_TRANSMIT, OP_DROP};
+    fresh();
+    foreach (codes[index]) begin
+      frame = port.queue_frame(40 + 32 * (index % 3), 600 + index);
+      item = port.make_op(codes[index], 0, 4, 2, random.word());
+      item.frame = frame;
+      item.beside_frame = frame;
+      item.exact = 1;
+      item.mark = 2 * index;
+      port.op_queue.push_back(item);
+      item = port.make_op(codes[(index + 1) % codes.size()], 0, 8, 3, random.word());
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 2 * index + 1;
+      port.op_queue.push_back(item);
+      wait_ops();
+      wait_closed(frame);
+      expect_mark(2 * index, port.frame_end_cycle[frame], $sformatf("op %0d with its end beat", codes[index]));
+      expect_mark(2 * index + 1, port.frame_end_cycle[frame] + 1, $sformatf("op %0d one edge after its end beat",
+                                                                          codes[(index + 1) % codes.size()]));
+      slot = port.started_slot[frame];
+      if (!(codes[(index + 1) % codes.size()] inside {OP_TRANSMIT, OP_DROP})) begin
+        op(OP_READ_POINTERS, slot);
+        op(OP_LOAD, slot, 0, 3);
+      end
+    end
+    send_remaining();
   endtask
 
   // ==========================================================================
@@ -1220,6 +1270,43 @@ module galatea_pre_tb;
                              port.ops_accepted - accepted));
     port.eg_hold_low = 0;
     wait_idle("eight TRANSMITs per row");
+    toggling_egress();
+  endtask
+
+  // eg_ready toggles at every edge. Frames keep TRANSMIT order and every
+  // byte, a beat shown with eg_ready low stays on the pins, and inside a
+  // frame from an idle slice every edge with eg_ready high takes a beat.
+  task automatic toggling_egress();
+    int slot;
+    int gaps;
+    int sent;
+    int pairs;
+    int order[$];
+
+    fresh();
+    for (int index = 0; index < 24; index++) ingest(20 + 97 * index % 1400, 700 + index, slot);
+    wait_cycles(40);
+    order = '{9, 2, 17, 4, 12, 0, 23, 6, 1, 14, 20, 7};
+    for (int round = 0; round < 2; round++) begin
+      gaps = port.egress_gaps;
+      sent = port.egress_frames;
+      pairs = port.eg_back_to_back;
+      port.eg_toggle = 1;
+      wait_cycles(round);
+      for (int index = 0; index < order.size() / 2; index++)
+        port.queue_op(OP_TRANSMIT, reset_order(order[round * order.size() / 2 + index]));
+      wait_idle("eg_ready toggling");
+      port.eg_toggle = 0;
+      if (port.egress_frames - sent != order.size() / 2)
+        report_error($sformatf("toggling egress: %0d frames left, expected %0d", port.egress_frames - sent,
+                               order.size() / 2));
+      if (port.egress_gaps != gaps)
+        report_error($sformatf("toggling egress: %0d edges with eg_ready high and no beat inside a frame",
+                               port.egress_gaps - gaps));
+      if (port.eg_back_to_back != pairs)
+        report_error("toggling egress: beats taken at two edges in a row while eg_ready toggled");
+    end
+    send_remaining();
   endtask
 
   // ==========================================================================
@@ -1357,6 +1444,9 @@ module galatea_pre_tb;
     wait_idle("stale ready");
     if (port.started_slot[frame] != 12) report_error($sformatf("ingress: frame after egress went to slot %0d", port.started_slot[frame]));
 
+    one_beat_frames();
+    closing_start_beats();
+
     // every in_bytes value on a one-beat and a two-beat frame
     for (int beats = 1; beats <= 2; beats++) begin
       fresh();
@@ -1370,6 +1460,83 @@ module galatea_pre_tb;
         port.queue_op(OP_TRANSMIT, slot);
       end
       wait_idle("end beat sizes");
+    end
+  endtask
+
+  // Back-to-back one-beat frames from reset: one start beat at every edge,
+  // each frame in the slot that in_slot showed, in the reset order, and
+  // in_slot moving in exactly the cycle after each start beat.
+  task automatic one_beat_frames();
+    int first;
+    int count;
+    int order[$];
+    int slot;
+
+    fresh();
+    count = 24;
+    first = port.frames_queued;
+    port.watch_in_slot = 1;
+    for (int index = 0; index < count; index++) void'(port.queue_frame(1 + (index * 11) % 32, 620 + index));
+    wait_closed(first + count - 1);
+    wait_cycles(4);
+    port.watch_in_slot = 0;
+    for (int index = 0; index < count; index++) order.push_back(reset_order(index));
+    expect_slots(first, count, order, "one-beat frames");
+    for (int index = 1; index < count; index++)
+      if (port.frame_start_cycle[first + index] != port.frame_start_cycle[first + index - 1] + 1)
+        report_error($sformatf("one-beat frames: frame %0d taken %0d edges after the one before", index,
+                               port.frame_start_cycle[first + index] - port.frame_start_cycle[first + index - 1]));
+    for (int index = 0; index < count; index++) begin
+      slot = port.started_slot[first + index];
+      port.queue_op(OP_READ_POINTERS, slot);
+      port.queue_op(OP_LOAD, slot, 0, 0);
+      port.queue_op(OP_TRANSMIT, slot);
+    end
+    wait_idle("one-beat frames");
+  endtask
+
+  // A start beat that ends the frame before it, with an op to the ended slot
+  // at the same edge (rejected) and at the next edge (held, then carried
+  // out). The ended frame keeps every beat as 32 bytes.
+  task automatic closing_start_beats();
+    int  closed;
+    int  opened;
+    int  closed_beats;
+    op_t item;
+
+    fresh();
+    for (int round = 0; round < 6; round++) begin
+      closed_beats = 1 + round % 3;
+      for (int index = 0; index < closed_beats; index++)
+        port.queue_beat({4{pattern_word(640 + round, 32 * index, 8)}}, index == 0, 0, 32);
+      closed = port.frames_queued - 1;
+      opened = port.queue_frame(round < 3 ? 20 : 90, 650 + round);
+
+      item = port.make_op(round % 2 ? OP_LOAD : OP_READ_POINTERS, 0, 0, 3);
+      item.frame = closed;
+      item.beside_frame = opened;
+      item.beside_start = 1;
+      item.exact = 1;
+      item.mark = 100 + 2 * round;
+      port.op_queue.push_back(item);
+      item = port.make_op(round % 2 ? OP_READ_POINTERS : OP_LOAD, 0, 32 * closed_beats - 8, 3);
+      item.frame = closed;
+      item.after_ends = closed + 1;
+      item.mark = 101 + 2 * round;
+      port.op_queue.push_back(item);
+      wait_ops();
+      wait_closed(opened);
+
+      if (port.frame_end_cycle[closed] != port.frame_start_cycle[opened])
+        report_error($sformatf("closing start beat: frame ended at edge %0d, the next start beat was taken at %0d",
+                               port.frame_end_cycle[closed], port.frame_start_cycle[opened]));
+      expect_mark(100 + 2 * round, port.frame_start_cycle[opened], "op with the closing start beat");
+      expect_mark(101 + 2 * round, port.frame_start_cycle[opened] + 1, "op one edge after the closing start beat");
+      op(OP_READ_POINTERS, port.started_slot[closed]);
+      op(OP_STORE, port.started_slot[closed], 32 * closed_beats - 4, 2, random.word());
+      port.queue_op(OP_TRANSMIT, port.started_slot[closed]);
+      port.queue_op(OP_TRANSMIT, port.started_slot[opened]);
+      wait_idle("closing start beat");
     end
   endtask
 
@@ -1425,6 +1592,70 @@ module galatea_pre_tb;
     contend_slices();
     merge_responses();
     contention_corners();
+    ready_falls();
+  endtask
+
+  // in_ready and op_ready fall while the source holds valid high, with the
+  // beats and ops that were taken still in the foot. Every byte of the
+  // frames and every response is checked, so a beat or op lost or taken
+  // twice there fails.
+  task automatic ready_falls();
+    int slot;
+    int frame;
+    int falls;
+    int stalls;
+    int target;
+    int slices[$];
+
+    // ingress: loads keep the receiving slice's port busy, so its ingress
+    // credits run out in the middle of the frame
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(64, 660 + index, slot);
+    wait_cycles(40);
+    slices = '{0, 1, 2};
+    foreach (slices[index]) begin
+      falls = port.in_ready_falls;
+      stalls = port.in_stall_edges;
+      frame = port.queue_frame(1500 - 37 * index, 680 + index);
+      for (int load = 0; load < 400; load++) port.queue_op(OP_LOAD, 4 * slices[index], random.range(0, 56), 3);
+      wait_closed(frame);
+      wait_ops();
+      target = port.started_slot[frame];
+      if (target / 4 != slices[index])
+        report_error($sformatf("ready falls: frame went to slot %0d, not to slice %0d", target, slices[index]));
+      $display("NOTE in_ready fell %0d times under in_valid, %0d edges held, into slice %0d",
+               port.in_ready_falls - falls, port.in_stall_edges - stalls, slices[index]);
+      if (port.in_ready_falls == falls)
+        report_error($sformatf("ready falls: in_ready never fell under a held beat into slice %0d", slices[index]));
+      port.queue_op(OP_READ_POINTERS, target);
+      for (int offset = 0; offset < 1500 - 37 * index - 7; offset += 200) port.queue_op(OP_LOAD, target, offset, 3);
+      port.queue_op(OP_TRANSMIT, target);
+      wait_idle("in_ready falls");
+    end
+
+    // ops: egress is stopped and a fifth TRANSMIT to slice 0 is held at the
+    // foot, so the ops behind it fill the foot and op_ready falls
+    port.eg_hold_low = 100000;
+    falls = port.op_ready_falls;
+    stalls = port.op_stall_edges;
+    for (int index = 0; index < 5; index++) port.queue_op(OP_TRANSMIT, index % 2);
+    for (int index = 0; index < 6; index++) begin
+      port.queue_op(OP_ADJUST_HEAD, 4 * (index + 1), 1, 0);
+      port.queue_op(OP_STORE, 4 * (index + 1) + 1, 8 * index, 3, random.word());
+      port.queue_op(OP_LOAD, 4 * (index + 1) + 1, 8 * index, 3);
+    end
+    wait_cycles(80);
+    $display("NOTE op_ready fell %0d times under op_valid, %0d edges held, %0d ops still queued",
+             port.op_ready_falls - falls, port.op_stall_edges - stalls, port.op_queue.size());
+    if (port.op_ready_falls == falls || port.op_stall_edges - stalls < 60)
+      report_error("ready falls: op_ready did not stay low under a held op while egress was stopped");
+    port.eg_hold_low = 0;
+    wait_ops();
+    for (int index = 0; index < 6; index++) begin
+      port.queue_op(OP_READ_POINTERS, 4 * (index + 1));
+      port.queue_op(OP_LOAD, 4 * (index + 1) + 1, 8 * index, 3);
+    end
+    send_remaining();
   endtask
 
   // Loads to one slice nearly every cycle while the same slice sends a frame

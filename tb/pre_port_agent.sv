@@ -54,6 +54,8 @@ module pre_port_agent
   int  op_gap_max          = 4;
   int  eg_ready_percent    = 100;
   int  eg_hold_low         = 0;
+  bit  eg_toggle           = 0;
+  bit  watch_in_slot       = 0;
   int  release_level       = 0;
   bit  strict_latency      = 0;
   bit  cases_mode          = 0;
@@ -86,6 +88,19 @@ module pre_port_agent
   longint end_beat_cycle   = 0;
   longint egress_end_cycle = 0;
 
+  // edges at which each frame's start beat and end were accepted, and at
+  // which each marked op was accepted
+  longint frame_start_cycle[int];
+  longint frame_end_cycle[int];
+  longint mark_cycle[int];
+
+  // edges with valid high and ready low, and falls of ready under valid
+  int     in_stall_edges   = 0;
+  int     in_ready_falls   = 0;
+  int     op_stall_edges   = 0;
+  int     op_ready_falls   = 0;
+  int     eg_back_to_back  = 0;
+
   // since the last reset of the core clock domain
   int     ops_accepted     = 0;
   int     end_beats        = 0;
@@ -115,7 +130,25 @@ module pre_port_agent
   bit  frame_open         = 0;
   int  frame_slot         = 0;
   int  frame_beats        = 0;
+  int  frame_index        = 0;
   bit  egress_open        = 0;
+
+  // the beat that the ingress driver shows from this edge on
+  bit  shown_valid        = 0;
+  int  shown_frame        = -1;
+  bit  shown_sop          = 0;
+  bit  shown_eop          = 0;
+
+  // pins at the previous edge
+  bit           last_in_valid  = 0;
+  bit           last_in_ready  = 0;
+  bit           last_op_valid  = 0;
+  bit           last_op_ready  = 0;
+  bit           last_eg_held   = 0;
+  logic [268:0] last_eg_beat;
+  logic [4:0]   last_in_slot;
+  bit           last_start     = 0;
+  bit           last_eg_fire   = 0;
 
   bit     reset_active     = 0;
   int     reset_low_edges  = 0;
@@ -179,6 +212,7 @@ module pre_port_agent
       op_fire = op_valid && op_ready === 1'b1;
       eg_fire = eg_valid === 1'b1 && eg_ready;
       if (ports_open) check_known();
+      if (ports_open) check_handshakes();
       if (rsp_valid === 1'b1) take_response();
       if (egress_open && eg_ready && eg_valid !== 1'b1) egress_gaps++;
       if (eg_fire) take_egress_beat();
@@ -187,6 +221,7 @@ module pre_port_agent
       if (op_valid && !op_fire) held_cycles++;
       watch_responses();
     end
+    remember_pins();
 
     flushing = 0;
     if (flush_request) flush_edge();
@@ -259,6 +294,40 @@ module pre_port_agent
     if (in_ready === 1'b1 && $isunknown(in_slot)) error("in_slot unknown while in_ready is high");
   endfunction
 
+  // A beat shown at egress with eg_ready low must stay on the pins unchanged.
+  // in_slot may change only in the cycle after a start beat is taken, and
+  // with free slots left it must then change.
+  function automatic void check_handshakes();
+    if (last_eg_held && (eg_valid !== 1'b1 || {eg_data, eg_sop, eg_eop, eg_bytes, eg_slot} !== last_eg_beat))
+      error($sformatf("egress beat of slot %0d changed or dropped while eg_ready was low", last_eg_beat[4:0]));
+
+    if (in_valid && in_ready === 1'b0) in_stall_edges++;
+    if (in_valid && last_in_valid && last_in_ready && in_ready === 1'b0) in_ready_falls++;
+    if (op_valid && op_ready === 1'b0) op_stall_edges++;
+    if (op_valid && last_op_valid && last_op_ready && op_ready === 1'b0) op_ready_falls++;
+    if (eg_fire && last_eg_fire) eg_back_to_back++;
+
+    if (watch_in_slot) begin
+      if (!last_start && in_slot !== last_in_slot)
+        error($sformatf("in_slot moved from %0d to %0d without a start beat taken at the edge before",
+                        last_in_slot, in_slot));
+      if (last_start && in_slot === last_in_slot)
+        error($sformatf("in_slot still shows slot %0d in the cycle after its start beat", in_slot));
+    end
+  endfunction
+
+  function automatic void remember_pins();
+    last_in_valid = in_valid;
+    last_in_ready = in_ready === 1'b1;
+    last_op_valid = op_valid;
+    last_op_ready = op_ready === 1'b1;
+    last_eg_held = rst_n === 1'b1 && eg_valid === 1'b1 && !eg_ready;
+    last_eg_beat = {eg_data, eg_sop, eg_eop, eg_bytes, eg_slot};
+    last_in_slot = in_slot;
+    last_start = in_fire && in_sop;
+    last_eg_fire = eg_fire;
+  endfunction
+
   // ==========================================================================
   // Ingress monitor
   // ==========================================================================
@@ -272,6 +341,7 @@ module pre_port_agent
       within_frame = frame_open;
       if (frame_open) close_frame(frame_beats * BEAT_BYTES);
       frame_slot = int'(in_slot);
+      frame_start_cycle[frames_started] = cycle;
       if (!cases_mode && model.state[frame_slot] inside {SLOT_READY, SLOT_FILLING}) begin
         if (!within_frame) error($sformatf("in_slot %0d names a slot that holds a frame", frame_slot));
 
@@ -283,6 +353,7 @@ module pre_port_agent
       end
       model.start_frame(frame_slot);
       started_slot.push_back(frame_slot);
+      frame_index = frames_started;
       frames_started++;
       frame_open = 1;
       frame_beats = 0;
@@ -309,6 +380,7 @@ module pre_port_agent
   function automatic void close_frame(int length);
     model.end_frame(frame_slot, length, cycle);
     end_beat_cycle = cycle;
+    frame_end_cycle[frame_index] = cycle;
     frames_closed++;
     frame_open = 0;
   endfunction
@@ -350,6 +422,7 @@ module pre_port_agent
       model.execute(op, cycle, result);
     end
 
+    if (op.mark >= 0) mark_cycle[op.mark] = cycle;
     result.exact = op.exact || strict_latency;
     expected[op_tag] = result;
     outstanding++;
@@ -501,6 +574,7 @@ module pre_port_agent
     end
     if (ingress_queue.size() == 0) begin
       in_valid <= 0;
+      shown_valid = 0;
       return;
     end
 
@@ -513,10 +587,15 @@ module pre_port_agent
     if (ingress_idle > 0 || ingress_queue[0].gate > release_level) begin
       if (ingress_idle > 0) ingress_idle--;
       in_valid <= 0;
+      shown_valid = 0;
       return;
     end
 
     beat = ingress_queue[0];
+    shown_valid = 1;
+    shown_frame = beat.frame;
+    shown_sop = beat.sop;
+    shown_eop = beat.eop;
     in_valid <= 1;
     in_data <= beat.data;
     in_sop <= beat.sop;
@@ -541,6 +620,7 @@ module pre_port_agent
       if (beat.eop && end_bytes >= 0) beat.bytes = 6'(end_bytes);
       beat.gap = index == 0 ? gap : 0;
       beat.gate = gate;
+      beat.frame = frames_queued;
       ingress_queue.push_back(beat);
     end
     frames_queued++;
@@ -555,8 +635,9 @@ module pre_port_agent
     beat.bytes = 6'(bytes);
     beat.gap = gap;
     beat.gate = gate;
-    ingress_queue.push_back(beat);
     if (sop) frames_queued++;
+    beat.frame = frames_queued - 1;
+    ingress_queue.push_back(beat);
   endfunction
 
   function automatic void queue_random_frame();
@@ -601,7 +682,7 @@ module pre_port_agent
     end
     op = op_queue[0];
     if (op_idle > 0 || op.gate > release_level || op.after_ends > frames_closed ||
-        (op.frame >= 0 && op.frame >= frames_started)) begin
+        (op.frame >= 0 && op.frame >= frames_started) || !beside_shown(op)) begin
       if (op_idle > 0) op_idle--;
       op_valid <= 0;
       return;
@@ -631,6 +712,11 @@ module pre_port_agent
     op_wdata <= op.wdata;
   endtask
 
+  function automatic bit beside_shown(op_t op);
+    if (op.beside_frame < 0) return 1;
+    return shown_valid && shown_frame == op.beside_frame && (op.beside_start ? shown_sop : shown_eop);
+  endfunction
+
   function automatic op_t make_op(logic [3:0] code, int slot, int offset = 0, int size = 0,
                                   logic [63:0] wdata = 64'h0);
     op_t op;
@@ -643,6 +729,9 @@ module pre_port_agent
     op.gate = 0;
     op.after_ends = 0;
     op.frame = -1;
+    op.beside_frame = -1;
+    op.beside_start = 0;
+    op.mark = -1;
     op.exact = 0;
     op.given = 0;
     op.given_status = STATUS_OK;
@@ -757,6 +846,8 @@ module pre_port_agent
     if (eg_hold_low > 0) begin
       eg_hold_low--;
       eg_ready <= 0;
+    end else if (eg_toggle) begin
+      eg_ready <= !eg_ready;
     end else if (eg_ready_percent >= 100) begin
       eg_ready <= 1;
     end else begin

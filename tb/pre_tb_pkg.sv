@@ -17,7 +17,7 @@ package pre_tb_pkg;
   localparam int MAX_FRAME    = 1792;
   localparam int MIN_HEADER   = 14;
   localparam int BEAT_BYTES   = 32;
-  localparam int OP_LATENCY   = 11;
+  localparam int OP_LATENCY   = 12;
   localparam int RING_LATENCY = 12;
   localparam int RING_NODES   = 9;
 
@@ -69,7 +69,7 @@ package pre_tb_pkg;
   } slot_state_e;
 
   // A beat or op waits for gap idle cycles, and until the release level set
-  // by the test reaches its gate.
+  // by the test reaches its gate. A beat knows the frame it belongs to.
   typedef struct {
     logic [255:0] data;
     logic         sop;
@@ -77,12 +77,16 @@ package pre_tb_pkg;
     logic [5:0]   bytes;
     int           gap;
     int           gate;
+    int           frame;
   } beat_t;
 
   // An op also waits until after_ends frames have their end beat accepted.
   // With frame set it goes to the slot of that frame once the frame starts.
   // An exact op must be answered at the fixed latency. A given op takes its
   // expected result from a case file instead of the reference model.
+  // With beside_frame set the op is presented in the same cycle as the start
+  // beat (beside_start) or the end beat of that frame. The acceptance edge
+  // of an op with a mark is recorded under that mark.
   typedef struct {
     logic [3:0]  code;
     logic [4:0]  slot;
@@ -93,6 +97,9 @@ package pre_tb_pkg;
     int          gate;
     int          after_ends;
     int          frame;
+    int          beside_frame;
+    bit          beside_start;
+    int          mark;
     bit          exact;
     bit          given;
     logic [2:0]  given_status;
