@@ -56,8 +56,11 @@ fi
 # ----------------------------------------------------------------------------
 
 # Start from random register and memory values, as the sign-off runs do.
+# The define lets the testbench read the slices' tracker state, which only
+# an RTL build has.
 verilator --binary --timing -j 4 \
   --top-module galatea_pre_tb \
+  +define+PRE_RTL_HIERARCHY \
   --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --Mdir "$build/obj" -o galatea_pre_tb \

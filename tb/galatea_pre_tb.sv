@@ -100,6 +100,61 @@ module galatea_pre_tb;
   );
 
   // ==========================================================================
+  // Hazard tracker occupancy
+  // ==========================================================================
+
+  // The valid bits of every slice's tracker are read through the design's
+  // hierarchy, which only RTL builds have. Netlist builds leave the define
+  // out and the check reports itself off.
+  int     tracker_peak       = 0;
+  int     tracker_peak_slice = -1;
+  longint tracker_peak_cycle = 0;
+  int     tracker_burst_peak = 0;
+  bit     tracker_exceeded   = 0;
+
+  function automatic void note_tracker(int slice, int entries);
+    if (entries > tracker_burst_peak) tracker_burst_peak = entries;
+    if (entries <= tracker_peak) return;
+    tracker_peak = entries;
+    tracker_peak_slice = slice;
+    tracker_peak_cycle = port.cycle;
+    if (entries > TRACKER_BOUND && !tracker_exceeded) begin
+      tracker_exceeded = 1;
+      report_error($sformatf("slice %0d holds %0d tracker entries, above the bound of %0d",
+                             slice, entries, TRACKER_BOUND));
+    end
+  endfunction
+
+`ifdef PRE_RTL_HIERARCHY
+  always @(posedge clk) begin
+    if (port.ports_open) begin
+      note_tracker(0, $countones(dut.u_slice_0.u_hazard_tracker.valid_q));
+      note_tracker(1, $countones(dut.u_slice_1.u_hazard_tracker.valid_q));
+      note_tracker(2, $countones(dut.u_slice_2.u_hazard_tracker.valid_q));
+      note_tracker(3, $countones(dut.u_slice_3.u_hazard_tracker.valid_q));
+      note_tracker(4, $countones(dut.u_slice_4.u_hazard_tracker.valid_q));
+      note_tracker(5, $countones(dut.u_slice_5.u_hazard_tracker.valid_q));
+      note_tracker(6, $countones(dut.u_slice_6.u_hazard_tracker.valid_q));
+      note_tracker(7, $countones(dut.u_slice_7.u_hazard_tracker.valid_q));
+    end
+  end
+
+  localparam bit TRACKER_PROBE = 1;
+`else
+  localparam bit TRACKER_PROBE = 0;
+`endif
+
+  task automatic report_tracker();
+    if (!TRACKER_PROBE) begin
+      $display("NOTE tracker occupancy check off: this build does not reach the slices' hierarchy");
+      return;
+    end
+    $display("FIGURE tracker_peak_entries %0d", tracker_peak);
+    if (tracker_peak > 0)
+      $display("NOTE tracker peak first reached in slice %0d at cycle %0d", tracker_peak_slice, tracker_peak_cycle);
+  endtask
+
+  // ==========================================================================
   // Run settings
   // ==========================================================================
 
@@ -1037,6 +1092,35 @@ module galatea_pre_tb;
 
     fresh();
     adjusts_beside_stores();
+    store_bursts();
+  endtask
+
+  // The densest store stream that the buffer port allows: stores only, one
+  // slice at a time, sent back to back so that its op queue stays full.
+  // Then every stored word is read back.
+  task automatic store_bursts();
+    int slot;
+    int offsets[$];
+
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(256, 720 + index, slot);
+    wait_cycles(40);
+    tracker_burst_peak = 0;
+    offsets = '{0, 8, 29, 16, 60, 24, 94, 40};
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 32; index++)
+        port.queue_op(OP_STORE, 4 * slice + index % 2, offsets[index % 8] + 64 * (index / 8 % 3), index % 4,
+                      random.word());
+      wait_ops();
+      for (int index = 0; index < 24; index++)
+        port.queue_op(OP_LOAD, 4 * slice + index % 2, offsets[index % 8] + 64 * (index / 8), 3);
+      wait_ops();
+    end
+    if (TRACKER_PROBE) begin
+      $display("NOTE store bursts held at most %0d tracker entries in one slice", tracker_burst_peak);
+      if (tracker_burst_peak == 0) report_error("store bursts: the tracker probe saw no entry in use");
+    end
+    send_remaining();
   endtask
 
   // ==========================================================================
@@ -2542,6 +2626,7 @@ module galatea_pre_tb;
     endcase
 
     wait_idle("end of test");
+    report_tracker();
     finish_bench();
   end
 

@@ -21,6 +21,10 @@ package pre_tb_pkg;
   localparam int RING_LATENCY = 12;
   localparam int RING_NODES   = 9;
 
+  // A store's entry is held for four cycles and its write takes the port
+  // three cycles after its read, so no four cycles hold more than three.
+  localparam int TRACKER_BOUND = 3;
+
   // --------------------------------------------------------------------------
   // Opcodes and statuses
   // --------------------------------------------------------------------------
