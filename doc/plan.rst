@@ -173,10 +173,15 @@ its own address, so an access that crosses a row boundary reads lane 3 of row
 A STORE reads at edge 5 and writes at edge 8. The last access that can read
 before that write reads at edge 7 and merges between edges 8 and 9, so the
 store's tracker entry lives from edge 5 to edge 9, four cycles. A STORE
-takes the port twice, so at most one store issues every two cycles on
-average, and a burst of three back-to-back stores holds at most four entries
-at once together with the store before it. Any value from 6 to 12 therefore
-never stalls a store. ``FWD_ENTRIES`` was set from the first synthesis to the
+takes the port twice, at its read and at its write three cycles later, so at
+most one store issues every two cycles on average, and no store can read in
+the third cycle after another store's read. Any four consecutive cycles
+therefore hold at most three store reads, and at most three entries are in
+use at once. The testbench records the peak over every RTL run.
+``test=hazards`` (seed 1), which ends with 32 back-to-back stores to each
+slice, measured 3 entries in the simulator, on the RTL from before the port
+register stage of section 2.3, which leaves the slice unchanged. Any value
+from 6 to 12 therefore never stalls a store. ``FWD_ENTRIES`` was set from the first synthesis to the
 value that brings a slice nearest its planned 26,000 cells. The table gives
 the cells of the synthesized slice, scan flops not yet swapped in.
 
