@@ -29,6 +29,8 @@ The model contains the following:
   per op with its tag;
 * the foot's per-slot ready bit and end-beat-accepted bit, with the dispatch,
   hold and reject rule of the specification, section 5.7;
+* the port registers of F for beats and ops, which both empty into the foot
+  at one edge, so the foot classifies an op one edge after the pins took it;
 * ingress start and end beats against per-slice ingress credits, end-row
   and free reports, and slot allocation on ``in_slot``;
 * TRANSMIT tokens (a frame or a skip marker), the foot's order queue and the
@@ -40,8 +42,8 @@ TRANSMIT or DROP it sends no op to that slot until its next start beat. The
 checks are listed below.
 
 * Every response matches an outstanding tag and carries the status that the
-  pins predict: OK when the slot's end beat was accepted before the op,
-  otherwise STATE.
+  pins predict: OK when the slot's end beat was accepted at an earlier edge
+  than the op, otherwise STATE.
 * Frames leave in TRANSMIT order, each with the generation of the frame that
   was TRANSMITted, and skip markers stand exactly where faulted TRANSMITs
   stand.
@@ -61,6 +63,7 @@ op credits per slice   1       8
 ingress credits        1       8
 TRANSMIT limit         1       4
 foot ingress skid      2       2
+port register, each    1       1
 return path depth      1       2 per station
 ====================== ======= ===============================
 
@@ -119,7 +122,8 @@ wait for entries, so the entries collide.
 ===========================
 
 The op protocol model carries no data, offsets or pointers and only one
-egress transfer per frame. It has no station timing and no reset.
+egress transfer per frame. Apart from the edge of F's port registers it has
+no station timing, and it has no reset.
 
 The slice pipeline model has no DROP, no skip marker, no tail or meta
 adjust (the head moves by one byte), no access that crosses a row and no
@@ -141,12 +145,12 @@ in the table below.
 ============================= =========== ============ ====== ================
 Run                           States      Rules fired  Time   Result
 ============================= =========== ============ ====== ================
-op protocol                   8,566,342   39,327,178   24 s   no error
-slice pipeline                9,653,032   65,179,112   104 s  no error
-op protocol, ``STALE_READY``  111,669     345,651      0 s    counterexample
-op protocol,                  20,167      48,976       0 s    counterexample
+op protocol                   17,027,706  80,194,284   47 s   no error
+slice pipeline                9,653,032   65,179,112   95 s   no error
+op protocol, ``STALE_READY``  522,070     1,881,737    1 s    counterexample
+op protocol,                  11,702      26,839       0 s    counterexample
 ``LATE_CLASSIFY``
-slice pipeline,               83,673      233,687      0 s    counterexample
+slice pipeline,               27,704      92,051       0 s    counterexample
 ``EARLY_FREE``
 ============================= =========== ============ ====== ================
 
@@ -168,10 +172,18 @@ or reject only when the op leaves the register, the op is carried out,
 although the pins predicted STATE (``LATE_CLASSIFY``). The outcome then
 depends on credits that the core cannot see.
 
-The foot therefore marks an op rejected at the edge that accepts it, when
-its slot's end beat was not accepted at an earlier edge. An op accepted with
-the end beat in the same edge is rejected. The specification, sections 4.2
-and 5.7, must state this.
+The foot therefore marks an op rejected when its slot's end beat was not
+accepted at an earlier edge. An op accepted with the end beat in the same
+edge is rejected. The specification, sections 4.2 and 5.7, must state this.
+
+With the port registers of F the foot makes that decision one edge after
+the pins took the op, when the op leaves its port register. The beats pass
+a port register of their own, and the model empties both at one edge,
+classifying the op before the beat of that edge sets its end bit. The pins
+keep their own record of the edge at which each end beat was taken, so the
+prediction does not read the foot's state. The model passes with this
+order. ``LATE_CLASSIFY`` now decides when the op leaves the foot's skid
+register and still gives a counterexample.
 
 5.2 Stale ready bit
 -------------------

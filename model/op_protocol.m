@@ -14,14 +14,15 @@ const
   FOOT_QUEUE:  2;
   RETURN_DEPTH: 1;
   ORDER_DEPTH: 2;      -- SLICES * TX_LIMIT
-  EXPECT_DEPTH: 3;     -- ORDER_DEPTH plus the op in the foot register
+  EXPECT_DEPTH: 3;     -- ORDER_DEPTH plus the op in the foot or its port register
 
   -- true: ready bit cleared when a start beat leaves the foot, not at the
   -- free report
   STALE_READY: false;
 
-  -- true: the foot decides hold or reject when the op leaves its register,
-  -- not at the edge that accepts it
+  -- true: the foot decides hold or reject when the op leaves its skid
+  -- register, not when it leaves the port register one edge after it was
+  -- accepted
   LATE_CLASSIFY: false;
 
 type
@@ -83,10 +84,15 @@ var
   tag_expect: array [tag_t] of status_t;
   expected:   expect_queue_t;
   draining:   boolean;
+  fresh:      array [slice_t] of boolean;   -- end beat taken at this edge
 
   -- ------------------------------------------------------------------------
   -- Foot station
   -- ------------------------------------------------------------------------
+  port_beat:   beat_t;
+  port_beat_busy: boolean;
+  port_op:     op_t;
+  port_op_busy: boolean;
   in_slot:     slice_t;
   allocatable: array [slice_t] of boolean;
   held:        beat_t;
@@ -269,6 +275,7 @@ begin
     ended[s] := false;
     op_credit[s] := OP_CREDITS;
     tx_count[s] := 0;
+    fresh[s] := false;
     state[s] := FREE;
     undefine slot_gen[s];
     undefine ig_path[s];
@@ -291,6 +298,10 @@ begin
   undefine expected;
   expected.count := 0;
   draining := false;
+  undefine port_beat;
+  port_beat_busy := false;
+  undefine port_op;
+  port_op_busy := false;
   undefine in_slot;
   undefine held;
   undefine foot_beats;
@@ -305,6 +316,56 @@ end;
 -- Ingress at the pins
 -- ============================================================================
 
+-- The pins take a beat into F's port register, and the allocator moves
+-- in_slot at once. Room in the foot is reserved at the pins, so the port
+-- register always empties at the next edge.
+ruleset single: boolean do
+  rule "start beat accepted"
+    !draining & !isundefined(in_slot) & !port_beat_busy
+    & foot_beats.count + (isundefined(held.slot) ? 0 : 1) + (single ? 1 : 0) <= FOOT_QUEUE
+  ==>
+  var
+    s: slice_t;
+  begin
+    s := in_slot;
+    for other: slice_t do
+      if view[other] = V_OPEN then
+        view[other] := V_ENDED;
+        fresh[other] := true;
+      end;
+    end;
+    frame_gen[s] := !frame_gen[s];
+    view[s] := single ? V_ENDED : V_OPEN;
+    fresh[s] := single;
+    closed[s] := false;
+    port_beat.slot := s;
+    port_beat.sop := true;
+    port_beat.eop := single;
+    port_beat.gen := frame_gen[s];
+    port_beat_busy := true;
+    undefine in_slot;
+  end;
+end;
+
+ruleset s: slice_t do
+  rule "end beat accepted"
+    !draining & view[s] = V_OPEN & !port_beat_busy & foot_beats.count + 2 <= FOOT_QUEUE
+  ==>
+  begin
+    view[s] := V_ENDED;
+    fresh[s] := true;
+    port_beat.slot := s;
+    port_beat.sop := false;
+    port_beat.eop := true;
+    port_beat.gen := frame_gen[s];
+    port_beat_busy := true;
+  end;
+end;
+
+-- ============================================================================
+-- Foot station
+-- ============================================================================
+
 -- A start beat inside a frame ends that frame. The foot forwards a beat
 -- without in_eop only once the next beat is accepted, so it can mark it.
 procedure close_held();
@@ -313,60 +374,55 @@ begin
     held.eop := true;
     push_foot(foot_beats, held);
     ended[held.slot] := true;
-    view[held.slot] := V_ENDED;
     undefine held;
   end;
 end;
 
-ruleset single: boolean do
-  rule "start beat accepted"
-    !draining & !isundefined(in_slot)
-    & foot_beats.count + (isundefined(held.slot) ? 0 : 1) + (single ? 1 : 0) <= FOOT_QUEUE
-  ==>
-  var
-    beat: beat_t;
-    s: slice_t;
-  begin
-    s := in_slot;
-    close_held();
-    frame_gen[s] := !frame_gen[s];
-    view[s] := V_OPEN;
-    closed[s] := false;
-    beat.slot := s;
-    beat.sop := true;
-    beat.eop := single;
-    beat.gen := frame_gen[s];
-    if single then
-      push_foot(foot_beats, beat);
-      ended[s] := true;
-      view[s] := V_ENDED;
-    else
-      held := beat;
-    end;
-    undefine in_slot;
-  end;
-end;
-
-rule "end beat accepted"
-  !draining & !isundefined(held.slot) & foot_beats.count + 2 <= FOOT_QUEUE
+-- One edge of the port registers. The op is classified first, against
+-- ended bits that beats of earlier edges set, and then the beat of the same
+-- edge acts on the foot.
+rule "port registers advance"
+  port_beat_busy | port_op_busy
 ==>
 var
   beat: beat_t;
 begin
-  beat.slot := held.slot;
-  beat.sop := false;
-  beat.eop := true;
-  beat.gen := held.gen;
-  push_foot(foot_beats, held);
-  push_foot(foot_beats, beat);
-  ended[beat.slot] := true;
-  view[beat.slot] := V_ENDED;
-  undefine held;
-end;
+  if port_op_busy then
+    assert !foot_busy "op port register full while the foot holds an op";
+    foot_op := port_op;
+    if !LATE_CLASSIFY then
+      foot_op.reject := !ended[port_op.slot];
+    end;
+    foot_busy := true;
+    undefine port_op;
+    port_op_busy := false;
+  end;
 
--- ============================================================================
--- Foot station
--- ============================================================================
+  if port_beat_busy then
+    beat := port_beat;
+    if beat.sop then
+      close_held();
+      if beat.eop then
+        push_foot(foot_beats, beat);
+        ended[beat.slot] := true;
+      else
+        held := beat;
+      end;
+    else
+      assert !isundefined(held.slot) & held.slot = beat.slot "end beat with no frame held at the foot";
+      push_foot(foot_beats, held);
+      push_foot(foot_beats, beat);
+      ended[beat.slot] := true;
+      undefine held;
+    end;
+    undefine port_beat;
+    port_beat_busy := false;
+  end;
+
+  for s: slice_t do
+    fresh[s] := false;
+  end;
+end;
 
 ruleset s: slice_t do
   rule "allocate in_slot"
@@ -394,8 +450,9 @@ begin
   pop_foot(foot_beats);
 end;
 
--- An op is marked rejected when it is accepted and its frame has no end
--- beat yet. Any other op waits here until the slot's ready bit is set.
+-- An op is marked rejected when it leaves the port register and its frame
+-- had no end beat at an earlier edge. Any other op waits here until the
+-- slot's ready bit is set.
 rule "dispatch op"
   foot_busy
   & (LATE_CLASSIFY ? (ready[foot_op.slot] | !ended[foot_op.slot])
@@ -534,19 +591,19 @@ end;
 
 ruleset s: slice_t; kind: kind_t; tag: tag_t do
   rule "op accepted"
-    !draining & !foot_busy & !tag_busy[tag] & !closed[s]
+    !draining & !port_op_busy & !foot_busy & !tag_busy[tag] & !closed[s]
   ==>
   var
     expect: status_t;
   begin
-    expect := (view[s] = V_ENDED) ? OK : STATE;
+    expect := (view[s] = V_ENDED & !fresh[s]) ? OK : STATE;
     tag_busy[tag] := true;
     tag_expect[tag] := expect;
-    foot_op.slot := s;
-    foot_op.tag := tag;
-    foot_op.kind := kind;
-    foot_op.reject := !ended[s];
-    foot_busy := true;
+    port_op.slot := s;
+    port_op.tag := tag;
+    port_op.kind := kind;
+    port_op.reject := false;
+    port_op_busy := true;
     if kind = TRANSMIT then
       expected.entry[expected.count].slot := s;
       expected.entry[expected.count].skip := expect = STATE;
