@@ -197,9 +197,9 @@ its own address, so an access that crosses a row boundary reads lane 3 of row
 3.3 Store pipeline and tracker size
 -----------------------------------
 
-A STORE reads at edge 5 and writes at edge 8. The last access that can read
-before that write reads at edge 7 and merges between edges 8 and 9, so the
-store's tracker entry lives from edge 5 to edge 9, four cycles. A STORE
+A STORE reads at edge 6 and writes at edge 9. The last access that can read
+before that write reads at edge 8 and merges between edges 9 and 10, so the
+store's tracker entry lives from edge 6 to edge 10, four cycles. A STORE
 takes the port twice, at its read and at its write three cycles later, so at
 most one store issues every two cycles on average, and no store can read in
 the third cycle after another store's read. Any four consecutive cycles
