@@ -763,6 +763,47 @@ module galatea_pre_tb;
     port.strict_latency = 0;
     wait_idle("ops");
     ops_beside_end_beats();
+    late_loads_in_order();
+  endtask
+
+  // A LOAD one edge after its slot's end beat waits at the foot for the end
+  // row. It is answered late with its own data, and the ops to other slices
+  // behind it are answered after it, in op order.
+  task automatic late_loads_in_order();
+    int  slot;
+    int  frame;
+    int  length;
+    op_t item;
+
+    fresh();
+    for (int index = 0; index < 8; index++) ingest(120, 860 + index, slot);
+    wait_cycles(40);
+    port.response_order = 1;
+    port.last_answered = -1;
+    for (int round = 0; round < 8; round++) begin
+      length = 40 + 50 * round;
+      frame = port.queue_frame(length, 870 + round);
+      for (int index = 0; index < 3; index++) port.queue_op(OP_LOAD, 4 * ((round + 1 + index) % 8), 8 * index, 3);
+      item = port.make_op(OP_LOAD, 0, length - 8, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 300 + round;
+      port.op_queue.push_back(item);
+      for (int index = 0; index < 6; index++)
+        port.queue_op(index % 2 ? OP_READ_POINTERS : OP_LOAD, 4 * ((round + index) % 8), 16 + 8 * index, 3);
+      wait_ops();
+      expect_mark(300 + round, port.frame_end_cycle[frame] + 1, "LOAD one edge after its end beat");
+      if (!port.mark_latency.exists(300 + round))
+        report_error($sformatf("late loads: LOAD of round %0d never answered", round));
+      else if (port.mark_latency[300 + round] <= OP_LATENCY)
+        report_error($sformatf("late loads: LOAD one edge after its end beat answered after %0d cycles, not late",
+                               port.mark_latency[300 + round]));
+      else
+        $display("NOTE LOAD one edge after the end beat of a %0d-byte frame answered after %0d cycles",
+                 length, port.mark_latency[300 + round]);
+    end
+    port.response_order = 0;
+    send_remaining();
   endtask
 
   // Checks that a marked op was taken at the given edge, so that a case
@@ -1265,6 +1306,9 @@ module galatea_pre_tb;
     int reused;
     int tries;
     int rows[$];
+    int answered;
+    int sent;
+    logic [15:0] count;
 
     for (int index = 0; index < 12; index++) begin
       ingest(100 + 50 * index, 110 + index, slot);
@@ -1301,18 +1345,33 @@ module galatea_pre_tb;
     op(OP_TRANSMIT, slots[4]);
     wait_idle("egress after R5");
 
-    // four TRANSMITs of one slice wait for egress and two more fill the skid
-    // buffer, so the seventh is held
+    // Four TRANSMITs of one slice wait for egress, and three more fill the
+    // skid buffer and the port register, so the eighth is held. Two of them
+    // send frames and six are skip markers, and every one is answered and
+    // yields its token once egress runs again.
+    clear_counters();
     port.eg_hold_low = 100000;
     accepted = port.ops_accepted;
+    answered = port.responses;
+    sent = port.egress_frames;
     for (int index = 0; index < 8; index++) port.queue_op(OP_TRANSMIT, slots[8 * (index % 2)]);
     port.queue_op(OP_READ_POINTERS, slots[5]);
     wait_cycles(60);
-    if (port.ops_accepted - accepted != 6)
-      report_error($sformatf("order: %0d TRANSMITs to one slice taken while egress was stopped, expected 6",
-                             port.ops_accepted - accepted));
+    if (port.ops_accepted - accepted != TRANSMIT_TAKEN_STOPPED)
+      report_error($sformatf("order: %0d TRANSMITs to one slice taken while egress was stopped, expected %0d",
+                             port.ops_accepted - accepted, TRANSMIT_TAKEN_STOPPED));
     port.eg_hold_low = 0;
     wait_idle("TRANSMIT limit");
+    if (port.ops_accepted - accepted != 9 || port.responses - answered != 9)
+      report_error($sformatf("order: 9 ops queued behind stopped egress, %0d taken, %0d answered",
+                             port.ops_accepted - accepted, port.responses - answered));
+    if (port.egress_frames - sent != 2)
+      report_error($sformatf("order: %0d frames left for 2 TRANSMITs of READY slots", port.egress_frames - sent));
+    wait_snapshot();
+    ring.read(0, REG_COUNT3, count);
+    if (count != 16'd2) report_error($sformatf("order: spine COUNT3 %0d after the held TRANSMITs, expected 2", count));
+    ring.read(0, REG_COUNT4, count);
+    if (count != 16'd6) report_error($sformatf("order: spine COUNT4 %0d after the held TRANSMITs, expected 6 skip markers", count));
 
     // DROP, then the slot is allocated again
     op(OP_DROP, slots[9]);
@@ -1355,6 +1414,70 @@ module galatea_pre_tb;
     port.eg_hold_low = 0;
     wait_idle("eight TRANSMITs per row");
     toggling_egress();
+    random_egress_limit();
+  endtask
+
+  // eg_ready at random while slice 0 sends two long frames, with ten
+  // TRANSMITs to a free slot of slice 0 behind them as skip markers and
+  // frames of the other slices behind those. The first TRANSMIT beyond the
+  // limit is taken only once the first frame has left, and the next one
+  // once the second frame has left. Spine COUNT3 counts the frames seen.
+  task automatic random_egress_limit();
+    int     slot;
+    int     sent;
+    int     skips;
+    longint ends[2];
+    op_t    item;
+    logic [15:0] count;
+
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(index % 8 == 0 ? 1500 : 64 + 37 * index, 880 + index, slot);
+    wait_cycles(40);
+    clear_counters();
+    sent = port.egress_frames;
+    port.eg_ready_percent = 50;
+    skips = 10;
+    for (int index = 0; index < skips + 2; index++) begin
+      item = port.make_op(OP_TRANSMIT, index < 2 ? index : 2);
+      item.mark = 400 + index;
+      port.op_queue.push_back(item);
+    end
+    for (int index = 1; index < 16; index++)
+      if (index != 8) port.queue_op(OP_TRANSMIT, reset_order(index));
+    wait_idle("TRANSMIT limit under random eg_ready", 60000);
+    port.eg_ready_percent = 100;
+
+    ends[0] = -1;
+    ends[1] = -1;
+    for (int index = sent; index < port.egress_frames; index++)
+      if (port.egress_slot[index] < 2) ends[port.egress_slot[index]] = port.egress_last_cycle[index];
+    if (ends[0] < 0 || ends[1] < 0) begin
+      report_error("random egress: a frame of slice 0 did not leave");
+    end else begin
+      if (!port.mark_cycle.exists(400 + TRANSMIT_TAKEN_STOPPED - 1) ||
+          port.mark_cycle[400 + TRANSMIT_TAKEN_STOPPED - 1] >= ends[0])
+        report_error($sformatf("random egress: fewer than %0d TRANSMITs to slice 0 taken before its first frame left",
+                               TRANSMIT_TAKEN_STOPPED));
+      for (int step = 0; step < 2; step++) begin
+        longint taken;
+        taken = port.mark_cycle.exists(400 + TRANSMIT_TAKEN_STOPPED + step) ?
+                port.mark_cycle[400 + TRANSMIT_TAKEN_STOPPED + step] : -1;
+        $display("NOTE TRANSMIT %0d to slice 0 taken %0d edges after frame %0d of slice 0 left",
+                 TRANSMIT_TAKEN_STOPPED + step + 1, taken - ends[step], step);
+        if (taken <= ends[step] || taken > ends[step] + 16)
+          report_error($sformatf("random egress: TRANSMIT %0d to slice 0 taken at edge %0d, frame %0d left at edge %0d",
+                                 TRANSMIT_TAKEN_STOPPED + step + 1, taken, step, ends[step]));
+      end
+    end
+
+    wait_snapshot();
+    ring.read(0, REG_COUNT3, count);
+    if (count != 16'(port.egress_frames - sent))
+      report_error($sformatf("random egress: spine COUNT3 %0d, %0d frames seen at eg_*", count, port.egress_frames - sent));
+    ring.read(0, REG_COUNT4, count);
+    if (count != 16'(skips))
+      report_error($sformatf("random egress: spine COUNT4 %0d, expected %0d skip markers", count, skips));
+    send_remaining();
   endtask
 
   // eg_ready toggles at every edge. Frames keep TRANSMIT order and every
@@ -1530,6 +1653,8 @@ module galatea_pre_tb;
 
     one_beat_frames();
     closing_start_beats();
+    last_free_slot();
+    ingress_at_full_rate();
 
     // every in_bytes value on a one-beat and a two-beat frame
     for (int beats = 1; beats <= 2; beats++) begin
@@ -1557,7 +1682,7 @@ module galatea_pre_tb;
     int slot;
 
     fresh();
-    count = 24;
+    count = 32;
     first = port.frames_queued;
     port.watch_in_slot = 1;
     for (int index = 0; index < count; index++) void'(port.queue_frame(1 + (index * 11) % 32, 620 + index));
@@ -1577,6 +1702,89 @@ module galatea_pre_tb;
       port.queue_op(OP_TRANSMIT, slot);
     end
     wait_idle("one-beat frames");
+  endtask
+
+  // 31 slots hold frames, and the last free slot takes the first of the
+  // frames queued back to back. No later start beat is taken until a DROP
+  // frees a slot, and the first frame becomes READY.
+  task automatic last_free_slot();
+    int slot;
+    int first;
+    int started;
+    int stalls;
+    int dropped[$];
+    int lengths[$];
+
+    for (int variant = 0; variant < 2; variant++) begin
+      fresh();
+      for (int index = 0; index < 31; index++) ingest(40, 800 + index, slot);
+      wait_cycles(20);
+      lengths = variant == 0 ? '{20, 9, 32, 1} : '{64, 50, 20, 1};
+      first = port.frames_queued;
+      foreach (lengths[index]) void'(port.queue_frame(lengths[index], 840 + 4 * variant + index));
+      wait_closed(first);
+      started = port.frames_started;
+      stalls = port.in_stall_edges;
+      wait_cycles(60);
+      if (port.frames_started != started)
+        report_error($sformatf("last slot: %0d start beats taken with no slot allocated", port.frames_started - started));
+      if (port.in_stall_edges - stalls < 58)
+        report_error($sformatf("last slot: in_ready high at %0d of 60 edges with no slot allocated",
+                               60 - (port.in_stall_edges - stalls)));
+      slot = port.started_slot[first];
+      if (slot != reset_order(31)) report_error($sformatf("last slot: frame went to slot %0d, expected 31", slot));
+      op(OP_READ_POINTERS, slot);
+      op(OP_LOAD, slot, lengths[0] - 1, 0);
+
+      // each DROP lets exactly one waiting frame in, into the dropped slot
+      dropped = '{0, 4, 8};
+      foreach (dropped[index]) begin
+        op(OP_DROP, dropped[index]);
+        wait_closed(first + 1 + index);
+        wait_cycles(20);
+        if (port.frames_started != first + 2 + index)
+          report_error($sformatf("last slot: %0d frames started after DROP %0d", port.frames_started - first, index));
+        if (port.started_slot[first + 1 + index] != dropped[index])
+          report_error($sformatf("last slot: frame after DROP of slot %0d went to slot %0d", dropped[index],
+                                 port.started_slot[first + 1 + index]));
+        op(OP_READ_POINTERS, dropped[index]);
+      end
+      send_remaining();
+    end
+  endtask
+
+  // Long frames with in_valid high at every edge and eg_ready high. The
+  // foot must take a beat at 99% of these edges or more.
+  task automatic ingress_at_full_rate();
+    int  frame;
+    int  count;
+    int  offered;
+    int  taken;
+    real share;
+    op_t item;
+
+    fresh();
+    port.eg_ready_percent = 100;
+    count = 22;
+    offered = port.in_offer_edges;
+    taken = port.in_taken_edges;
+    for (int index = 0; index < count; index++) begin
+      frame = port.queue_frame(1500, 760 + index);
+      item = port.make_op(OP_TRANSMIT, 0);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      port.op_queue.push_back(item);
+    end
+    wait_closed(frame, 10000);
+    offered = port.in_offer_edges - offered;
+    taken = port.in_taken_edges - taken;
+    share = offered > 0 ? real'(taken) / real'(offered) : 0.0;
+    $display("FIGURE in_ready_share %0.4f", share);
+    $display("NOTE in_ready high at %0d of %0d edges with in_valid high", taken, offered);
+    if (taken != 47 * count) report_error($sformatf("full rate: %0d beats taken, expected %0d", taken, 47 * count));
+    if (share < 0.99) report_error($sformatf("full rate: in_ready high at %0.2f%% of edges, below 99%%", 100.0 * share));
+    wait_idle("ingress at full rate");
+    port.eg_ready_percent = 100;
   endtask
 
   // A start beat that ends the frame before it, with an op to the ended slot
@@ -1677,6 +1885,54 @@ module galatea_pre_tb;
     merge_responses();
     contention_corners();
     ready_falls();
+    ops_behind_held_op();
+  endtask
+
+  // An op to a slot one edge after its end beat is held at the foot for the
+  // slot's ready bit, and ops to every slice follow it at every edge. Each
+  // op taken is answered exactly once.
+  task automatic ops_behind_held_op();
+    int  slot;
+    int  frame;
+    int  accepted;
+    int  answered;
+    int  queued;
+    int  target;
+    op_t item;
+
+    fresh();
+    for (int index = 0; index < 8; index++) ingest(200, 720 + index, slot);
+    wait_cycles(40);
+    for (int round = 0; round < 8; round++) begin
+      accepted = port.ops_accepted;
+      answered = port.responses;
+      frame = port.queue_frame(64 + 160 * round, 730 + round);
+      for (int index = 0; index < round; index++) port.queue_op(OP_LOAD, 4 * ((round + index) % 8), 8 * index, 3);
+      item = port.make_op(round % 2 ? OP_READ_POINTERS : OP_LOAD, 0, 8, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 200 + round;
+      port.op_queue.push_back(item);
+      for (int index = 0; index < 40; index++) begin
+        target = 4 * ((round + 1 + index) % 8);
+        case (index % 4)
+          0:       port.queue_op(OP_STORE, target, 8 * (index % 20), 3, random.word());
+          1:       port.queue_op(OP_LOAD, target, 8 * ((index - 1) % 20), 3);
+          2:       port.queue_op(OP_READ_POINTERS, target);
+          default: port.queue_op(OP_LOAD, target, 100 + index % 7, index % 4);
+        endcase
+      end
+      queued = round + 41;
+      wait_ops();
+      expect_mark(200 + round, port.frame_end_cycle[frame] + 1, "op one edge after its end beat");
+      if (port.mark_latency.exists(200 + round) && port.mark_latency[200 + round] <= OP_LATENCY)
+        report_error($sformatf("held op: answered after %0d cycles, so it was not held at the foot",
+                               port.mark_latency[200 + round]));
+      if (port.ops_accepted - accepted != queued || port.responses - answered != queued)
+        report_error($sformatf("held op: %0d ops queued, %0d taken, %0d responses", queued,
+                               port.ops_accepted - accepted, port.responses - answered));
+    end
+    send_remaining();
   endtask
 
   // in_ready and op_ready fall while the source holds valid high, with the
@@ -2144,7 +2400,6 @@ module galatea_pre_tb;
     int slots[$];
     int ops_before;
     int spine_ops;
-    int held;
     int frame;
 
     // SCRATCH, CONTROL and read-only registers of every node
@@ -2203,6 +2458,7 @@ module galatea_pre_tb;
       ingest(120, 300 + index, slot);
       slots.push_back(slot);
     end
+    wait_cycles(40);
     for (int round = 0; round < 9; round++) begin
       for (int slice = 0; slice < 8; slice++) begin
         if (round < slice + 1) port.queue_op(OP_LOAD, slots[slice], 8 * round, 3);
@@ -2225,7 +2481,7 @@ module galatea_pre_tb;
       if (values[slice + 1] != 16'(slice + 3 + (slice < 2)))
         report_error($sformatf("ring: slice %0d COUNT0 %0d, expected %0d", slice, values[slice + 1], slice + 3 + (slice < 2)));
     ring_read_all(REG_COUNT1, values);
-    if (port.held_cycles == 0 && values[0] != 0) report_error($sformatf("ring: spine COUNT1 %0d with no op held", values[0]));
+    if (values[0] != 16'd0) report_error($sformatf("ring: spine COUNT1 %0d with no op held at the foot", values[0]));
     for (int slice = 0; slice < 7; slice++)
       if (values[slice + 1] != 16'd1) report_error($sformatf("ring: slice %0d COUNT1 %0d, expected 1", slice, values[slice + 1]));
     ring_read_all(REG_COUNT2, values);
@@ -2321,26 +2577,49 @@ module galatea_pre_tb;
     wait_control();
     ring_write_all(REG_CONTROL, 16'h0001);
     wait_control();
-    held = port.held_cycles;
     port.queue_op(OP_STORE, slots[5], 100, 3, random.word());
     port.queue_op(OP_ADJUST_TAIL, slots[5], -30, 0);
     port.queue_op(OP_LOAD, slots[5], 0, 3);
     wait_ops();
-    slot = port.queue_frame(1500, 320);
-    begin
-      op_t item;
-      item = port.make_op(OP_LOAD, 0, 1490, 3);
-      item.frame = slot;
-      item.after_ends = slot + 1;
-      port.op_queue.push_back(item);
-    end
-    wait_idle("ring waits");
+    wait_idle("ring resize wait");
     wait_snapshot();
     ring.read(6, REG_COUNT2, values[6]);
     if (values[6] == 16'd0) report_error("ring: slice 5 COUNT2 did not count the waiting resize");
     ring.read(0, REG_COUNT1, values[0]);
-    if (values[0] == 16'd0 && port.held_cycles > held) report_error("ring: spine COUNT1 did not count the held op");
-    ring.read(0, REG_STATUS, values[0]);
+    if (values[0] != 16'd0) report_error($sformatf("ring: spine COUNT1 %0d after a resize wait in the slice", values[0]));
+
+    // a single LOAD to a READY slot is never held at the foot
+    clear_counters();
+    op(OP_LOAD, slots[3], 8, 3);
+    wait_snapshot();
+    ring.read(0, REG_COUNT1, values[0]);
+    ring.read(0, REG_COUNT0, values[1]);
+    if (values[0] != 16'd0 || values[1] != 16'd1)
+      report_error($sformatf("ring: spine COUNT1 %0d and COUNT0 %0d after one LOAD to a READY slot", values[0], values[1]));
+
+    // An op one edge after its slot's end beat waits for the ready bit, and
+    // nothing delays it after that, so its wait is its latency above the
+    // fixed one. The count may differ by one edge.
+    for (int round = 0; round < 3; round++) begin
+      op_t item;
+      int  wait_edges;
+      clear_counters();
+      frame = port.queue_frame(100 + 700 * round, 320 + round);
+      item = port.make_op(round == 1 ? OP_READ_POINTERS : OP_LOAD, 0, 90, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 500 + round;
+      port.op_queue.push_back(item);
+      wait_idle("ring held op");
+      wait_snapshot();
+      ring.read(0, REG_COUNT1, values[0]);
+      wait_edges = port.mark_latency.exists(500 + round) ? int'(port.mark_latency[500 + round]) - OP_LATENCY : -1;
+      $display("NOTE held op waited %0d edges, spine COUNT1 %0d", wait_edges, values[0]);
+      if (wait_edges < 1)
+        report_error($sformatf("ring: op one edge after its end beat waited %0d edges", wait_edges));
+      if (int'(values[0]) < wait_edges - 1 || int'(values[0]) > wait_edges + 1)
+        report_error($sformatf("ring: spine COUNT1 %0d for an op held %0d edges at the foot", values[0], wait_edges));
+    end
     send_remaining();
   endtask
 
@@ -2389,7 +2668,7 @@ module galatea_pre_tb;
     $display("FIGURE throughput_gbps %0.1f", throughput);
     $display("FIGURE cycles %0d", port.cycle - start_cycle);
     if (port.egress_frames != frames) report_error($sformatf("workload: %0d frames left, expected %0d", port.egress_frames, frames));
-    if (throughput < 200.0) $display("NOTE throughput %0.1f Gbit/s is below the 200 Gbit/s target", throughput);
+    if (throughput < 200.0) report_error($sformatf("workload: throughput %0.1f Gbit/s, below 200 Gbit/s", throughput));
   endtask
 
   task automatic workload_op(logic [3:0] code, int frame, int offset, int size, logic [63:0] wdata);

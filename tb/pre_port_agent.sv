@@ -93,6 +93,18 @@ module pre_port_agent
   longint frame_start_cycle[int];
   longint frame_end_cycle[int];
   longint mark_cycle[int];
+  longint mark_latency[int];
+
+  // With response_order set, every response must belong to an op accepted
+  // after the op of the response before it.
+  bit     response_order   = 0;
+  longint last_answered    = -1;
+  int     order_breaks     = 0;
+  int     responses        = 0;
+
+  // edges with in_valid high, and those of them that took a beat
+  int     in_offer_edges   = 0;
+  int     in_taken_edges   = 0;
 
   // edges with valid high and ready low, and falls of ready under valid
   int     in_stall_edges   = 0;
@@ -109,6 +121,8 @@ module pre_port_agent
   realtime egress_first_time[$];
   realtime egress_last_time[$];
   int      egress_length[$];
+  longint  egress_last_cycle[$];
+  int      egress_slot[$];
 
   // ==========================================================================
   // Queues and state
@@ -213,6 +227,8 @@ module pre_port_agent
       eg_fire = eg_valid === 1'b1 && eg_ready;
       if (ports_open) check_known();
       if (ports_open) check_handshakes();
+      if (ports_open && in_valid) in_offer_edges++;
+      if (ports_open && in_fire) in_taken_edges++;
       if (rsp_valid === 1'b1) take_response();
       if (egress_open && eg_ready && eg_valid !== 1'b1) egress_gaps++;
       if (eg_fire) take_egress_beat();
@@ -311,7 +327,7 @@ module pre_port_agent
       if (!last_start && in_slot !== last_in_slot)
         error($sformatf("in_slot moved from %0d to %0d without a start beat taken at the edge before",
                         last_in_slot, in_slot));
-      if (last_start && in_slot === last_in_slot)
+      if (last_start && in_slot === last_in_slot && open_slots() > 0)
         error($sformatf("in_slot still shows slot %0d in the cycle after its start beat", in_slot));
     end
   endfunction
@@ -338,6 +354,8 @@ module pre_port_agent
     bit within_frame;
 
     if (in_sop) begin
+      if (!cases_mode && !frame_open && open_slots() == 0)
+        error($sformatf("start beat taken while every slot holds a frame (in_slot %0d)", in_slot));
       within_frame = frame_open;
       if (frame_open) close_frame(frame_beats * BEAT_BYTES);
       frame_slot = int'(in_slot);
@@ -376,6 +394,16 @@ module pre_port_agent
       close_frame(MAX_FRAME);
     end
   endtask
+
+  // Slots that the spine may have allocated: FREE, or SENDING, whose slot
+  // can be freed before its last beat reaches the pins.
+  function automatic int open_slots();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      if (model.state[slot] inside {SLOT_FREE, SLOT_SENDING}) count++;
+    return count;
+  endfunction
 
   function automatic void close_frame(int length);
     model.end_frame(frame_slot, length, cycle);
@@ -422,6 +450,7 @@ module pre_port_agent
       model.execute(op, cycle, result);
     end
 
+    result.mark = op.mark;
     if (op.mark >= 0) mark_cycle[op.mark] = cycle;
     result.exact = op.exact || strict_latency;
     expected[op_tag] = result;
@@ -458,6 +487,14 @@ module pre_port_agent
       error($sformatf("tag %0d op %0d slot %0d: status %0d rdata %h, expected status %0d rdata %h (mask %h)",
                       rsp_tag, want.code, want.slot, rsp_status, rsp_rdata, want.status, want.rdata, want.mask));
 
+    if (want.mark >= 0) mark_latency[want.mark] = latency;
+    if (response_order && want.accepted <= last_answered) begin
+      order_breaks++;
+      error($sformatf("tag %0d (op %0d slot %0d, taken at edge %0d) answered after an op taken at edge %0d",
+                      rsp_tag, want.code, want.slot, want.accepted, last_answered));
+    end
+    last_answered = want.accepted;
+    responses++;
     expected[rsp_tag].pending = 0;
     outstanding--;
   endtask
@@ -501,6 +538,7 @@ module pre_port_agent
 
     if (eg_eop === 1'b1) begin
       receiving.last_time = $realtime;
+      receiving.last_cycle = cycle;
       egress_end_cycle = cycle;
       received.push_back(receiving);
       egress_open = 0;
@@ -531,6 +569,8 @@ module pre_port_agent
       egress_first_time.push_back(got.first_time);
       egress_last_time.push_back(got.last_time);
       egress_length.push_back(got.bytes.size());
+      egress_last_cycle.push_back(got.last_cycle);
+      egress_slot.push_back(got.slot);
     end
     if (!cases_mode && received.size() > 0) begin
       error($sformatf("egress frame from slot %0d that no TRANSMIT asked for", received[0].slot));

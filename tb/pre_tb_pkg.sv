@@ -25,6 +25,10 @@ package pre_tb_pkg;
   // three cycles after its read, so no four cycles hold more than three.
   localparam int TRACKER_BOUND = 3;
 
+  // TRANSMITs to one slice that the spine takes while its egress is stopped:
+  // four waiting for egress, then the two skid entries and the port register
+  localparam int TRANSMIT_TAKEN_STOPPED = 7;
+
   // --------------------------------------------------------------------------
   // Opcodes and statuses
   // --------------------------------------------------------------------------
@@ -118,6 +122,7 @@ package pre_tb_pkg;
     logic [63:0] rdata;
     logic [63:0] mask;
     bit          exact;
+    int          mark;
     longint      accepted;
   } expect_t;
 
@@ -127,6 +132,7 @@ package pre_tb_pkg;
     bit       known[$];
     realtime  first_time;
     realtime  last_time;
+    longint   last_cycle;
   endclass
 
   // --------------------------------------------------------------------------
