@@ -100,6 +100,61 @@ module galatea_pre_tb;
   );
 
   // ==========================================================================
+  // Hazard tracker occupancy
+  // ==========================================================================
+
+  // The valid bits of every slice's tracker are read through the design's
+  // hierarchy, which only RTL builds have. Netlist builds leave the define
+  // out and the check reports itself off.
+  int     tracker_peak       = 0;
+  int     tracker_peak_slice = -1;
+  longint tracker_peak_cycle = 0;
+  int     tracker_burst_peak = 0;
+  bit     tracker_exceeded   = 0;
+
+  function automatic void note_tracker(int slice, int entries);
+    if (entries > tracker_burst_peak) tracker_burst_peak = entries;
+    if (entries <= tracker_peak) return;
+    tracker_peak = entries;
+    tracker_peak_slice = slice;
+    tracker_peak_cycle = port.cycle;
+    if (entries > TRACKER_BOUND && !tracker_exceeded) begin
+      tracker_exceeded = 1;
+      report_error($sformatf("slice %0d holds %0d tracker entries, above the bound of %0d",
+                             slice, entries, TRACKER_BOUND));
+    end
+  endfunction
+
+`ifdef PRE_RTL_HIERARCHY
+  always @(posedge clk) begin
+    if (port.ports_open) begin
+      note_tracker(0, $countones(dut.u_slice_0.u_hazard_tracker.valid_q));
+      note_tracker(1, $countones(dut.u_slice_1.u_hazard_tracker.valid_q));
+      note_tracker(2, $countones(dut.u_slice_2.u_hazard_tracker.valid_q));
+      note_tracker(3, $countones(dut.u_slice_3.u_hazard_tracker.valid_q));
+      note_tracker(4, $countones(dut.u_slice_4.u_hazard_tracker.valid_q));
+      note_tracker(5, $countones(dut.u_slice_5.u_hazard_tracker.valid_q));
+      note_tracker(6, $countones(dut.u_slice_6.u_hazard_tracker.valid_q));
+      note_tracker(7, $countones(dut.u_slice_7.u_hazard_tracker.valid_q));
+    end
+  end
+
+  localparam bit TRACKER_PROBE = 1;
+`else
+  localparam bit TRACKER_PROBE = 0;
+`endif
+
+  task automatic report_tracker();
+    if (!TRACKER_PROBE) begin
+      $display("NOTE tracker occupancy check off: this build does not reach the slices' hierarchy");
+      return;
+    end
+    $display("FIGURE tracker_peak_entries %0d", tracker_peak);
+    if (tracker_peak > 0)
+      $display("NOTE tracker peak first reached in slice %0d at cycle %0d", tracker_peak_slice, tracker_peak_cycle);
+  endtask
+
+  // ==========================================================================
   // Run settings
   // ==========================================================================
 
@@ -707,6 +762,97 @@ module galatea_pre_tb;
     op(OP_TRANSMIT, slot_a);
     port.strict_latency = 0;
     wait_idle("ops");
+    ops_beside_end_beats();
+    late_loads_in_order();
+  endtask
+
+  // A LOAD one edge after its slot's end beat waits at the foot for the end
+  // row. It is answered late with its own data, and the ops to other slices
+  // behind it are answered after it, in op order.
+  task automatic late_loads_in_order();
+    int  slot;
+    int  frame;
+    int  length;
+    op_t item;
+
+    fresh();
+    for (int index = 0; index < 8; index++) ingest(120, 860 + index, slot);
+    wait_cycles(40);
+    port.response_order = 1;
+    port.last_answered = -1;
+    for (int round = 0; round < 8; round++) begin
+      length = 40 + 50 * round;
+      frame = port.queue_frame(length, 870 + round);
+      for (int index = 0; index < 3; index++) port.queue_op(OP_LOAD, 4 * ((round + 1 + index) % 8), 8 * index, 3);
+      item = port.make_op(OP_LOAD, 0, length - 8, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 300 + round;
+      port.op_queue.push_back(item);
+      for (int index = 0; index < 6; index++)
+        port.queue_op(index % 2 ? OP_READ_POINTERS : OP_LOAD, 4 * ((round + index) % 8), 16 + 8 * index, 3);
+      wait_ops();
+      expect_mark(300 + round, port.frame_end_cycle[frame] + 1, "LOAD one edge after its end beat");
+      if (!port.mark_latency.exists(300 + round))
+        report_error($sformatf("late loads: LOAD of round %0d never answered", round));
+      else if (port.mark_latency[300 + round] <= OP_LATENCY)
+        report_error($sformatf("late loads: LOAD one edge after its end beat answered after %0d cycles, not late",
+                               port.mark_latency[300 + round]));
+      else
+        $display("NOTE LOAD one edge after the end beat of a %0d-byte frame answered after %0d cycles",
+                 length, port.mark_latency[300 + round]);
+    end
+    port.response_order = 0;
+    send_remaining();
+  endtask
+
+  // Checks that a marked op was taken at the given edge, so that a case
+  // which missed its timing fails instead of passing on other timing.
+  function automatic void expect_mark(int mark, longint expected_edge, string what);
+    if (!port.mark_cycle.exists(mark))
+      report_error($sformatf("%s: op never taken", what));
+    else if (port.mark_cycle[mark] != expected_edge)
+      report_error($sformatf("%s: op taken at edge %0d, the case needs edge %0d", what,
+                             port.mark_cycle[mark], expected_edge));
+  endfunction
+
+  // An op presented with its slot's end beat is taken at the same edge and
+  // rejected with STATE at the fixed latency. An op one edge later waits at
+  // the foot for the end row and is carried out.
+  task automatic ops_beside_end_beats();
+    logic [3:0] codes[$];
+    int         frame;
+    int         slot;
+    op_t        item;
+
+    codes = '{OP_LOAD, OP_READ_POINTERS, OP_STORE, OP_ADJUST_HEAD, OP_ADJUST_TAIL, OP_ADJUST_META,
+              OP_TRANSMIT, OP_DROP};
+    fresh();
+    foreach (codes[index]) begin
+      frame = port.queue_frame(40 + 32 * (index % 3), 600 + index);
+      item = port.make_op(codes[index], 0, 4, 2, random.word());
+      item.frame = frame;
+      item.beside_frame = frame;
+      item.exact = 1;
+      item.mark = 2 * index;
+      port.op_queue.push_back(item);
+      item = port.make_op(codes[(index + 1) % codes.size()], 0, 8, 3, random.word());
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 2 * index + 1;
+      port.op_queue.push_back(item);
+      wait_ops();
+      wait_closed(frame);
+      expect_mark(2 * index, port.frame_end_cycle[frame], $sformatf("op %0d with its end beat", codes[index]));
+      expect_mark(2 * index + 1, port.frame_end_cycle[frame] + 1, $sformatf("op %0d one edge after its end beat",
+                                                                          codes[(index + 1) % codes.size()]));
+      slot = port.started_slot[frame];
+      if (!(codes[(index + 1) % codes.size()] inside {OP_TRANSMIT, OP_DROP})) begin
+        op(OP_READ_POINTERS, slot);
+        op(OP_LOAD, slot, 0, 3);
+      end
+    end
+    send_remaining();
   endtask
 
   // ==========================================================================
@@ -987,6 +1133,35 @@ module galatea_pre_tb;
 
     fresh();
     adjusts_beside_stores();
+    store_bursts();
+  endtask
+
+  // The densest store stream that the buffer port allows: stores only, one
+  // slice at a time, sent back to back so that its op queue stays full.
+  // Then every stored word is read back.
+  task automatic store_bursts();
+    int slot;
+    int offsets[$];
+
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(256, 720 + index, slot);
+    wait_cycles(40);
+    tracker_burst_peak = 0;
+    offsets = '{0, 8, 29, 16, 60, 24, 94, 40};
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 32; index++)
+        port.queue_op(OP_STORE, 4 * slice + index % 2, offsets[index % 8] + 64 * (index / 8 % 3), index % 4,
+                      random.word());
+      wait_ops();
+      for (int index = 0; index < 24; index++)
+        port.queue_op(OP_LOAD, 4 * slice + index % 2, offsets[index % 8] + 64 * (index / 8), 3);
+      wait_ops();
+    end
+    if (TRACKER_PROBE) begin
+      $display("NOTE store bursts held at most %0d tracker entries in one slice", tracker_burst_peak);
+      if (tracker_burst_peak == 0) report_error("store bursts: the tracker probe saw no entry in use");
+    end
+    send_remaining();
   endtask
 
   // ==========================================================================
@@ -1131,6 +1306,9 @@ module galatea_pre_tb;
     int reused;
     int tries;
     int rows[$];
+    int answered;
+    int sent;
+    logic [15:0] count;
 
     for (int index = 0; index < 12; index++) begin
       ingest(100 + 50 * index, 110 + index, slot);
@@ -1167,18 +1345,33 @@ module galatea_pre_tb;
     op(OP_TRANSMIT, slots[4]);
     wait_idle("egress after R5");
 
-    // four TRANSMITs of one slice wait for egress and two more fill the skid
-    // buffer, so the seventh is held
+    // Four TRANSMITs of one slice wait for egress, and three more fill the
+    // skid buffer and the port register, so the eighth is held. Two of them
+    // send frames and six are skip markers, and every one is answered and
+    // yields its token once egress runs again.
+    clear_counters();
     port.eg_hold_low = 100000;
     accepted = port.ops_accepted;
+    answered = port.responses;
+    sent = port.egress_frames;
     for (int index = 0; index < 8; index++) port.queue_op(OP_TRANSMIT, slots[8 * (index % 2)]);
     port.queue_op(OP_READ_POINTERS, slots[5]);
     wait_cycles(60);
-    if (port.ops_accepted - accepted != 6)
-      report_error($sformatf("order: %0d TRANSMITs to one slice taken while egress was stopped, expected 6",
-                             port.ops_accepted - accepted));
+    if (port.ops_accepted - accepted != TRANSMIT_TAKEN_STOPPED)
+      report_error($sformatf("order: %0d TRANSMITs to one slice taken while egress was stopped, expected %0d",
+                             port.ops_accepted - accepted, TRANSMIT_TAKEN_STOPPED));
     port.eg_hold_low = 0;
     wait_idle("TRANSMIT limit");
+    if (port.ops_accepted - accepted != 9 || port.responses - answered != 9)
+      report_error($sformatf("order: 9 ops queued behind stopped egress, %0d taken, %0d answered",
+                             port.ops_accepted - accepted, port.responses - answered));
+    if (port.egress_frames - sent != 2)
+      report_error($sformatf("order: %0d frames left for 2 TRANSMITs of READY slots", port.egress_frames - sent));
+    wait_snapshot();
+    ring.read(0, REG_COUNT3, count);
+    if (count != 16'd2) report_error($sformatf("order: spine COUNT3 %0d after the held TRANSMITs, expected 2", count));
+    ring.read(0, REG_COUNT4, count);
+    if (count != 16'd6) report_error($sformatf("order: spine COUNT4 %0d after the held TRANSMITs, expected 6 skip markers", count));
 
     // DROP, then the slot is allocated again
     op(OP_DROP, slots[9]);
@@ -1220,6 +1413,107 @@ module galatea_pre_tb;
                              port.ops_accepted - accepted));
     port.eg_hold_low = 0;
     wait_idle("eight TRANSMITs per row");
+    toggling_egress();
+    random_egress_limit();
+  endtask
+
+  // eg_ready at random while slice 0 sends two long frames, with ten
+  // TRANSMITs to a free slot of slice 0 behind them as skip markers and
+  // frames of the other slices behind those. The first TRANSMIT beyond the
+  // limit is taken only once the first frame has left, and the next one
+  // once the second frame has left. Spine COUNT3 counts the frames seen.
+  task automatic random_egress_limit();
+    int     slot;
+    int     sent;
+    int     skips;
+    longint ends[2];
+    op_t    item;
+    logic [15:0] count;
+
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(index % 8 == 0 ? 1500 : 64 + 37 * index, 880 + index, slot);
+    wait_cycles(40);
+    clear_counters();
+    sent = port.egress_frames;
+    port.eg_ready_percent = 50;
+    skips = 10;
+    for (int index = 0; index < skips + 2; index++) begin
+      item = port.make_op(OP_TRANSMIT, index < 2 ? index : 2);
+      item.mark = 400 + index;
+      port.op_queue.push_back(item);
+    end
+    for (int index = 1; index < 16; index++)
+      if (index != 8) port.queue_op(OP_TRANSMIT, reset_order(index));
+    wait_idle("TRANSMIT limit under random eg_ready", 60000);
+    port.eg_ready_percent = 100;
+
+    ends[0] = -1;
+    ends[1] = -1;
+    for (int index = sent; index < port.egress_frames; index++)
+      if (port.egress_slot[index] < 2) ends[port.egress_slot[index]] = port.egress_last_cycle[index];
+    if (ends[0] < 0 || ends[1] < 0) begin
+      report_error("random egress: a frame of slice 0 did not leave");
+    end else begin
+      if (!port.mark_cycle.exists(400 + TRANSMIT_TAKEN_STOPPED - 1) ||
+          port.mark_cycle[400 + TRANSMIT_TAKEN_STOPPED - 1] >= ends[0])
+        report_error($sformatf("random egress: fewer than %0d TRANSMITs to slice 0 taken before its first frame left",
+                               TRANSMIT_TAKEN_STOPPED));
+      for (int step = 0; step < 2; step++) begin
+        longint taken;
+        taken = port.mark_cycle.exists(400 + TRANSMIT_TAKEN_STOPPED + step) ?
+                port.mark_cycle[400 + TRANSMIT_TAKEN_STOPPED + step] : -1;
+        $display("NOTE TRANSMIT %0d to slice 0 taken %0d edges after frame %0d of slice 0 left",
+                 TRANSMIT_TAKEN_STOPPED + step + 1, taken - ends[step], step);
+        if (taken <= ends[step] || taken > ends[step] + 16)
+          report_error($sformatf("random egress: TRANSMIT %0d to slice 0 taken at edge %0d, frame %0d left at edge %0d",
+                                 TRANSMIT_TAKEN_STOPPED + step + 1, taken, step, ends[step]));
+      end
+    end
+
+    wait_snapshot();
+    ring.read(0, REG_COUNT3, count);
+    if (count != 16'(port.egress_frames - sent))
+      report_error($sformatf("random egress: spine COUNT3 %0d, %0d frames seen at eg_*", count, port.egress_frames - sent));
+    ring.read(0, REG_COUNT4, count);
+    if (count != 16'(skips))
+      report_error($sformatf("random egress: spine COUNT4 %0d, expected %0d skip markers", count, skips));
+    send_remaining();
+  endtask
+
+  // eg_ready toggles at every edge. Frames keep TRANSMIT order and every
+  // byte, a beat shown with eg_ready low stays on the pins, and inside a
+  // frame from an idle slice every edge with eg_ready high takes a beat.
+  task automatic toggling_egress();
+    int slot;
+    int gaps;
+    int sent;
+    int pairs;
+    int order[$];
+
+    fresh();
+    for (int index = 0; index < 24; index++) ingest(20 + 97 * index % 1400, 700 + index, slot);
+    wait_cycles(40);
+    order = '{9, 2, 17, 4, 12, 0, 23, 6, 1, 14, 20, 7};
+    for (int round = 0; round < 2; round++) begin
+      gaps = port.egress_gaps;
+      sent = port.egress_frames;
+      pairs = port.eg_back_to_back;
+      port.eg_toggle = 1;
+      wait_cycles(round);
+      for (int index = 0; index < order.size() / 2; index++)
+        port.queue_op(OP_TRANSMIT, reset_order(order[round * order.size() / 2 + index]));
+      wait_idle("eg_ready toggling");
+      port.eg_toggle = 0;
+      if (port.egress_frames - sent != order.size() / 2)
+        report_error($sformatf("toggling egress: %0d frames left, expected %0d", port.egress_frames - sent,
+                               order.size() / 2));
+      if (port.egress_gaps != gaps)
+        report_error($sformatf("toggling egress: %0d edges with eg_ready high and no beat inside a frame",
+                               port.egress_gaps - gaps));
+      if (port.eg_back_to_back != pairs)
+        report_error("toggling egress: beats taken at two edges in a row while eg_ready toggled");
+    end
+    send_remaining();
   endtask
 
   // ==========================================================================
@@ -1357,6 +1651,11 @@ module galatea_pre_tb;
     wait_idle("stale ready");
     if (port.started_slot[frame] != 12) report_error($sformatf("ingress: frame after egress went to slot %0d", port.started_slot[frame]));
 
+    one_beat_frames();
+    closing_start_beats();
+    last_free_slot();
+    ingress_at_full_rate();
+
     // every in_bytes value on a one-beat and a two-beat frame
     for (int beats = 1; beats <= 2; beats++) begin
       fresh();
@@ -1370,6 +1669,166 @@ module galatea_pre_tb;
         port.queue_op(OP_TRANSMIT, slot);
       end
       wait_idle("end beat sizes");
+    end
+  endtask
+
+  // Back-to-back one-beat frames from reset: one start beat at every edge,
+  // each frame in the slot that in_slot showed, in the reset order, and
+  // in_slot moving in exactly the cycle after each start beat.
+  task automatic one_beat_frames();
+    int first;
+    int count;
+    int order[$];
+    int slot;
+
+    fresh();
+    count = 32;
+    first = port.frames_queued;
+    port.watch_in_slot = 1;
+    for (int index = 0; index < count; index++) void'(port.queue_frame(1 + (index * 11) % 32, 620 + index));
+    wait_closed(first + count - 1);
+    wait_cycles(4);
+    port.watch_in_slot = 0;
+    for (int index = 0; index < count; index++) order.push_back(reset_order(index));
+    expect_slots(first, count, order, "one-beat frames");
+    for (int index = 1; index < count; index++)
+      if (port.frame_start_cycle[first + index] != port.frame_start_cycle[first + index - 1] + 1)
+        report_error($sformatf("one-beat frames: frame %0d taken %0d edges after the one before", index,
+                               port.frame_start_cycle[first + index] - port.frame_start_cycle[first + index - 1]));
+    for (int index = 0; index < count; index++) begin
+      slot = port.started_slot[first + index];
+      port.queue_op(OP_READ_POINTERS, slot);
+      port.queue_op(OP_LOAD, slot, 0, 0);
+      port.queue_op(OP_TRANSMIT, slot);
+    end
+    wait_idle("one-beat frames");
+  endtask
+
+  // 31 slots hold frames, and the last free slot takes the first of the
+  // frames queued back to back. No later start beat is taken until a DROP
+  // frees a slot, and the first frame becomes READY.
+  task automatic last_free_slot();
+    int slot;
+    int first;
+    int started;
+    int stalls;
+    int dropped[$];
+    int lengths[$];
+
+    for (int variant = 0; variant < 2; variant++) begin
+      fresh();
+      for (int index = 0; index < 31; index++) ingest(40, 800 + index, slot);
+      wait_cycles(20);
+      lengths = variant == 0 ? '{20, 9, 32, 1} : '{64, 50, 20, 1};
+      first = port.frames_queued;
+      foreach (lengths[index]) void'(port.queue_frame(lengths[index], 840 + 4 * variant + index));
+      wait_closed(first);
+      started = port.frames_started;
+      stalls = port.in_stall_edges;
+      wait_cycles(60);
+      if (port.frames_started != started)
+        report_error($sformatf("last slot: %0d start beats taken with no slot allocated", port.frames_started - started));
+      if (port.in_stall_edges - stalls < 58)
+        report_error($sformatf("last slot: in_ready high at %0d of 60 edges with no slot allocated",
+                               60 - (port.in_stall_edges - stalls)));
+      slot = port.started_slot[first];
+      if (slot != reset_order(31)) report_error($sformatf("last slot: frame went to slot %0d, expected 31", slot));
+      op(OP_READ_POINTERS, slot);
+      op(OP_LOAD, slot, lengths[0] - 1, 0);
+
+      // each DROP lets exactly one waiting frame in, into the dropped slot
+      dropped = '{0, 4, 8};
+      foreach (dropped[index]) begin
+        op(OP_DROP, dropped[index]);
+        wait_closed(first + 1 + index);
+        wait_cycles(20);
+        if (port.frames_started != first + 2 + index)
+          report_error($sformatf("last slot: %0d frames started after DROP %0d", port.frames_started - first, index));
+        if (port.started_slot[first + 1 + index] != dropped[index])
+          report_error($sformatf("last slot: frame after DROP of slot %0d went to slot %0d", dropped[index],
+                                 port.started_slot[first + 1 + index]));
+        op(OP_READ_POINTERS, dropped[index]);
+      end
+      send_remaining();
+    end
+  endtask
+
+  // Long frames with in_valid high at every edge and eg_ready high. The
+  // foot must take a beat at 99% of these edges or more.
+  task automatic ingress_at_full_rate();
+    int  frame;
+    int  count;
+    int  offered;
+    int  taken;
+    real share;
+    op_t item;
+
+    fresh();
+    port.eg_ready_percent = 100;
+    count = 22;
+    offered = port.in_offer_edges;
+    taken = port.in_taken_edges;
+    for (int index = 0; index < count; index++) begin
+      frame = port.queue_frame(1500, 760 + index);
+      item = port.make_op(OP_TRANSMIT, 0);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      port.op_queue.push_back(item);
+    end
+    wait_closed(frame, 10000);
+    offered = port.in_offer_edges - offered;
+    taken = port.in_taken_edges - taken;
+    share = offered > 0 ? real'(taken) / real'(offered) : 0.0;
+    $display("FIGURE in_ready_share %0.4f", share);
+    $display("NOTE in_ready high at %0d of %0d edges with in_valid high", taken, offered);
+    if (taken != 47 * count) report_error($sformatf("full rate: %0d beats taken, expected %0d", taken, 47 * count));
+    if (share < 0.99) report_error($sformatf("full rate: in_ready high at %0.2f%% of edges, below 99%%", 100.0 * share));
+    wait_idle("ingress at full rate");
+    port.eg_ready_percent = 100;
+  endtask
+
+  // A start beat that ends the frame before it, with an op to the ended slot
+  // at the same edge (rejected) and at the next edge (held, then carried
+  // out). The ended frame keeps every beat as 32 bytes.
+  task automatic closing_start_beats();
+    int  closed;
+    int  opened;
+    int  closed_beats;
+    op_t item;
+
+    fresh();
+    for (int round = 0; round < 6; round++) begin
+      closed_beats = 1 + round % 3;
+      for (int index = 0; index < closed_beats; index++)
+        port.queue_beat({4{pattern_word(640 + round, 32 * index, 8)}}, index == 0, 0, 32);
+      closed = port.frames_queued - 1;
+      opened = port.queue_frame(round < 3 ? 20 : 90, 650 + round);
+
+      item = port.make_op(round % 2 ? OP_LOAD : OP_READ_POINTERS, 0, 0, 3);
+      item.frame = closed;
+      item.beside_frame = opened;
+      item.beside_start = 1;
+      item.exact = 1;
+      item.mark = 100 + 2 * round;
+      port.op_queue.push_back(item);
+      item = port.make_op(round % 2 ? OP_READ_POINTERS : OP_LOAD, 0, 32 * closed_beats - 8, 3);
+      item.frame = closed;
+      item.after_ends = closed + 1;
+      item.mark = 101 + 2 * round;
+      port.op_queue.push_back(item);
+      wait_ops();
+      wait_closed(opened);
+
+      if (port.frame_end_cycle[closed] != port.frame_start_cycle[opened])
+        report_error($sformatf("closing start beat: frame ended at edge %0d, the next start beat was taken at %0d",
+                               port.frame_end_cycle[closed], port.frame_start_cycle[opened]));
+      expect_mark(100 + 2 * round, port.frame_start_cycle[opened], "op with the closing start beat");
+      expect_mark(101 + 2 * round, port.frame_start_cycle[opened] + 1, "op one edge after the closing start beat");
+      op(OP_READ_POINTERS, port.started_slot[closed]);
+      op(OP_STORE, port.started_slot[closed], 32 * closed_beats - 4, 2, random.word());
+      port.queue_op(OP_TRANSMIT, port.started_slot[closed]);
+      port.queue_op(OP_TRANSMIT, port.started_slot[opened]);
+      wait_idle("closing start beat");
     end
   endtask
 
@@ -1425,6 +1884,118 @@ module galatea_pre_tb;
     contend_slices();
     merge_responses();
     contention_corners();
+    ready_falls();
+    ops_behind_held_op();
+  endtask
+
+  // An op to a slot one edge after its end beat is held at the foot for the
+  // slot's ready bit, and ops to every slice follow it at every edge. Each
+  // op taken is answered exactly once.
+  task automatic ops_behind_held_op();
+    int  slot;
+    int  frame;
+    int  accepted;
+    int  answered;
+    int  queued;
+    int  target;
+    op_t item;
+
+    fresh();
+    for (int index = 0; index < 8; index++) ingest(200, 720 + index, slot);
+    wait_cycles(40);
+    for (int round = 0; round < 8; round++) begin
+      accepted = port.ops_accepted;
+      answered = port.responses;
+      frame = port.queue_frame(64 + 160 * round, 730 + round);
+      for (int index = 0; index < round; index++) port.queue_op(OP_LOAD, 4 * ((round + index) % 8), 8 * index, 3);
+      item = port.make_op(round % 2 ? OP_READ_POINTERS : OP_LOAD, 0, 8, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 200 + round;
+      port.op_queue.push_back(item);
+      for (int index = 0; index < 40; index++) begin
+        target = 4 * ((round + 1 + index) % 8);
+        case (index % 4)
+          0:       port.queue_op(OP_STORE, target, 8 * (index % 20), 3, random.word());
+          1:       port.queue_op(OP_LOAD, target, 8 * ((index - 1) % 20), 3);
+          2:       port.queue_op(OP_READ_POINTERS, target);
+          default: port.queue_op(OP_LOAD, target, 100 + index % 7, index % 4);
+        endcase
+      end
+      queued = round + 41;
+      wait_ops();
+      expect_mark(200 + round, port.frame_end_cycle[frame] + 1, "op one edge after its end beat");
+      if (port.mark_latency.exists(200 + round) && port.mark_latency[200 + round] <= OP_LATENCY)
+        report_error($sformatf("held op: answered after %0d cycles, so it was not held at the foot",
+                               port.mark_latency[200 + round]));
+      if (port.ops_accepted - accepted != queued || port.responses - answered != queued)
+        report_error($sformatf("held op: %0d ops queued, %0d taken, %0d responses", queued,
+                               port.ops_accepted - accepted, port.responses - answered));
+    end
+    send_remaining();
+  endtask
+
+  // in_ready and op_ready fall while the source holds valid high, with the
+  // beats and ops that were taken still in the foot. Every byte of the
+  // frames and every response is checked, so a beat or op lost or taken
+  // twice there fails.
+  task automatic ready_falls();
+    int slot;
+    int frame;
+    int falls;
+    int stalls;
+    int target;
+    int slices[$];
+
+    // ingress: loads keep the receiving slice's port busy, so its ingress
+    // credits run out in the middle of the frame
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(64, 660 + index, slot);
+    wait_cycles(40);
+    slices = '{0, 1, 2};
+    foreach (slices[index]) begin
+      falls = port.in_ready_falls;
+      stalls = port.in_stall_edges;
+      frame = port.queue_frame(1500 - 37 * index, 680 + index);
+      for (int load = 0; load < 400; load++) port.queue_op(OP_LOAD, 4 * slices[index], random.range(0, 56), 3);
+      wait_closed(frame);
+      wait_ops();
+      target = port.started_slot[frame];
+      if (target / 4 != slices[index])
+        report_error($sformatf("ready falls: frame went to slot %0d, not to slice %0d", target, slices[index]));
+      $display("NOTE in_ready fell %0d times under in_valid, %0d edges held, into slice %0d",
+               port.in_ready_falls - falls, port.in_stall_edges - stalls, slices[index]);
+      if (port.in_ready_falls == falls)
+        report_error($sformatf("ready falls: in_ready never fell under a held beat into slice %0d", slices[index]));
+      port.queue_op(OP_READ_POINTERS, target);
+      for (int offset = 0; offset < 1500 - 37 * index - 7; offset += 200) port.queue_op(OP_LOAD, target, offset, 3);
+      port.queue_op(OP_TRANSMIT, target);
+      wait_idle("in_ready falls");
+    end
+
+    // ops: egress is stopped and a fifth TRANSMIT to slice 0 is held at the
+    // foot, so the ops behind it fill the foot and op_ready falls
+    port.eg_hold_low = 100000;
+    falls = port.op_ready_falls;
+    stalls = port.op_stall_edges;
+    for (int index = 0; index < 5; index++) port.queue_op(OP_TRANSMIT, index % 2);
+    for (int index = 0; index < 6; index++) begin
+      port.queue_op(OP_ADJUST_HEAD, 4 * (index + 1), 1, 0);
+      port.queue_op(OP_STORE, 4 * (index + 1) + 1, 8 * index, 3, random.word());
+      port.queue_op(OP_LOAD, 4 * (index + 1) + 1, 8 * index, 3);
+    end
+    wait_cycles(80);
+    $display("NOTE op_ready fell %0d times under op_valid, %0d edges held, %0d ops still queued",
+             port.op_ready_falls - falls, port.op_stall_edges - stalls, port.op_queue.size());
+    if (port.op_ready_falls == falls || port.op_stall_edges - stalls < 60)
+      report_error("ready falls: op_ready did not stay low under a held op while egress was stopped");
+    port.eg_hold_low = 0;
+    wait_ops();
+    for (int index = 0; index < 6; index++) begin
+      port.queue_op(OP_READ_POINTERS, 4 * (index + 1));
+      port.queue_op(OP_LOAD, 4 * (index + 1) + 1, 8 * index, 3);
+    end
+    send_remaining();
   endtask
 
   // Loads to one slice nearly every cycle while the same slice sends a frame
@@ -1829,7 +2400,6 @@ module galatea_pre_tb;
     int slots[$];
     int ops_before;
     int spine_ops;
-    int held;
     int frame;
 
     // SCRATCH, CONTROL and read-only registers of every node
@@ -1888,6 +2458,7 @@ module galatea_pre_tb;
       ingest(120, 300 + index, slot);
       slots.push_back(slot);
     end
+    wait_cycles(40);
     for (int round = 0; round < 9; round++) begin
       for (int slice = 0; slice < 8; slice++) begin
         if (round < slice + 1) port.queue_op(OP_LOAD, slots[slice], 8 * round, 3);
@@ -1910,7 +2481,7 @@ module galatea_pre_tb;
       if (values[slice + 1] != 16'(slice + 3 + (slice < 2)))
         report_error($sformatf("ring: slice %0d COUNT0 %0d, expected %0d", slice, values[slice + 1], slice + 3 + (slice < 2)));
     ring_read_all(REG_COUNT1, values);
-    if (port.held_cycles == 0 && values[0] != 0) report_error($sformatf("ring: spine COUNT1 %0d with no op held", values[0]));
+    if (values[0] != 16'd0) report_error($sformatf("ring: spine COUNT1 %0d with no op held at the foot", values[0]));
     for (int slice = 0; slice < 7; slice++)
       if (values[slice + 1] != 16'd1) report_error($sformatf("ring: slice %0d COUNT1 %0d, expected 1", slice, values[slice + 1]));
     ring_read_all(REG_COUNT2, values);
@@ -2006,26 +2577,49 @@ module galatea_pre_tb;
     wait_control();
     ring_write_all(REG_CONTROL, 16'h0001);
     wait_control();
-    held = port.held_cycles;
     port.queue_op(OP_STORE, slots[5], 100, 3, random.word());
     port.queue_op(OP_ADJUST_TAIL, slots[5], -30, 0);
     port.queue_op(OP_LOAD, slots[5], 0, 3);
     wait_ops();
-    slot = port.queue_frame(1500, 320);
-    begin
-      op_t item;
-      item = port.make_op(OP_LOAD, 0, 1490, 3);
-      item.frame = slot;
-      item.after_ends = slot + 1;
-      port.op_queue.push_back(item);
-    end
-    wait_idle("ring waits");
+    wait_idle("ring resize wait");
     wait_snapshot();
     ring.read(6, REG_COUNT2, values[6]);
     if (values[6] == 16'd0) report_error("ring: slice 5 COUNT2 did not count the waiting resize");
     ring.read(0, REG_COUNT1, values[0]);
-    if (values[0] == 16'd0 && port.held_cycles > held) report_error("ring: spine COUNT1 did not count the held op");
-    ring.read(0, REG_STATUS, values[0]);
+    if (values[0] != 16'd0) report_error($sformatf("ring: spine COUNT1 %0d after a resize wait in the slice", values[0]));
+
+    // a single LOAD to a READY slot is never held at the foot
+    clear_counters();
+    op(OP_LOAD, slots[3], 8, 3);
+    wait_snapshot();
+    ring.read(0, REG_COUNT1, values[0]);
+    ring.read(0, REG_COUNT0, values[1]);
+    if (values[0] != 16'd0 || values[1] != 16'd1)
+      report_error($sformatf("ring: spine COUNT1 %0d and COUNT0 %0d after one LOAD to a READY slot", values[0], values[1]));
+
+    // An op one edge after its slot's end beat waits for the ready bit, and
+    // nothing delays it after that, so its wait is its latency above the
+    // fixed one. The count may differ by one edge.
+    for (int round = 0; round < 3; round++) begin
+      op_t item;
+      int  wait_edges;
+      clear_counters();
+      frame = port.queue_frame(100 + 700 * round, 320 + round);
+      item = port.make_op(round == 1 ? OP_READ_POINTERS : OP_LOAD, 0, 90, 3);
+      item.frame = frame;
+      item.after_ends = frame + 1;
+      item.mark = 500 + round;
+      port.op_queue.push_back(item);
+      wait_idle("ring held op");
+      wait_snapshot();
+      ring.read(0, REG_COUNT1, values[0]);
+      wait_edges = port.mark_latency.exists(500 + round) ? int'(port.mark_latency[500 + round]) - OP_LATENCY : -1;
+      $display("NOTE held op waited %0d edges, spine COUNT1 %0d", wait_edges, values[0]);
+      if (wait_edges < 1)
+        report_error($sformatf("ring: op one edge after its end beat waited %0d edges", wait_edges));
+      if (int'(values[0]) < wait_edges - 1 || int'(values[0]) > wait_edges + 1)
+        report_error($sformatf("ring: spine COUNT1 %0d for an op held %0d edges at the foot", values[0], wait_edges));
+    end
     send_remaining();
   endtask
 
@@ -2074,7 +2668,7 @@ module galatea_pre_tb;
     $display("FIGURE throughput_gbps %0.1f", throughput);
     $display("FIGURE cycles %0d", port.cycle - start_cycle);
     if (port.egress_frames != frames) report_error($sformatf("workload: %0d frames left, expected %0d", port.egress_frames, frames));
-    if (throughput < 200.0) $display("NOTE throughput %0.1f Gbit/s is below the 200 Gbit/s target", throughput);
+    if (throughput < 200.0) report_error($sformatf("workload: throughput %0.1f Gbit/s, below 200 Gbit/s", throughput));
   endtask
 
   task automatic workload_op(logic [3:0] code, int frame, int offset, int size, logic [63:0] wdata);
@@ -2311,6 +2905,7 @@ module galatea_pre_tb;
     endcase
 
     wait_idle("end of test");
+    report_tracker();
     finish_bench();
   end
 
