@@ -780,8 +780,10 @@ module galatea_pre_tb;
     wait_cycles(40);
     port.response_order = 1;
     port.last_answered = -1;
+    // Each frame has at least three beats, so that the three ops ahead of
+    // the marked LOAD are taken before its end beat
     for (int round = 0; round < 8; round++) begin
-      length = 40 + 50 * round;
+      length = 90 + 50 * round;
       frame = port.queue_frame(length, 870 + round);
       for (int index = 0; index < 3; index++) port.queue_op(OP_LOAD, 4 * ((round + 1 + index) % 8), 8 * index, 3);
       item = port.make_op(OP_LOAD, 0, length - 8, 3);
