@@ -4,9 +4,9 @@
 # ============================================================================
 """A leg is the net that an H-tree buffer (htree_trunk_*, htree_pair_*,
 htree_row_*, htree_tap_*, htree_legs_*, htree_foot_leg_*, htree_mid_leg_*)
-drives. Each leg must run on its layer, M7 up and down the spine and M6
-across it, but for the ways into pins, and the legs of one level must be of
-equal length. A leg shorter than 20 um is the stub from a buffer into the
+drives. Wire that runs up or down the spine must lie on M7 and wire that
+runs across it on M6, but for the ways into pins, and the legs of one level
+must be of equal length. A leg shorter than 20 um is the stub from a buffer into the
 pin that it drives, which keeps to no layer. The level of a leg is its kind and stage, so the eight tap
 legs form one level and the two pair legs another."""
 
@@ -18,6 +18,7 @@ import common
 LIMIT_SHARE = 0.95
 LIMIT_MATCH = 2.0
 STUB = 20.0
+VERTICAL, HORIZONTAL = "M7", "M6"
 LEG = re.compile(r"^clk_(trunk|pair|row|tap|legs|foot_leg|mid_leg)_(?:(\d+)_)?(\d+)$")
 SEGMENT = re.compile(r"(?:ROUTED|NEW) (M\d+)(?: TAPER| TAPERRULE \S+)? \( (\S+) (\S+)(?: \S+)? \) \( (\S+) (\S+)")
 
@@ -39,7 +40,10 @@ def read_legs(path):
             x1, y1 = int(x1), int(y1)
             x2 = x1 if x2 == "*" else int(x2)
             y2 = y1 if y2 == "*" else int(y2)
-            layers[layer] += (abs(x2 - x1) + abs(y2 - y1)) / 1000.0
+            length = (abs(x2 - x1) + abs(y2 - y1)) / 1000.0
+            layers[layer] += length
+            wanted = VERTICAL if x1 == x2 else HORIZONTAL
+            layers["on layer"] += length if layer == wanted else 0.0
         if not layers:
             raise common.InputError(f"{path}: leg {name} has no routed wire")
         level = f"{match.group(1)}_{match.group(3)}"
@@ -59,8 +63,8 @@ def main():
     worst_share, worst_leg = 1.0, ""
     levels = collections.defaultdict(list)
     for name, (level, layers) in sorted(legs.items()):
+        on_layer = layers.pop("on layer")
         length = sum(layers.values())
-        layer, on_layer = layers.most_common(1)[0]
         share = on_layer / length
         if length >= STUB and share < worst_share:
             worst_share, worst_leg = share, name
