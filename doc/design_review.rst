@@ -81,34 +81,35 @@ reviewed as a change to the plan, and the table lists the cases found.
 ==== ============================================ ========== ====================================== ==========================
 ID   Failing case                                 Severity   Fix                                    Covered by
 ==== ============================================ ========== ====================================== ==========================
-P1   a port register that captures every cycle    serious    the port register holds through a      ``test=ops`` full-rate ops
-     holds nothing, so with two skid entries an              clock gate enabled from registers,     behind an op held at the
-     op is lost (ops A to D accepted at edges 10             three places behind each input, ready  foot, one response each;
-     to 13, B blocked at the head, D overwritten             over three places, classification      ``test=ingress`` in_ready
-     at edge 14), or with a safe ready rule                  once at the first edge and stored      high in 99% of cycles;
-     ingress runs at 66.7% of cycles (needs 70%)             with the op                            ``test=workload`` 200
+P1   a port register that captures every cycle    serious    the port register holds through a      ``test=backpressure`` ops
+     holds nothing, so with two skid entries an              clock gate enabled from registers,     at full rate behind an op
+     op is lost (ops A to D accepted at edges 10             three places behind each input, ready  held at the foot, one
+     to 13, B blocked at the head, D overwritten             over three places, classification      response each;
+     at edge 14), or with a safe ready rule                  once at the first edge and stored      ``test=ingress`` in_ready
+     ingress runs at 66.7% of cycles (needs 70%)             with the op                            high in 99% of cycles;
+                                                                                                    ``test=workload`` 200
                                                                                                     Gbit/s
 P2   the rule that in_ready is low with no slot   serious    the frame-open bit and in_ready take   ``test=ingress`` 31 slots
      allocated before a start beat needs in_eop              in_valid, in_sop and in_eop            in use, back-to-back two-
      at the accepting edge (31 slots in use,                                                        beat and one-beat frames,
      two-beat frame at edges 40 and 41, start                                                       no start beat taken
      beat at 42 discarded)                                                                          without a slot
-P3   the contention list of the interface         moderate   added to the list                      ``test=order`` end beat
+P3   the contention list of the interface         moderate   added to the list                      ``test=ops`` end beat
      specification (section 4.4) left out an op                                                     and LOAD to one slot one
      held at the foot (ready bit, credit,                                                           edge apart, late response
      TRANSMIT limit) and the ops behind it                                                          with its tag and data
-P4   with the port register the TRANSMIT limit    minor      both corrected                         ``test=backpressure``
+P4   with the port register the TRANSMIT limit    minor      both corrected                         ``test=order``
      is 7 accepted, not 6, and the interface                                                        eg_ready low, 8 TRANSMITs
      specification (section 2.1) named only a                                                       to one slice, exactly 7
      two-entry skid buffer                                                                          accepted, all answered
 P5   back-to-back one-beat frames lose the shown  minor      the port register captures in_slot     ``test=ingress`` 32 one-
      slot unless the port register captures it              and whether a slot was allocated       beat frames back to back,
                                                                                                     each slot checked
-P6   COUNT3 and the TRANSMIT counts need          minor      a transfer copy register, counted one  ``test=backpressure``
+P6   COUNT3 and the TRANSMIT counts need          minor      a transfer copy register, counted one  ``test=order``
      eg_ready                                                cycle later                            eg_ready toggled at
                                                                                                     random, COUNT3 against
                                                                                                     frames seen, limit freed
-P7   COUNT1 would count every cycle of an op in   minor      COUNT1 counts cycles in which the      ``test=ops`` one LOAD to
+P7   COUNT1 would count every cycle of an op in   minor      COUNT1 counts cycles in which the      ``test=ring`` one LOAD to
      the port register                                       head cannot be dispatched, and the     a READY slot leaves COUNT1
                                                              spine counts at the edge after the     at 0
                                                              transfer
