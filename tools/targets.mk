@@ -18,6 +18,12 @@ TIMER_TOP_ALLOWED := STA-3793
 # time as in the slice's own session, and the cause was not found.
 TIMER_FLAT_ALLOWED := STA-3280 $(TIMER_TOP_ALLOWED)
 
+# In shift mode the first stage of each reset pipeline takes its raw reset
+# through the synchronizer's test bypass, bounded by set_max_delay, and the
+# constraints take hold off resets; the timer then counts these two ends
+# (slice_ring_rst_n and the foot's mid_reset_n) as unconstrained.
+TIMER_SHIFT_ALLOWED := STA-9764
+
 # A top that is only placed has estimated parasitics, which leave out some
 # of its buffer nets and do not join the top's part of a slice port net to
 # the slice's part. Flat timing of such a top is an estimate and says so.
