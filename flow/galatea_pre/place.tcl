@@ -36,7 +36,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
         if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-            $inst swapMaster [[ord::get_db] findMaster $input_delay_cell]
+            set delay_cell [expr {[string match ring_in_* $name] ? $ring_input_delay_cell : $input_delay_cell}]
+            $inst swapMaster [[ord::get_db] findMaster $delay_cell]
             [[ord::get_db_block] findGroup foot] addInst $inst
         }
     }

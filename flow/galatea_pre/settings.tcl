@@ -109,4 +109,11 @@ set static_trunk_spacing  4.0
 
 # Data inputs get the kit's hold buffer at their pin instead
 set input_delay_cell HB2xp67_ASAP7_75t_R
+
+# The ring inputs reach their port register directly, and across both
+# levels the spine's ring registers are clocked 40 ps after the mean
+# ring_clk arrival, which counts the slices' ring registers too: with the
+# plain hold buffer, flat timing at FF missed hold there by 1.5 ps. Their
+# budget leaves 2.5 ns of the 5 ns period.
+set ring_input_delay_cell HB4xp67_ASAP7_75t_R
 set control_inputs   {clk ring_clk rst_n ring_rst_n test_mode scan_en scan_in* *_valid eg_ready}
