@@ -176,7 +176,9 @@ flat-timing: $(FLAT_REPORTS)
 # $(call flat_session,MODE,CORNER)
 flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt SDC_FILE=constraints/$(FLAT_LEVEL)_$(1).sdc \
                LIB_FILES="$(flat_libs_$(2))" $(flat_design) \
-               $(call run_timer,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed) $(if $(filter shift,$(1)),$(TIMER_SHIFT_ALLOWED))) || { $(timer_finished); }
+               $(if $(filter shift,$(1)),\
+                 $(call run_timer_checks,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed) $(TIMER_SHIFT_ALLOWED),$(TIMER_SHIFT_CHECKS)),\
+                 $(call run_timer,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed))) || { $(timer_finished); }
 
 # ============================================================================
 # Generated document tables
