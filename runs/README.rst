@@ -61,6 +61,8 @@ The table lists the runs in the order they were made.
    38, galatea_pre, "as 37, SLVT station roots and clock gates", "routed, extracted", +23.1, 0, +5.9, passes, 0, n/a, "Top level: closure of clocks, supply and static nets"
    39, galatea_pre, "as 38, SLVT local trees, 15 ps padding stages", "routed, extracted", +16.2, 0, +5.2, passes, 0, n/a, "Top level: closure of clocks, supply and static nets"
    40, galatea_pre, "as 39, ECO buffers the nets over their slew limit", "routed, extracted", +16.5, 0, +5.2, passes, 0, "122,934 (die)", "Top level: closure of clocks, supply and static nets"
+   41, galatea_pre, "RTL: F's port registers, load latency 12", "routed, extracted", +33.6, 0, +5.5, passes, 0, n/a, "Top level: port registers at the foot"
+   42, galatea_pre, "as 41, larger hold buffer at the ring inputs", "routed, extracted", +55.6, 0, +6.3, passes, 0, n/a, "Top level: port registers at the foot"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold

@@ -1,20 +1,22 @@
 name,figure,value
-galatea_pre,bench_cycles,2651
+galatea_pre,bench_cycles,2652
+galatea_pre,bench_in_ready_share,1
 galatea_pre,bench_throughput_gbps,256.5
-galatea_pre,cell_area_um2,6084.06
+galatea_pre,cell_area_um2,6193.07
 galatea_pre,core_area_um2,152020
 galatea_pre,die_area_um2,152020
-galatea_pre,excepted_endpoints,2114
+galatea_pre,excepted_endpoints,2102
 galatea_pre,exceptions,18
-galatea_pre,hold_slack_ns,0.003897
+galatea_pre,hold_slack_ns,0.005163
 galatea_pre,max_delays_ns,15.889
 galatea_pre,period_ns,0.889
-galatea_pre,power_mw,266.133
-galatea_pre,setup_slack_ns,-0.021803
-galatea_pre,synth_cells,26277
-galatea_pre,timed_endpoints,43587
-galatea_pre,wire_length_um,926430
-pre_slice,bench_cycles,2651
+galatea_pre,power_mw,266.613
+galatea_pre,setup_slack_ns,0.054314
+galatea_pre,synth_cells,27343
+galatea_pre,timed_endpoints,45123
+galatea_pre,wire_length_um,906542
+pre_slice,bench_cycles,2652
+pre_slice,bench_in_ready_share,1
 pre_slice,bench_throughput_gbps,256.5
 pre_slice,cell_area_um2,4984.09
 pre_slice,core_area_um2,13809.7
@@ -24,7 +26,7 @@ pre_slice,exceptions,12
 pre_slice,hold_slack_ns,0.008045
 pre_slice,max_delays_ns,2.889
 pre_slice,period_ns,0.889
-pre_slice,power_mw,30.4012
+pre_slice,power_mw,30.4001
 pre_slice,setup_slack_ns,0.024975
 pre_slice,synth_cells,25616
 pre_slice,timed_endpoints,30166
