@@ -16,6 +16,7 @@
     "rtl/pre_egress_realigner.sv",
     "rtl/pre_slice_counters.sv",
     "rtl/pre_slice.sv",
+    "rtl/pre_port_select.sv",
     "rtl/pre_slot_allocator.sv",
     "rtl/pre_foot_station.sv",
     "rtl/pre_mid_station.sv",

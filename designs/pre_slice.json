@@ -45,6 +45,7 @@
   "bench": {
     "top": "galatea_pre_tb",
     "files": [
+      "rtl/pre_port_select.sv",
       "rtl/pre_slot_allocator.sv",
       "rtl/pre_foot_station.sv",
       "rtl/pre_mid_station.sv",

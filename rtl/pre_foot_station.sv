@@ -6,6 +6,7 @@ module pre_foot_station (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   output logic         mid_reset_n,
 
   // Ingress port
@@ -201,8 +202,10 @@ module pre_foot_station (
   pre_slot_allocator u_allocator (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .start_valid    (in_valid),
     .start_sop      (in_sop),
+    .start_eop      (in_eop),
     .start_ready    (in_ready),
     .consume_valid  (in_port_new && in_port.sop && in_port.allocated),
     .consume_slot   (in_port.slot),
@@ -249,13 +252,14 @@ module pre_foot_station (
 
   logic in_frame;
   logic in_frame_next;
-  logic in_accept;
+  logic [3:0] in_frame_taken;
   logic ready_base;
   logic ready_idle;
   logic ready_after_start;
   logic ready_after_single;
   logic ready_after_end;
-  logic ready_after_beat;
+  logic [3:0] ready_taken;
+  logic ready_next;
 
   logic     in_port_clock;
   logic     in_port_load;
@@ -271,16 +275,21 @@ module pre_foot_station (
   logic beat_take;
 
   // Frame-open bit at the port. It sees in_eop at the accepting edge, so
-  // in_ready can fall ahead of a start beat that would find no slot.
-  assign in_accept     = in_valid && in_ready;
-  assign in_frame_next = in_accept ? ((in_sop || in_frame) && !in_eop) : in_frame;
+  // in_ready can fall ahead of a start beat that would find no slot. The
+  // reset is folded into the terms, which come from registers.
+  assign in_frame_taken = {4{reset_n}} & (in_ready ? {1'b0, 1'b1, 1'b0, in_frame} : {4{in_frame}});
+
+  pre_port_select u_frame_select (
+    .valid (in_valid),
+    .sop   (in_sop),
+    .eop   (in_eop),
+    .taken (in_frame_taken),
+    .idle  (reset_n && in_frame),
+    .next  (in_frame_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_frame <= 1'b0;
-    end else begin
-      in_frame <= in_frame_next;
-    end
+    in_frame <= in_frame_next;
   end
 
   // Port register. It loads in every cycle but one in which it holds a beat
@@ -312,22 +321,27 @@ module pre_foot_station (
   end
 
   // Ready, split on in_valid, in_sop and in_eop so that each of them passes
-  // only the last muxes. A possible arrival counts as held in the port
+  // only the last cells. A possible arrival counts as held in the port
   // register.
   assign ready_base         = ports_open && !(beat_skid_valid_next && (in_port_hold || in_ready));
   assign ready_idle         = ready_base && (in_frame || slot_valid || slot_candidate);
   assign ready_after_start  = ready_base;
   assign ready_after_single = ready_base && slot_candidate;
   assign ready_after_end    = ready_base && (slot_valid || slot_candidate);
-  assign ready_after_beat   = in_sop ? (in_eop ? ready_after_single : ready_after_start)
-                                     : (in_eop ? ready_after_end : ready_idle);
+  assign ready_taken        = {4{reset_n}} & (in_ready ? {ready_after_single, ready_after_start, ready_after_end, ready_idle}
+                                                       : {4{ready_idle}});
+
+  pre_port_select u_ready_select (
+    .valid (in_valid),
+    .sop   (in_sop),
+    .eop   (in_eop),
+    .taken (ready_taken),
+    .idle  (reset_n && ready_idle),
+    .next  (ready_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= in_accept ? ready_after_beat : ready_idle;
-    end
+    in_ready <= ready_next;
   end
 
   // ==========================================================================

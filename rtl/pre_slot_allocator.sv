@@ -5,8 +5,10 @@
 module pre_slot_allocator (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        start_valid,
   input  logic        start_sop,
+  input  logic        start_eop,
   input  logic        start_ready,
   input  logic        consume_valid,
   input  logic [4:0]  consume_slot,
@@ -32,10 +34,13 @@ module pre_slot_allocator (
   logic [7:0][1:0] slice_lowest;
   logic [2:0]      chosen_slice;
   logic [1:0]      chosen_local;
-  logic            start_seen;
+  logic            shown_kept;
+  logic            shown_used;
   logic            load_armed;
   logic            load_idle;
-  logic            load;
+  logic            load_next;
+  logic            slot_valid_next;
+  logic            slot_clock;
   logic [3:0][3:0] free_partial;
   logic [3:0][3:0] free_partial_next;
 
@@ -74,25 +79,62 @@ module pre_slot_allocator (
   end
 
   // Allocation. Only the shown slot takes the accepted start beat from the
-  // port, and it meets terms that are ready from registers.
-  assign start_seen = start_valid && start_sop && start_ready;
+  // port, and the start beat meets terms that are ready from registers. The
+  // reset is folded into the terms.
   assign load_armed = start_ready && slot_valid && slot_candidate;
   assign load_idle  = !slot_valid && slot_candidate;
-  assign load       = (start_valid && start_sop && load_armed) || load_idle;
+  assign shown_kept = slot_candidate || slot_valid;
+  assign shown_used = slot_candidate || (slot_valid && !start_ready);
+
+  pre_port_select u_shown_select (
+    .valid (start_valid),
+    .sop   (start_sop),
+    .eop   (start_eop),
+    .taken ({{2{shown_used || !reset_n}}, {2{shown_kept || !reset_n}}}),
+    .idle  (shown_kept || !reset_n),
+    .next  (slot_valid_next)
+  );
+
+  always_ff @(posedge clk) begin
+    slot_valid <= slot_valid_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      free_slots       <= 32'hffff_ffff;
-      slot             <= 5'd0;
-      slot_valid       <= 1'b1;
-      slice_after_last <= 8'hfe;
+      free_slots <= 32'hffff_ffff;
     end else begin
       free_slots <= (free_slots | free_report) & ~consumed;
-      slot_valid <= slot_candidate || (slot_valid && !start_seen);
-      if (load) begin
-        slot             <= {chosen_slice, chosen_local};
-        slice_after_last <= ~((slice_chosen << 1) - 8'd1);
-      end
+    end
+  end
+
+  // The shown slot and the round-robin pointer load through a clock gate.
+  // As a mux enable, synthesis folded the start beat into the pointer's
+  // next-state logic, eight cells behind in_valid. The gate opens with
+  // scan_en alone, so that the pointer holds in test mode as it did behind
+  // a mux, and a reset in test mode leaves it at slice 0.
+  pre_port_select u_load_select (
+    .valid (start_valid),
+    .sop   (start_sop),
+    .eop   (start_eop),
+    .taken ({{2{load_armed || load_idle || !reset_n}}, {2{load_idle || !reset_n}}}),
+    .idle  (load_idle || !reset_n),
+    .next  (load_next)
+  );
+
+  pre_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (load_next),
+    .test_mode (scan_en),
+    .gclk      (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    if (!reset_n) begin
+      slot             <= 5'd0;
+      slice_after_last <= 8'hfe;
+    end else begin
+      slot             <= {chosen_slice, chosen_local};
+      slice_after_last <= ~((slice_chosen << 1) - 8'd1);
     end
   end
 

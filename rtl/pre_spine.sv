@@ -186,6 +186,7 @@ module pre_spine (
     .clk              (clk),
     .reset_n          (foot_reset_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .mid_reset_n      (mid_reset_n),
     .in_valid         (in_valid),
     .in_ready         (in_ready),

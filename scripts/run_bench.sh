@@ -19,6 +19,9 @@ sources=(
   tb/models/ICGx1_ASAP7_75t_R.sv
   tb/models/INVx1_ASAP7_75t_R.sv
   tb/models/AO22x1_ASAP7_75t_R.sv
+  tb/models/AND2x2_ASAP7_75t_R.sv
+  tb/models/AND4x1_ASAP7_75t_R.sv
+  tb/models/OR5x1_ASAP7_75t_R.sv
   rtl/*.sv
   tb/pre_port_agent.sv
   tb/pre_ring_agent.sv

@@ -48,7 +48,7 @@ TOP_SLICE_GDS    := build/pre_slice/final/pre_slice.gds
 # The spine's hierarchy, and of the slice only the file that declares the
 # black box, so that work on the slice's units never stops the top.
 TOP_VERILOG      := $(addprefix rtl/,galatea_pre.sv pre_spine.sv pre_foot_station.sv \
-                      pre_mid_station.sv pre_row_bank.sv pre_slot_allocator.sv \
+                      pre_mid_station.sv pre_row_bank.sv pre_slot_allocator.sv pre_port_select.sv \
                       pre_ring_node.sv pre_reset_sync.sv pre_sync.sv pre_clock_gate.sv \
                       pre_slice.sv)
 TOP_SDC          := constraints/galatea_pre_func.sdc
