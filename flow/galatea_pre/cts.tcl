@@ -46,7 +46,9 @@ clock_tree_synthesis \
     -buf_list $tree_buffers \
     -root_buf $tree_root_buffer \
     -max_skew $tree_max_skew \
-    -max_sink_slew $tree_max_sink_slew
+    -max_sink_slew $tree_max_sink_slew \
+    -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_max_diameter $tree_cluster_diameter
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

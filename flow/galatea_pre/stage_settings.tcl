@@ -61,6 +61,12 @@ set tree_max_skew    15
 # of J's pins missed by up to 4 ps with the tree builder's own aim.
 set tree_max_sink_slew 60
 
+# The builder filled leaf clusters to 51 sinks over 92 um of wire, priced on
+# M5, and the routed leaves reached 65 ps at TT on M2 to M6. Leaves are
+# capped in sinks and span.
+set tree_cluster_size     24
+set tree_cluster_diameter 40
+
 # Row banks, F and J are padded with delay buffers until their registers
 # are clocked within this of the slices' registers, about half a stage
 set leg_tolerance     8.0
