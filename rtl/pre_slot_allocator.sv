@@ -39,7 +39,8 @@ module pre_slot_allocator (
   logic            load_armed;
   logic            load_idle;
   logic            load_next;
-  logic            slot_valid_next;
+  logic            slot_empty;
+  logic            slot_empty_next;
   logic            slot_clock;
   logic [3:0][3:0] free_partial;
   logic [3:0][3:0] free_partial_next;
@@ -80,7 +81,8 @@ module pre_slot_allocator (
 
   // Allocation. Only the shown slot takes the accepted start beat from the
   // port, and the start beat meets terms that are ready from registers. The
-  // reset is folded into the terms.
+  // empty bit is stored, so that the reset folds into the terms as a zero,
+  // and an unknown in_valid in reset still leaves a slot shown.
   assign load_armed = start_ready && slot_valid && slot_candidate;
   assign load_idle  = !slot_valid && slot_candidate;
   assign shown_kept = slot_candidate || slot_valid;
@@ -90,14 +92,16 @@ module pre_slot_allocator (
     .valid (start_valid),
     .sop   (start_sop),
     .eop   (start_eop),
-    .taken ({{2{shown_used || !reset_n}}, {2{shown_kept || !reset_n}}}),
-    .idle  (shown_kept || !reset_n),
-    .next  (slot_valid_next)
+    .taken ({4{reset_n}} & ~{{2{shown_used}}, {2{shown_kept}}}),
+    .idle  (reset_n && !shown_kept),
+    .next  (slot_empty_next)
   );
 
   always_ff @(posedge clk) begin
-    slot_valid <= slot_valid_next;
+    slot_empty <= slot_empty_next;
   end
+
+  assign slot_valid = !slot_empty;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -109,22 +113,22 @@ module pre_slot_allocator (
 
   // The shown slot and the round-robin pointer load through a clock gate.
   // As a mux enable, synthesis folded the start beat into the pointer's
-  // next-state logic, eight cells behind in_valid. The gate opens with
-  // scan_en alone, so that the pointer holds in test mode as it did behind
-  // a mux, and a reset in test mode leaves it at slice 0.
+  // next-state logic, eight cells behind in_valid. The gate's test enable
+  // is scan_en, so that the pointer holds in test mode as it did behind a
+  // mux, and the reset, so that it opens in reset whatever in_valid is.
   pre_port_select u_load_select (
     .valid (start_valid),
     .sop   (start_sop),
     .eop   (start_eop),
-    .taken ({{2{load_armed || load_idle || !reset_n}}, {2{load_idle || !reset_n}}}),
-    .idle  (load_idle || !reset_n),
+    .taken ({{2{load_armed || load_idle}}, {2{load_idle}}}),
+    .idle  (load_idle),
     .next  (load_next)
   );
 
   pre_clock_gate u_slot_gate (
     .clk       (clk),
     .enable    (load_next),
-    .test_mode (scan_en),
+    .test_mode (scan_en || !reset_n),
     .gclk      (slot_clock)
   );
 
