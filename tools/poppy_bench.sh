@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 build=build/tb/poppy
 mkdir -p "$build/logs"
+threads=${SIM_THREADS:-4}
 
 # ----------------------------------------------------------------------------
 # Sources and runs
@@ -53,7 +54,7 @@ for run in "${runs[@]}"; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  poppy sim -f "$build/files.f" --top galatea_pre_tb --threads 4 --cache "$build/cache" \
+  poppy sim -f "$build/files.f" --top galatea_pre_tb --threads "$threads" --cache "$build/cache" \
     +define+PRE_RTL_HIERARCHY $run > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -7,6 +7,9 @@ LAYOUT      := laypnr
 EQUIVALENCE := eqcheck
 SIMULATOR   := poppy
 
+# Testbench runs: the whole list, or the runs given as arguments
+SIMULATOR_BENCH := tools/poppy_bench.sh
+
 TOOL_VERSIONS = $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version)
 
 # ----------------------------------------------------------------------------
