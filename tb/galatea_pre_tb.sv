@@ -159,6 +159,7 @@ module galatea_pre_tb;
   // ==========================================================================
 
   string       test_name;
+  string       part_name;
   string       cases_list;
   bit          cases_given;
   int unsigned seed;
@@ -2853,6 +2854,29 @@ module galatea_pre_tb;
   endtask
 
   // ==========================================================================
+  // Parts of tests
+  // ==========================================================================
+
+  // A part starts from its own reset, so it runs alone as it runs inside
+  // its test, without the cases ahead of it.
+  task automatic run_part(string name);
+    case (name)
+      "ops_beside_end_beats":  ops_beside_end_beats();
+      "late_loads_in_order":   late_loads_in_order();
+      "random_egress_limit":   random_egress_limit();
+      "toggling_egress":       toggling_egress();
+      "one_beat_frames":       one_beat_frames();
+      "last_free_slot":        last_free_slot();
+      "ingress_at_full_rate":  ingress_at_full_rate();
+      "closing_start_beats":   closing_start_beats();
+      "ops_behind_held_op":    ops_behind_held_op();
+      "ready_falls":           ready_falls();
+      "contend_slices":        contend_slices();
+      default:                 report_error($sformatf("unknown part %s", name));
+    endcase
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2889,7 +2913,10 @@ module galatea_pre_tb;
 
     power_on();
 
-    case (test_name)
+    if ($value$plusargs("part=%s", part_name)) begin
+      $display("NOTE part=%s", part_name);
+      run_part(part_name);
+    end else case (test_name)
       "basic":        test_basic();
       "ops":          test_ops();
       "hazards":      test_hazards();
