@@ -54,8 +54,8 @@ for run in "${runs[@]}"; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  poppy sim -f "$build/files.f" --top galatea_pre_tb --threads "$threads" --cache "$build/cache" \
-    +define+PRE_RTL_HIERARCHY $run > "$log" 2>&1
+  poppy sim -f "$build/files.f" --top galatea_pre_tb --threads "$threads" \
+    --build-threads "$threads" --cache "$build/cache" +define+PRE_RTL_HIERARCHY $run > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(tail -n 1 "$log")
