@@ -362,6 +362,25 @@ xcheck-selftest:
 	! tools/four_state_check.sh +op_valid_unknown
 
 # ============================================================================
+# Deliberate faults that the testbench must catch
+# ============================================================================
+.PHONY: bench-faults bench-faults-selftest
+
+bench-faults:
+	SIMULATOR_BENCH=$(SIMULATOR_BENCH) scripts/bench_faults.sh
+
+# A patch that changes no behaviour must be reported as not caught, and one
+# that breaks the compile as a run that could not start
+bench-faults-selftest:
+	@mkdir -p build
+	SIMULATOR_BENCH=$(SIMULATOR_BENCH) scripts/bench_faults.sh tests/faults/selftest/comment_only.patch \
+	  > build/bench_faults_selftest.txt || true
+	grep "^FAIL comment_only: test=order passes" build/bench_faults_selftest.txt
+	SIMULATOR_BENCH=$(SIMULATOR_BENCH) scripts/bench_faults.sh tests/faults/selftest/compile_error.patch \
+	  > build/bench_faults_selftest.txt || true
+	grep "^FAIL compile_error: test=ops: the testbench did not start" build/bench_faults_selftest.txt
+
+# ============================================================================
 # Own measurements of the layout targets
 # ============================================================================
 include scripts/targets/targets.mk
