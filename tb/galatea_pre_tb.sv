@@ -1416,8 +1416,48 @@ module galatea_pre_tb;
                              port.ops_accepted - accepted));
     port.eg_hold_low = 0;
     wait_idle("eight TRANSMITs per row");
+    held_end_beat_limit();
     toggling_egress();
     random_egress_limit();
+  endtask
+
+  // A one-beat frame shows its end beat at once, and with eg_ready low it
+  // stays on the pins. Its TRANSMIT keeps its place in the limit until the
+  // beat leaves, so exactly 7 TRANSMITs to the slice are taken until then.
+  task automatic held_end_beat_limit();
+    int slot;
+    int slots[$];
+    int accepted;
+    int answered;
+    int sent;
+
+    fresh();
+    for (int index = 0; index < 9; index++) begin
+      ingest(20, 930 + index, slot);
+      slots.push_back(slot);
+    end
+    if (slots[0] / 4 != slots[8] / 4)
+      report_error($sformatf("held end beat: slots %0d and %0d are not in one slice", slots[0], slots[8]));
+    wait_cycles(40);
+    port.eg_hold_low = 100000;
+    accepted = port.ops_accepted;
+    answered = port.responses;
+    sent = port.egress_frames;
+    for (int index = 0; index < 8; index++) port.queue_op(OP_TRANSMIT, slots[8 * (index % 2)]);
+    wait_cycles(60);
+    if (eg_valid !== 1'b1 || eg_eop !== 1'b1)
+      report_error("held end beat: no end beat waits at the pins while eg_ready is low");
+    if (port.ops_accepted - accepted != TRANSMIT_TAKEN_STOPPED)
+      report_error($sformatf("held end beat: %0d TRANSMITs to one slice taken while its end beat waited, expected %0d",
+                             port.ops_accepted - accepted, TRANSMIT_TAKEN_STOPPED));
+    port.eg_hold_low = 0;
+    wait_idle("held end beat");
+    if (port.ops_accepted - accepted != 8 || port.responses - answered != 8)
+      report_error($sformatf("held end beat: 8 TRANSMITs queued, %0d taken, %0d answered",
+                             port.ops_accepted - accepted, port.responses - answered));
+    if (port.egress_frames - sent != 2)
+      report_error($sformatf("held end beat: %0d frames left for 2 TRANSMITs of READY slots", port.egress_frames - sent));
+    send_remaining();
   endtask
 
   // eg_ready at random while slice 0 sends two long frames, with ten
@@ -2864,6 +2904,7 @@ module galatea_pre_tb;
       "ops_beside_end_beats":  ops_beside_end_beats();
       "late_loads_in_order":   late_loads_in_order();
       "random_egress_limit":   random_egress_limit();
+      "held_end_beat_limit":   held_end_beat_limit();
       "toggling_egress":       toggling_egress();
       "one_beat_frames":       one_beat_frames();
       "last_free_slot":        last_free_slot();
