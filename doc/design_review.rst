@@ -103,12 +103,15 @@ P4   with the port register the TRANSMIT limit    minor      both corrected     
      specification (section 2.1) named only a                                                       to one slice, exactly 7
      two-entry skid buffer                                                                          accepted, all answered
 P5   back-to-back one-beat frames lose the shown  minor      the port register captures in_slot     ``test=ingress`` 32 one-
-     slot unless the port register captures it              and whether a slot was allocated       beat frames back to back,
+     slot unless the port register captures it               and whether a slot was allocated       beat frames back to back,
                                                                                                     each slot checked
 P6   COUNT3 and the TRANSMIT counts need          minor      a transfer copy register, counted one  ``test=order``
      eg_ready                                                cycle later                            eg_ready toggled at
                                                                                                     random, COUNT3 against
-                                                                                                    frames seen, limit freed
+                                                                                                    frames seen, limit freed;
+                                                                                                    a one-beat frame's end
+                                                                                                    beat held at the pins,
+                                                                                                    exactly 7 TRANSMITs taken
 P7   COUNT1 would count every cycle of an op in   minor      COUNT1 counts cycles in which the      ``test=ring`` one LOAD to
      the port register                                       head cannot be dispatched, and the     a READY slot leaves COUNT1
                                                              spine counts at the edge after the     at 0
@@ -119,3 +122,7 @@ P8   the rule cannot hold for scan_en,            minor      the rule covers fun
 P9   the wording of section 2.2 of the plan on    minor      reworded                               reading of the plan
      which edge is the port register
 ==== ============================================ ========== ====================================== ==========================
+
+The checks named for P1 to P7 were each seen to fail on a deliberate fault
+in a copy of the RTL, as the record *Testbench: faults of the port
+registers* lists.
