@@ -2739,8 +2739,8 @@ module galatea_pre_tb;
 
   // In test mode each synchronized reset follows its input, without the two
   // synchronizer stages, so both domains open two edges earlier than in
-  // functional mode. The clock gates stay open in test mode, and only
-  // resets and ring traffic run there.
+  // functional mode. The clock gates but the slot allocator's stay open in
+  // test mode, and only resets and ring traffic run there.
   task automatic check_reset_bypass();
     int functional_edges;
     int bypass_edges;
