@@ -126,3 +126,36 @@ P9   the wording of section 2.2 of the plan on    minor      reworded           
 The checks named for P1 to P7 were each seen to fail on a deliberate fault
 in a copy of the RTL, as the record *Testbench: faults of the port
 registers* lists.
+
+4 Review of the handshake in kit cells
+======================================
+
+The port depth script found ``in_valid`` eight cells deep, against three in
+the plan, after the port registers. The change that drew the last step of
+the handshake's next states in kit cells, and put the allocator's shown
+slot and pointer behind a clock gate, was reviewed against the interface
+specification (sections 3 and 7) and section 2.3 of the plan. The table
+lists the cases found.
+
+==== ============================================ ========== ====================================== ==========================
+ID   Failing case                                 Severity   Fix                                    Covered by
+==== ============================================ ========== ====================================== ==========================
+R1   with ``in_valid`` unknown during reset,      moderate   the allocator stores its slot-empty    four-state check passes;
+     ``slot_valid`` and the slot gate's enable               bit, so the reset folds in as a zero,  no testbench case drives
+     stayed unknown, and in a four-state                     and the gate's test enable takes the   ``in_valid`` unknown
+     simulation the first frame after release                reset with ``scan_en``                 through a reset (open)
+     went to slot 4
+R2   with the gate open in test mode the pointer  moderate   the gate's test enable is ``scan_en``; ``test=reset_clk``
+     ran on, and after a reset in test mode the              the interface specification (section   reset in test mode, first
+     first frame went to slot 24                             7) and the plan say so                 frame in slot 0
+R3   the gate's enable is a port path, timed at   moderate   read in the routed run's setup and     sign-off slack on the
+     the gate's own clock pin                                hold checks                            routed layout
+R4   ``in_eop`` drives both allocator selects     minor      kept: six more loads on the port       port depth script, sign-
+     without effect                                          buffer                                 off slew
+R5   the reset reaches the gate's test enable     minor      accepted: the reset lasts 16 cycles    none
+     and, in test mode, the raw ``rst_n``                    and every gated register is reset
+R6   in RTL with ``scan_en`` = 1 and no scan      minor      none: only the stitched netlist's      scan shift simulation of
+     flops the pointer runs on                               shift matters                          the final netlist
+R7   the plan's depth table and a testbench       minor      corrected                              reading
+     comment still named the old design
+==== ============================================ ========== ====================================== ==========================

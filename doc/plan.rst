@@ -127,8 +127,9 @@ Three handshake paths cannot wait for a register without changing the
 interface, and each keeps to at most three cells:
 
 * ``in_slot`` must show the next slot in the cycle after a start beat is
-  accepted, so the allocator's shown slot takes ``in_valid``, ``in_sop`` and
-  the registered ``in_ready``. The rest of the allocator's update works from
+  accepted, so the clock gate of the allocator's shown slot and round-robin
+  pointer, and its slot-empty bit, take ``in_valid`` and ``in_sop`` with the
+  registered ``in_ready``. The rest of the allocator's update works from
   registers.
 * ``in_ready`` must be low whenever no slot is allocated and the next beat
   would be a start beat (interface specification, section 3.3), so the
@@ -138,6 +139,13 @@ interface, and each keeps to at most three cells:
   next token, so it reaches their clock gate's enable and the skid's valid
   bits. A port register copies each egress transfer, and the TRANSMIT counts
   and COUNT3 take that copy one cycle later.
+
+The last step of the next states of ``in_ready``, the frame-open bit, the
+slot-empty bit and the allocator's gate enable is drawn in kit cells (an
+inverter on each input, an AND4 term for each beat kind, an AND2 term for no
+beat and an OR5), because synthesis otherwise folded the start beat into the
+allocator's pointer logic, up to eight cells deep. Every other input of the
+cells comes from registers, and the reset is folded into those terms.
 
 Every output is driven by a register through its port buffer alone. The
 table gives the logic depth of each port group, counted in cells between
@@ -151,9 +159,9 @@ Group              Depth      Measured Note
 ================== ========== ======== ========================================
 ``op_*``           0          0        port register
 ``in_*``           0          0        port register
-``in_valid``,      3 at most  8        shown slot, frame-open bit and
-``in_sop``,                            ``in_ready``; the allocator's
-``in_eop``                             round-robin pointer is still deeper
+``in_valid``,      3 at most  3        allocator's clock gate enable and
+``in_sop``,                            slot-empty bit, frame-open bit and
+``in_eop``                             ``in_ready``
 ``eg_ready``       3 at most  3        output clock gate enables, skid
                                        valid bits and transfer copy
 ``ring_in_*``      0          0        ring node 0 input register
@@ -570,4 +578,6 @@ top links slice *k*'s four ``clk`` chains behind a segment of the spine's
 spine's ring registers into chain 8. Flops are swapped for scan flops after
 the floorplan and chained by location after global placement. Clock gates
 are the kit's ICG cell behind a wrapper, with ``test_mode`` on the test
-enable.
+enable. The slot allocator's gate takes ``scan_en`` and the reset there, so
+that its registers load only on their own enable in test mode outside
+shift, and open in reset whatever ``in_valid`` is.
