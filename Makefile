@@ -270,9 +270,11 @@ handoff: layout
 # asks for its verdict, then the own checks on the final databases. Every
 # step runs, and the target fails if any of them failed.
 # Six jobs keep the top's run within memory (47 minutes, run 34)
+# SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS = "signoff run signoff/pre_slice.toml -j $(SIGNOFF_JOBS)" \
-                "signoff run signoff/galatea_pre.toml -j $(SIGNOFF_JOBS)" \
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = "signoff run signoff/pre_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+                "signoff run signoff/galatea_pre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
                 "$(MAKE) scan-shift SLICE_SHIFT_NETLIST=$(SLICE_FINAL)/pre_slice.v" \
                 "$(MAKE) scan-shift-top TOP_SCAN_NETLIST=$(TOP_FINAL)/galatea_pre.v" \
                 "$(MAKE) xcheck" \
