@@ -252,7 +252,12 @@ ci: model-test ci-function ci-slice ci-top-early
 
 HANDOFF := build/handoff
 
-layout: slice-final top-final top-views
+# The top picks the slice's views when make starts, so it runs in a make of
+# its own once the slice's final views exist. From a clean build it had
+# taken the placement views, which have no FF view.
+layout:
+	$(MAKE) slice-final
+	$(MAKE) top-final top-views
 
 # The views that chip integration takes, and the slice's port budgets as its
 # constraints state them
