@@ -188,7 +188,7 @@ flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt SDC_F
 # names the runs in the documents.
 .PHONY: doc-tables
 
-DOC_RUN          ?= run 34 of the top and run 18 of the slice
+DOC_RUN          ?= run 43 of both levels
 DOC_TABLES       := scripts/doc_tables
 DOC_PORT_CSV     := build/doc_tables/pre_slice_port_slack.csv
 DOC_SLICE_SYNTH  ?= build/pre_slice/synth/pre_slice.v
