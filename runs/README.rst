@@ -63,6 +63,7 @@ The table lists the runs in the order they were made.
    40, galatea_pre, "as 39, ECO buffers the nets over their slew limit", "routed, extracted", +16.5, 0, +5.2, passes, 0, "122,934 (die)", "Top level: closure of clocks, supply and static nets"
    41, galatea_pre, "RTL: F's port registers, load latency 12", "routed, extracted", +33.6, 0, +5.5, passes, 0, n/a, "Top level: port registers at the foot"
    42, galatea_pre, "as 41, larger hold buffer at the ring inputs", "routed, extracted", +55.6, 0, +6.3, passes, 0, n/a, "Top level: port registers at the foot"
+   43, galatea_pre, "leaf clusters 24 sinks and 40 um; handshake in kit cells, allocator's slot gate", "routed, extracted", +34.9, 0, +5.0, passes, 0, n/a, "Top level: leaf clusters, handshake depth, release"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold
