@@ -498,13 +498,14 @@ SLVT                at most 25% of cells at each level
 skew                80 ps in a slice, 100 ps between levels, H-tree taps within
                     20 ps at SS and FF; 15 ps between a row bank and the port
                     registers of its slices at SS
-cells               about 26,000 a slice and 26,300 in the spine, 231,000 in
+cells               about 25,600 a slice and 27,400 in the spine, 232,300 in
                     all; the limits allow 52,000 a slice and 28,000 in the spine
 =================== ===========================================================
 
 The spine was first estimated at 14,000 cells. Its synthesis holds almost
 twice that, and the size above is the synthesized one, with nothing padded
-or cut. The spine's limit of 28,000 cells leaves about 6% above it.
+or cut. The spine's limit of 28,000 cells leaves about 2% above it, after the port
+registers and the handshake cells of section 2.3.
 
 .. generated spine-cells begin
 
