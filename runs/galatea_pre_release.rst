@@ -81,3 +81,28 @@ The first record run of the top failed the levels check, because it read a
 slice run left in the build folder by an earlier ``--out``. That folder was
 removed. Sign-off does not combine ``--release`` with ``--record``, so the
 record was written first and the release runs compare against it.
+
+4 Flat timing
+=============
+
+Flat timing read both levels' final netlists with every slice copy's
+extracted parasitics (``make flat-timing`` on run 43's databases, checked by
+``scripts/flat_timing_check.py``). The table gives each session's worst
+endpoints.
+
+========== ========= ============================================== ========
+Session    Check     Worst endpoint                                 Slack
+========== ========= ============================================== ========
+func SS    setup     ``u_slice_5/u_pointer_unit.check_wait_q/D``    +15.7 ps
+func SS    hold      ``u_slice_0/u_op_queue.older_q[4]/SI``         +28.1 ps
+func FF    setup     ``u_spine.u_foot.op_port[48]/D``               +236.5 ps
+func FF    hold      ``u_spine.u_foot.in_ready/D``                  +3.8 ps
+shift SS   setup     ``scan_out[5]``                                +3,858.1 ps
+shift FF   hold      ``u_spine.u_foot.in_ready/D``                  +3.8 ps
+========== ========= ============================================== ========
+
+The clock figures of the same databases are tap spread 2.1 ps, insertion
+491.5 ps at SS and skew between levels 56.0 ps (``make targets``). Each
+session reports 48 drivers without parasitics, six in each slice copy:
+outputs of adders and one tie cell that drive no load, so their nets are not
+in the slice's parasitics.
