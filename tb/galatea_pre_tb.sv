@@ -2240,6 +2240,8 @@ module galatea_pre_tb;
       wait_idle("reset in mid-frame");
     end
 
+    reset_held_egress();
+
     // resets in test mode, which bypass the synchronizers
     for (int index = 0; index < 3; index++) ingest(100, 380 + index, slot);
     ring.write(2, REG_SCRATCH, 16'h5A5A);
@@ -2254,6 +2256,49 @@ module galatea_pre_tb;
     test_mode = 0;
     check_ports("reset in test mode");
     check_reset_bypass();
+  endtask
+
+  // A reset while a beat waits at egress with eg_ready low, once per slice.
+  // eg_ready stays low through the reset, so only the reset can clear
+  // eg_valid.
+  task automatic reset_held_egress();
+    int slots[8];
+    int waited;
+    int high_edges;
+
+    for (int slice = 0; slice < 8; slice++) begin
+      fresh();
+      for (int index = 0; index < 8; index++) ingest(200, 600 + 8 * slice + index, slots[index]);
+      port.eg_hold_low = 1000000;
+      port.queue_op(OP_TRANSMIT, slots[slice]);
+
+      waited = 0;
+      while (eg_valid !== 1'b1 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (eg_valid !== 1'b1) report_error($sformatf("held egress: no beat of slot %0d at the pins", slots[slice]));
+      wait_cycles(4);
+
+      @(posedge clk);
+      #(clk_high_ps * 1ps / 2);
+      settle();
+      rst_n = 0;
+      port.flush_stimulus();
+      high_edges = 0;
+      repeat (16) begin
+        @(posedge clk);
+        #(clk_high_ps * 1ps / 2);
+        if (eg_valid !== 1'b0) high_edges++;
+      end
+      settle();
+      rst_n = 1;
+      if (high_edges > 0)
+        report_error($sformatf("held egress: eg_valid high at %0d of 16 reset edges, slot %0d held with eg_ready low",
+                               high_edges, slots[slice]));
+      port.eg_hold_low = 0;
+      wait_open();
+    end
   endtask
 
   // ==========================================================================
@@ -2913,6 +2958,7 @@ module galatea_pre_tb;
       "ops_behind_held_op":    ops_behind_held_op();
       "ready_falls":           ready_falls();
       "contend_slices":        contend_slices();
+      "reset_held_egress":     reset_held_egress();
       default:                 report_error($sformatf("unknown part %s", name));
     endcase
   endtask
