@@ -91,3 +91,48 @@ After the testbench change the simulator's whole list passed, 12 of 12 in
 jobs, ``test=basic`` and ``test=order`` passed, and the new case passed
 alone. The rest of the Verilator list was not run. The faults were run in
 the simulator only.
+
+5 Surviving mutants of the top
+==============================
+
+Four mutants of the top's mutation check were left alive. A part
+``reset_held_egress`` was added to ``test=reset_clk``. In every slice it holds
+a beat at egress with eg_ready low and then resets the core clock domain with
+eg_ready still low, so only the reset can clear eg_valid. The results are
+listed in the table below (testbench change 73c128a, patches 41fa738).
+
+========================= ================================== ==================================== ==========
+Mutant                    Test                               Message                              Result
+========================= ================================== ==================================== ==========
+store_mask bit 13 at 0    none                               none                                 not killed
+egress reset stuck at 1   ``test=reset_clk                   ``eg_valid not low during reset``    caught
+                          part=reset_held_egress``
+writer reset stuck at 1   ``test=reset_clk``                 ``no response for tag 5 (op 0 slot   caught
+                                                             0) after 4040 cycles``
+ingress_reserved_q at 0   none                               none                                 not killed
+========================= ================================== ==================================== ==========
+
+The store mask mutant is equivalent. ``size_bytes`` is ``4'd1 << read_size_q``
+with a two-bit size, so it is at most 8 and bit 13 of
+``(17'd1 << size_bytes) - 17'd1`` is always 0.
+
+The two reset mutants are caught in the four-state simulator, but mostly
+through unknown values. Because the registers are never reset they stay
+unknown from power-on, and the first errors come at cycle 2. With the
+simulator's random two-state start (seed 7), which is closer to Verilator,
+the egress mutant also failed the new part. It showed eg_valid high at
+cycles 163 to 166, while a reset was holding a beat at egress. The writer mutant was
+not run from a two-state start. With a 16-cycle reset the FIFO drains inside
+the reset, and the next start beat replaces the open frame state, so it may
+not be visible at the ports at all. That case is left open.
+
+The arbiter mutant passed the whole list in the simulator (12 of 12). With
+the reservation register stuck at 0, a request that has waited keeps
+reserving, so ops lose a second cycle and the waiting request can take two
+rows. This changes only timing, and no test measures cycle-exact op latency
+under an urgent ingress row. No patch was written for the two mutants that
+were not killed.
+
+After the change the simulator's whole list passed, 12 of 12, and
+``make bench-faults`` caught 11 of 11 patches. Verilator and sign-off were
+not run.
