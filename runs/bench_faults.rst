@@ -120,8 +120,9 @@ The two reset mutants are caught in the four-state simulator, but mostly
 through unknown values. Because the registers are never reset they stay
 unknown from power-on, and the first errors come at cycle 2. With the
 simulator's random two-state start (seed 7), which is closer to Verilator,
-the egress mutant also failed the new part. It showed eg_valid high at
-cycles 163 to 166, while a reset was holding a beat at egress. The writer mutant was
+the egress mutant also failed the new part. It showed eg_valid high in a
+reset inside the part at cycles 163 to 166. Which of the part's resets that
+was was not checked. The writer mutant was
 not run from a two-state start. With a 16-cycle reset the FIFO drains inside
 the reset, and the next start beat replaces the open frame state, so it may
 not be visible at the ports at all. That case is left open.
