@@ -52,10 +52,19 @@ failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/+//g; s/ /,/g; s#tests/cases/##g')
   log="$build/logs/$name.log"
+
+  # A word two_state=N starts the design from a random two-state value
+  # (seed N) instead of unknown, as Verilator does.
+  start_state=()
+  if [[ " $run " =~ \ \+two_state=([0-9]+)\  ]]; then
+    start_state=(--two-state="random:${BASH_REMATCH[1]}" --two-state-module galatea_pre)
+    run=$(echo " $run " | sed "s/ +two_state=[0-9]* / /; s/^ *//; s/ *$//")
+  fi
+
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   poppy sim -f "$build/files.f" --top galatea_pre_tb --threads "$threads" \
-    --build-threads "$threads" --cache "$build/cache" +define+PRE_RTL_HIERARCHY $run > "$log" 2>&1
+    --build-threads "$threads" --cache "$build/cache" "${start_state[@]}" +define+PRE_RTL_HIERARCHY $run > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(tail -n 1 "$log")
