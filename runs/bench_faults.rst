@@ -98,41 +98,64 @@ the simulator only.
 Four mutants of the top's mutation check were left alive. A part
 ``reset_held_egress`` was added to ``test=reset_clk``. In every slice it holds
 a beat at egress with eg_ready low and then resets the core clock domain with
-eg_ready still low, so only the reset can clear eg_valid. The results are
-listed in the table below (testbench change 73c128a, patches 41fa738).
+eg_ready still low, so only the reset can clear eg_valid. Because a register
+that is never reset stays unknown in the four-state simulator, the simulator
+bench now takes a run word ``two_state=N`` that starts the design from a
+random two-state value (seed N), closer to Verilator. The results are listed
+in the table below (testbench change 73c128a, bench option 8b897dc, patches
+41fa738 and 8eec363).
 
-========================= ================================== ==================================== ==========
-Mutant                    Test                               Message                              Result
-========================= ================================== ==================================== ==========
-store_mask bit 13 at 0    none                               none                                 not killed
-egress reset stuck at 1   ``test=reset_clk                   ``eg_valid not low during reset``    caught
-                          part=reset_held_egress``
-writer reset stuck at 1   ``test=reset_clk``                 ``no response for tag 5 (op 0 slot   caught
-                                                             0) after 4040 cycles``
-ingress_reserved_q at 0   none                               none                                 not killed
-========================= ================================== ==================================== ==========
+========================= ==================================== ================================================ ==========
+Mutant                    Run                                  Message                                          Result
+========================= ==================================== ================================================ ==========
+store_mask bit 13 at 0    none                                 none                                             not killed
+egress reset stuck at 1   ``test=reset_clk                     ``held egress: eg_valid high at 16 of 16 reset   caught
+                          part=reset_held_egress two_state=7   edges, slot 0 held with eg_ready low``
+                          max_errors=400``
+writer reset stuck at 1   ``test=reset_clk two_state=7``       ``egress frame of slot 4 has 94 bytes, expected  caught
+                                                               1500``
+ingress_reserved_q at 0   none                                 none                                             not killed
+========================= ==================================== ================================================ ==========
+
+Both reset patches also carry a four-state check, which fails on unknown
+values from cycle 2 on (``eg_valid not low during reset``, and ``no response
+for tag 5 (op 0 slot 0) after 4040 cycles``).
 
 The store mask mutant is equivalent. ``size_bytes`` is ``4'd1 << read_size_q``
 with a two-bit size, so it is at most 8 and bit 13 of
 ``(17'd1 << size_bytes) - 17'd1`` is always 0.
 
-The two reset mutants are caught in the four-state simulator, but mostly
-through unknown values. Because the registers are never reset they stay
-unknown from power-on, and the first errors come at cycle 2. With the
-simulator's random two-state start (seed 7), which is closer to Verilator,
-the egress mutant also failed the new part. It showed eg_valid high in a
-reset inside the part at cycles 163 to 166. Which of the part's resets that
-was was not checked. The writer mutant was
-not run from a two-state start. With a 16-cycle reset the FIFO drains inside
-the reset, and the next start beat replaces the open frame state, so it may
-not be visible at the ports at all. That case is left open.
+The egress patch removes the reset of eg_valid, eg_skid_valid, eg_select and
+mid_eg_ready together. A variant that keeps mid_eg_ready alone out of reset
+passed the whole list in the simulator (12 of 12). It is masked because the
+row bank ahead of the foot takes its reset one edge later than the foot.
+A beat that the early ready accepts in reset is lost with the cleared
+egress registers. After the release, the row bank is still in reset for one
+more edge and presents no beat. If the sign-off mutant is this narrower
+one, it is not killed.
+
+The writer mutant is caught only from a random start, where the FIFO count
+and pointers come up inconsistent. From a zero start with a 16-cycle reset,
+the FIFO drains inside the reset and the next start beat replaces the open
+frame state, so a reset in mid-frame alone is not expected to show it. That
+case was not run.
 
 The arbiter mutant passed the whole list in the simulator (12 of 12). With
 the reservation register stuck at 0, a request that has waited keeps
 reserving, so ops lose a second cycle and the waiting request can take two
-rows. This changes only timing, and no test measures cycle-exact op latency
-under an urgent ingress row. No patch was written for the two mutants that
-were not killed.
+rows. Its only effect is on timing. In the ``contend_slices`` part of
+``test=backpressure`` the notes changed as listed in the table below, but no
+check in the testbench bounds these times.
+
+======================== ======= =======
+Slice 0 under loads      Clean   Mutant
+======================== ======= =======
+loads done (cycles)      708     709
+end beat (cycles)        292     208
+frame sent (cycles)      174     94
+======================== ======= =======
+
+No patch was written for the two mutants that were not killed.
 
 After the change the simulator's whole list passed, 12 of 12, and
 ``make bench-faults`` caught 11 of 11 patches. Verilator and sign-off were
