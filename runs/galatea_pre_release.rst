@@ -106,3 +106,25 @@ The clock figures of the same databases are tap spread 2.1 ps, insertion
 session reports 48 drivers without parasitics, six in each slice copy:
 outputs of adders and one tie cell that drive no load, so their nets are not
 in the slice's parasitics.
+
+5 Release runs
+==============
+
+Release 1.0 was judged from a clean clone of commit 295732a with ``make
+signoff SIGNOFF_ARGS=--release`` (76 minutes, six cores for each sign-off
+run). The verdict lines of its log follow.
+
+.. code-block:: text
+
+   SIGNOFF PASS pre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS galatea_pre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   5 passed, 0 failed          (scan shift, slice chains)
+   9 passed, 0 failed          (scan shift, top chains)
+   1 passed, 0 failed          (four-state check)
+   4 of 4 flat timing runs met
+   5 of 5 targets met or reported   (slice)
+   9 of 9 targets met or reported   (top)
+   make signoff: every step passed
+
+The release runs' figures lie within the bounds of ``runs/signoff.csv``,
+which the record runs had written; the record check passed at both levels.
