@@ -260,7 +260,8 @@ layout:
 	$(MAKE) top-final top-views
 
 # The views that chip integration takes, and the slice's port budgets as its
-# constraints state them
+# constraints state them. The port slack table comes from flat timing, which
+# a clean build had not run.
 handoff: layout
 	@mkdir -p $(HANDOFF)
 	cp $(addprefix $(TOP_FINAL)/galatea_pre,.gds .lef .v .spef _ss.lib _tt.lib _ff.lib) $(HANDOFF)/
@@ -269,6 +270,7 @@ handoff: layout
 	   constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc flow/galatea_pre/htree.tcl $(HANDOFF)/
 	sed -n '/^# Port budgets/,/^# Crossings/p' constraints/pre_slice_func.sdc \
 	  | grep -v -e '^# -*$$' -e '^# Crossings' > $(HANDOFF)/pre_slice_port_budgets.sdc
+	$(MAKE) port-tables
 	cp build/doc_tables/pre_slice_port_slack.csv $(HANDOFF)/
 
 # The whole sign-off of both levels, the slice first because the top's run

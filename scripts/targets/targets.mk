@@ -186,7 +186,7 @@ flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt SDC_F
 # Flat timing runs again first, so the slice port tables always come from
 # the databases named by TARGET_TOP_FINAL and TARGET_SLICE_FINAL. DOC_RUN
 # names the runs in the documents.
-.PHONY: doc-tables
+.PHONY: doc-tables port-tables
 
 DOC_RUN          ?= run 43 of both levels
 DOC_TABLES       := scripts/doc_tables
@@ -195,10 +195,12 @@ DOC_SLICE_SYNTH  ?= build/pre_slice/synth/pre_slice.v
 DOC_TOP_SYNTH    ?= build/galatea_pre/synth/galatea_pre.v
 DOC_SLICE_FLOORPLAN ?= build/pre_slice/floorplan/pre_slice.def
 
-doc-tables: flat-timing
+port-tables: flat-timing
 	python3 $(DOC_TABLES)/port_tables.py --sdc constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc \
 	  --pins flow/common/slice_pin_order.txt --slack-dir build/flat/galatea_pre --run "$(DOC_RUN)" \
 	  --integration doc/integration.rst --section 7 --plan doc/plan.rst --csv $(DOC_PORT_CSV)
+
+doc-tables: port-tables
 	python3 $(DOC_TABLES)/spine_cells.py --top $(DOC_TOP_SYNTH) --slice $(DOC_SLICE_SYNTH) --rtl rtl \
 	  --run "$(DOC_RUN)" --plan doc/plan.rst
 	python3 $(DOC_TABLES)/slice_utilization.py --floorplan $(DOC_SLICE_FLOORPLAN) --final $(TARGET_SLICE_DEF) \
