@@ -126,5 +126,11 @@ run). The verdict lines of its log follow.
    9 of 9 targets met or reported   (top)
    make signoff: every step passed
 
+After the release, ``make handoff`` from the same clean clone stopped at
+the copy of the per-slice port slack table, which only ``make doc-tables``
+had written. From commit 42eb51a, ``make handoff`` runs flat timing and the
+port tables itself, and from the clean clone it then passed in one minute
+with no change to the committed documents.
+
 The release runs' figures lie within the bounds of ``runs/signoff.csv``,
 which the record runs had written; the record check passed at both levels.
