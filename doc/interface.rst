@@ -171,7 +171,9 @@ Every successful adjust keeps 0 <= ``meta`` <= ``data``, ``data`` + 14 <=
 ``data`` up to ``end``. The metadata area, from ``meta`` up to ``data``, can
 be read and written by ops and is never sent. A byte that no frame or
 STORE has written since power-up reads as an undefined value, and so do the
-bytes of an end beat beyond ``in_bytes``.
+bytes of an end beat beyond ``in_bytes``. Adjusts move pointers and write no
+byte, so bytes that an adjust brings into a frame hold what the slot held
+before, which can be bytes of an earlier frame.
 
 3.2 Slot states
 ---------------
@@ -287,16 +289,26 @@ status. A faulted op changes nothing: no byte, pointer or slot state.
    2048, or the status is ADJUST.
 6. For ADJUST_META, with *m* = ``meta`` + ``offset``: 0 <= *m* <= ``data``,
    or the status is ADJUST.
+7. For TRANSMIT: ``end`` - ``data`` >= 60, or the status is LENGTH. Sixty
+   bytes is the Ethernet minimum of 64 without the FCS, which the MAC
+   appends.
 
 A LOAD or STORE may start at any byte and spans at most two 8-byte lanes. An
 access that crosses a 32-byte row reads lane 3 of the row and lane 0 of the
 next row in one access.
 
-A TRANSMIT of a READY slot makes it SENDING at once, even while the frame
-waits for egress. A TRANSMIT of a slot in any other state, a second TRANSMIT
-included, faults with STATE. A DROP of a READY slot frees it. A DROP of a
-slot in any other state, a slot queued for or in egress included, faults
-with STATE.
+A TRANSMIT of a READY slot whose frame holds 60 bytes or more makes it
+SENDING at once, even while the frame waits for egress. A TRANSMIT of a slot
+in any other state, a second TRANSMIT included, faults with STATE. A
+TRANSMIT of a READY slot with a shorter frame faults with LENGTH and leaves
+the slot READY. The core cluster must then either DROP the slot, or lengthen
+the frame with ADJUST_TAIL or ADJUST_HEAD, STORE its padding and send it
+again. A slot that is neither sent nor dropped stays READY and is never
+freed, and once no slot is free ``in_ready`` stays low. Rule 7 came with
+release 1.1, and release 1.0 sends a frame of any length.
+
+A DROP of a READY slot frees it. A DROP of a slot in any other state, a slot
+queued for or in egress included, faults with STATE.
 
 An op to a slot after its successful TRANSMIT or DROP faults with STATE,
 unless the slot has been allocated again and its new frame is READY when the
@@ -317,6 +329,7 @@ Code   Status     Meaning
 2      BOUNDS     a LOAD or STORE outside ``meta`` to ``end``
 3      ADJUST     an adjust that would break the pointer rules
 4      OPCODE     an undefined opcode
+5      LENGTH     a TRANSMIT of a frame shorter than 60 bytes (release 1.1)
 ====== ========== ==========================================================
 
 ``rsp_rdata`` is 0 for every fault. For a successful LOAD it holds the bytes
