@@ -6,11 +6,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/xcheck
+# XCHECK_SOURCE names another tree of rtl/ and tests/, such as a patched copy
+source=${XCHECK_SOURCE:-.}
+build=${XCHECK_BUILD:-build/xcheck}
 mkdir -p "$build"
-bench=tests/xcheck/galatea_pre_xcheck.sv
+bench=$source/tests/xcheck/galatea_pre_xcheck.sv
 
-ls tb/models/*.sv rtl/*.sv "$bench" > "$build/files.f"
+ls tb/models/*.sv "$source"/rtl/*.sv "$bench" > "$build/files.f"
 
 # Four states throughout: registers start at X, so any control output that
 # reset does not reach shows as unknown.

@@ -6,7 +6,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb/poppy
+# BENCH_SOURCE names another tree of rtl/, tb/ and tests/, such as a patched
+# copy, and BENCH_BUILD its own build folder
+source=${BENCH_SOURCE:-.}
+build=${BENCH_BUILD:-build/tb/poppy}
 mkdir -p "$build/logs"
 threads=${SIM_THREADS:-4}
 
@@ -14,8 +17,8 @@ threads=${SIM_THREADS:-4}
 # Sources and runs
 # ----------------------------------------------------------------------------
 
-ls tb/pre_tb_pkg.sv tb/models/*.sv rtl/*.sv tb/pre_port_agent.sv tb/pre_ring_agent.sv \
-   tb/galatea_pre_tb.sv > "$build/files.f"
+ls "$source"/tb/pre_tb_pkg.sv "$source"/tb/models/*.sv "$source"/rtl/*.sv "$source"/tb/pre_port_agent.sv \
+   "$source"/tb/pre_ring_agent.sv "$source"/tb/galatea_pre_tb.sv > "$build/files.f"
 
 runs=(
   "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec"
@@ -59,6 +62,10 @@ for run in "${runs[@]}"; do
   if [[ " $run " =~ \ \+two_state=([0-9]+)\  ]]; then
     start_state=(--two-state="random:${BASH_REMATCH[1]}" --two-state-module galatea_pre)
     run=$(echo " $run " | sed "s/ +two_state=[0-9]* / /; s/^ *//; s/ *$//")
+  fi
+
+  if [ "$source" != "." ]; then
+    run=${run//tests\/cases\//$source\/tests\/cases\/}
   fi
 
   start=$(date +%s.%N)

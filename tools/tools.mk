@@ -57,6 +57,10 @@ REPAIR_ALLOWED       := STA-1122 STA-1556
 # rules of the Pad layer, which lies above the slice's top layer.
 ROUTE_ALLOWED        := $(REPAIR_ALLOWED) DRT-9890
 
+# The ECO times and repairs its new cells by estimates on a routed database,
+# whose other wires keep their routes until detailed routing.
+ECO_ALLOWED          := $(ROUTE_ALLOWED) STA-9774
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
