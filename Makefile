@@ -393,3 +393,8 @@ bench-faults-selftest:
 # Own measurements of the layout targets
 # ============================================================================
 include scripts/targets/targets.mk
+
+# ============================================================================
+# Functional ECO of release 1.1
+# ============================================================================
+include flow/eco.mk
