@@ -15,7 +15,7 @@ ECO_SLICE_FINAL := $(ECO_SLICE)/final
 ECO_TOP         := $(ECO)/galatea_pre
 ECO_SOURCES     := $(shell find rtl tb model tests -type f 2>/dev/null | sort)
 
-.PHONY: eco-source eco-synth eco-route eco-slice eco-top eco-layout eco-bench
+.PHONY: eco-source eco-synth eco-route eco-equivalence eco-slice eco-top eco-layout
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -82,9 +82,36 @@ $(ECO_SLICE)/route/pre_slice.odb: $(ECO_SLICE)/route/inputs.md5
 eco-route: $(ECO_SLICE)/route/pre_slice.odb
 
 # ----------------------------------------------------------------------------
+# Equivalence of the changed routed slice with the patched RTL
+# ----------------------------------------------------------------------------
+# The cone copy takes released nets as equal by simulation, so the routed
+# netlist is proved against the patched RTL before its views are written.
+ECO_EQUIV := $(ECO_SLICE)/equivalence
+
+$(ECO_EQUIV):
+	mkdir -p $@
+
+# Private, so that the slice's own synthesis never sees the patched files
+$(ECO_EQUIV)/job.yaml: private VERILOG_FILES = $(ECO_SLICE_VERILOG)
+$(ECO_EQUIV)/job.yaml: $(ECO_SLICE)/route/pre_slice.odb $(ECO_SLICE)/synth/pre_slice.v | $(ECO_EQUIV)
+	$(file >$@,$(equivalence_job))
+	rm -rf $(ECO_EQUIV)/in
+	mkdir -p $(ECO_EQUIV)/in
+	$(call write_reference,$(ECO_EQUIV)/in/ref.v,scan_out) > $(ECO_SLICE)/logs/7_reference.log 2>&1
+	python3 $(COMMON_DIR)/drop_output_ports.py $(ECO_SLICE)/route/pre_slice.v $(ECO_EQUIV)/in/net.v scan_out
+	cp -r $(ECO_SLICE)/synth/stages $(ECO_EQUIV)/in/stages
+
+$(ECO_EQUIV)/passed: $(ECO_EQUIV)/job.yaml
+	rm -f $@
+	$(call run_equivalence,$(ECO_EQUIV)) 2>&1 | tee $(abspath $(ECO_SLICE)/logs)/7_equivalence.log
+	touch $@
+
+eco-equivalence: $(ECO_EQUIV)/passed
+
+# ----------------------------------------------------------------------------
 # Final database, views and GDS of the changed slice
 # ----------------------------------------------------------------------------
-$(ECO_SLICE_FINAL)/inputs.md5: $(ECO_SLICE)/route/pre_slice.odb FORCE
+$(ECO_SLICE_FINAL)/inputs.md5: $(ECO_SLICE)/route/pre_slice.odb $(ECO_EQUIV)/passed FORCE
 	$(call stamp,$@,$(ECO_SLICE)/route/pre_slice.odb $(SDC_FILE) $(SLICE_FINAL_SCRIPTS) flow/pre_slice/config.mk tools/hooks/stage.tcl,$(FINAL_RUN_CHECKS))
 
 $(ECO_SLICE_FINAL)/pre_slice.odb: $(ECO_SLICE_FINAL)/inputs.md5
@@ -184,3 +211,14 @@ signoff-eco: eco-layout
 	done; \
 	if [ -n "$$failed" ]; then printf "make signoff-eco: failed steps:$$failed\n"; exit 1; fi; \
 	echo "make signoff-eco: every step passed"
+
+# The register list without transmit_ok_q must fail equivalence, after the
+# routed stage has run.
+.PHONY: eco-equivalence-selftest
+eco-equivalence-selftest:
+	rm -rf $(ECO)/selftest
+	! $(MAKE) eco-equivalence ECO_SLICE=$(ECO)/selftest ECO_REGISTERS=tests/eco/missing_register.registers \
+	  > $(ECO)/selftest.log 2>&1
+	test -e $(ECO)/selftest/route/pre_slice.odb
+	test ! -e $(ECO)/selftest/equivalence/passed
+	@echo "equivalence refused a cone copy that leaves out a changed register"
