@@ -159,3 +159,34 @@ R6   in RTL with ``scan_en`` = 1 and no scan      minor      none: only the stit
 R7   the plan's depth table and a testbench       minor      corrected                              reading
      comment still named the old design
 ==== ============================================ ========== ====================================== ==========================
+
+5 Review of the LENGTH rule (release 1.1)
+=========================================
+
+Release 1.1 adds rule 7 of the interface specification (section 4.2), by
+which a TRANSMIT of a frame shorter than 60 bytes faults with LENGTH. The
+change was reviewed before any patch was written, against the
+requirements, both specifications and the released RTL and reports, as an
+ECO on the routed slice. No fault of function was found, and the spine
+needs no change: it passes the status through without decoding it, and the
+foot's TRANSMIT limit and the egress order release on the skip marker that
+every faulted TRANSMIT already yields. The table lists the cases found.
+
+==== ============================================ ========== ====================================== ==========================
+ID   Failing case                                 Severity   Fix                                    Covered by
+==== ============================================ ========== ====================================== ==========================
+E1   the changed status registers read every      moderate   the length of each slot is compared    ECO equivalence step and
+     rule sum, so copying their cones whole adds             from its own registers; LENGTH is      sign-off equiv and rtl;
+     about 760 cells and loads the slot select               ranked ahead of BOUNDS; the cone copy  slack in the ECO sign-off
+     flops that start the worst paths                        reuses every released net it equals,   and flat timing
+                                                             and new loads sit behind buffers
+E2   software written for 1.0 sends a short       moderate   none in hardware, since the slot       ``test=length``
+     frame and forgets the slot, which stays                 stays READY on purpose; section 4.2
+     READY, and after 32 such frames ingress                 says the core must DROP the slot or
+     stops                                                   lengthen, pad and send it
+E3   a short frame lengthened by ADJUST_TAIL      moderate   section 3.1 says adjusts bring old     ``test=length``
+     sends bytes of the slot's earlier frame                 bytes into a frame; section 4.2 says
+                                                             the core must STORE the padding
+E4   the 1.0 testbench, case files and models     minor      the ECO's testbench patch changes      ECO bench runs, model
+     expect short frames at egress                           them with the model                    tests
+==== ============================================ ========== ====================================== ==========================

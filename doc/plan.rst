@@ -245,6 +245,26 @@ next cycle ahead of ops, and the two then take turns, so no requester waits
 without bound. At the workload of section 7 a slice uses about a quarter of
 its port cycles.
 
+3.5 Rule checks
+---------------
+
+The pointer and bounds unit checks an op in the cycle it issues, against the
+pointers of its slot. Each bounds and adjust rule is the sign of one sum, so
+synthesis builds a carry-save row ahead of a single carry chain for each
+rule, and the status is a priority choice among the results in the order of
+the interface specification (section 4.2).
+
+The LENGTH rule of release 1.1 compares each slot's ``end`` - ``data`` with 60
+from the slot's own registers, four compares in all, and only the result is
+chosen by the op's slot. It follows the STATE rule and comes ahead of BOUNDS
+in the priority, which costs no depth, because only one of the rules after
+STATE applies to an opcode. The rule changes the next state of bit 0 of each
+slot's state (READY is 2, SENDING is 3), bits 0 and 2 of the checked status
+(LENGTH is 5) and the TRANSMIT outcome that the egress queue reads. A LENGTH
+fault yields the skip marker of every faulted TRANSMIT, so the spine is
+unchanged. Release 1.1 was made as an ECO on the routed slice of release
+1.0, as the integration notes describe.
+
 4 Clocks and resets
 ===================
 
