@@ -54,7 +54,36 @@ File                            Level        Corner or mode
 ``htree.tcl``                   top          H-tree script, both modes
 =============================== ============ ====================================
 
-1.2 Parasitics and corners
+1.2 Release 1.1
+---------------
+
+Release 1.1 adds the LENGTH rule of the interface specification (section
+4.2). It was made as an ECO on the routed slice of release 1.0, and the
+spine is unchanged. ``make handoff-eco`` builds the views of release 1.1
+into ``build/handoff_1.1/``. The table lists which views differ from
+release 1.0.
+
+=============================== ============================================
+File                            Release 1.1 against release 1.0
+=============================== ============================================
+``pre_slice.gds``               changed cells and wires in the pointer unit
+``pre_slice.v``                 changed netlist
+``pre_slice.spef``              extracted again
+``pre_slice_*.lib``             written again from the changed slice
+``galatea_pre.gds``             streamed again with the changed slice
+``galatea_pre_*.lib``           written again with the slice's new views
+``pre_slice.lef``               equal, byte for byte
+``galatea_pre.lef``,            equal, from the released top database
+``galatea_pre.v``,
+``galatea_pre.spef``
+constraints, ``htree.tcl``      equal
+=============================== ============================================
+
+The slice's pins, pin order and outline are those of release 1.0, which the
+slice's ECO sign-off holds under its frozen checks, so the top's database
+and every slice placement stay as they were.
+
+1.3 Parasitics and corners
 --------------------------
 
 The kit's extraction rules hold a single RC model, with no process corner

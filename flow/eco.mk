@@ -15,7 +15,7 @@ ECO_SLICE_FINAL := $(ECO_SLICE)/final
 ECO_TOP         := $(ECO)/galatea_pre
 ECO_SOURCES     := $(shell find rtl tb model tests -type f 2>/dev/null | sort)
 
-.PHONY: eco-source eco-synth eco-route eco-equivalence eco-slice eco-top eco-layout
+.PHONY: eco-source eco-synth eco-route eco-equivalence eco-slice eco-top eco-layout handoff-eco
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -222,3 +222,28 @@ eco-equivalence-selftest:
 	test -e $(ECO)/selftest/route/pre_slice.odb
 	test ! -e $(ECO)/selftest/equivalence/passed
 	@echo "equivalence refused a cone copy that leaves out a changed register"
+
+# ----------------------------------------------------------------------------
+# Views of release 1.1 for chip integration
+# ----------------------------------------------------------------------------
+# The slice's views and the top's GDS and Liberty are those of the ECO. The
+# top's abstract, netlist and parasitics and every constraint file are those
+# of release 1.0. The port slack table is written from the ECO's flat timing
+# into scratch copies of the documents, which stay as they are.
+ECO_HANDOFF := build/handoff_1.1
+
+handoff-eco: eco-layout
+	@mkdir -p $(ECO_HANDOFF) $(ECO)/doc_scratch
+	cp $(addprefix $(ECO_SLICE_FINAL)/pre_slice,.gds .lef .v .spef _ss.lib _tt.lib _ff.lib) $(ECO_HANDOFF)/
+	cp $(addprefix $(ECO_TOP)/galatea_pre,.gds _ss.lib _tt.lib _ff.lib) $(ECO_HANDOFF)/
+	cp $(addprefix $(TOP_FINAL)/galatea_pre,.lef .v .spef) $(ECO_HANDOFF)/
+	cp constraints/galatea_pre_func.sdc constraints/galatea_pre_shift.sdc \
+	   constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc flow/galatea_pre/htree.tcl $(ECO_HANDOFF)/
+	sed -n '/^# Port budgets/,/^# Crossings/p' constraints/pre_slice_func.sdc \
+	  | grep -v -e '^# -*$$' -e '^# Crossings' > $(ECO_HANDOFF)/pre_slice_port_budgets.sdc
+	$(MAKE) flat-timing FLAT_DIR=$(ECO)/flat/galatea_pre TARGET_SLICE_FINAL=$(ECO_SLICE_FINAL)
+	cp doc/integration.rst doc/plan.rst $(ECO)/doc_scratch/
+	python3 $(DOC_TABLES)/port_tables.py --sdc constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc \
+	  --pins flow/common/slice_pin_order.txt --slack-dir $(ECO)/flat/galatea_pre --run "the ECO of release 1.1" \
+	  --integration $(ECO)/doc_scratch/integration.rst --section 7 --plan $(ECO)/doc_scratch/plan.rst \
+	  --csv $(ECO_HANDOFF)/pre_slice_port_slack.csv
