@@ -174,6 +174,17 @@ $(ECO_TOP)/galatea_pre_%.lib: $(ECO_TOP)/galatea_pre.spef $(TOP_VIEW_SDC) $(ECO_
 
 eco-top: $(ECO_TOP)/galatea_pre.gds $(foreach corner,ss tt ff,$(ECO_TOP)/galatea_pre_$(corner).lib)
 
+# The top's database is the release's, so its GDS must equal the release's
+# everywhere outside the slice's cell. The frozen check of sign-off refuses a
+# start that equals the final DEF, and this comparison stands in for it.
+.PHONY: eco-top-unchanged eco-top-unchanged-selftest
+eco-top-unchanged: $(ECO_TOP)/galatea_pre.gds
+	python3 scripts/top_unchanged.py --released $(TOP_FINAL)/galatea_pre.gds --changed $<
+
+# A slice moved by one site and a kit cell with an extra shape must fail
+eco-top-unchanged-selftest:
+	python3 tests/eco/top_unchanged_selftest.py
+
 # The released layout first, in a make of its own, as for the release.
 eco-layout:
 	$(MAKE) layout
@@ -200,7 +211,8 @@ ECO_SIGNOFF_STEPS = "signoff run signoff/pre_slice_length_check.toml -j $(SIGNOF
                     "$(MAKE) flat-timing FLAT_DIR=$(ECO)/flat/galatea_pre TARGET_SLICE_FINAL=$(ECO_SLICE_FINAL)" \
                     "python3 scripts/flat_timing_check.py $(ECO)/flat/galatea_pre" \
                     "$(MAKE) targets TARGETS_LEVEL=pre_slice $(eco_targets)" \
-                    "$(MAKE) targets TARGETS_LEVEL=galatea_pre $(eco_targets)"
+                    "$(MAKE) targets TARGETS_LEVEL=galatea_pre $(eco_targets)" \
+                    "$(MAKE) eco-top-unchanged"
 
 .PHONY: signoff-eco
 signoff-eco: eco-layout
@@ -247,3 +259,11 @@ handoff-eco: eco-layout
 	  --pins flow/common/slice_pin_order.txt --slack-dir $(ECO)/flat/galatea_pre --run "the ECO of release 1.1" \
 	  --integration $(ECO)/doc_scratch/integration.rst --section 7 --plan $(ECO)/doc_scratch/plan.rst \
 	  --csv $(ECO_HANDOFF)/pre_slice_port_slack.csv
+
+# ----------------------------------------------------------------------------
+# Patched bench and reference model in CI
+# ----------------------------------------------------------------------------
+.PHONY: ci-eco
+ci-eco: eco-source
+	cd $(ECO_SRC) && python3 -m pytest -q model
+	signoff run signoff/pre_slice_length_check.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci_eco_pre_slice

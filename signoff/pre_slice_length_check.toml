@@ -99,3 +99,20 @@ scheme = "qualified"
 from   = ["u_ring_node.control_sent"]
 to     = ["u_ring_node.control_clk"]
 reason = "CONTROL held in ring_clk and loaded into clk on the synchronized request toggle"
+
+# ECO size from the patch (run record of the LENGTH ECO): the cones of the
+# seven changed registers are 191 cells with 199 new nets, and they read 198
+# released nets, each through at most one isolation buffer. Repair of the
+# new paths may add up to 15% more cells, and the router may reroute up to
+# a third more nets beside the new cells. Every released cell is locked.
+[[goal]]
+figure = "cells_added"
+max    = 450
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 800
