@@ -243,7 +243,7 @@ ci-function:
 ci-top-early: slice-views top-synth
 	signoff run signoff/galatea_pre.toml --early $(TOP_SYNTH)/galatea_pre.v --out build/signoff/ci_galatea_pre_early
 
-ci: model-test ci-function ci-slice ci-top-early
+ci: model-test ci-function ci-slice ci-top-early ci-eco
 
 # ============================================================================
 # Both levels to GDS, hand-off views and sign-off

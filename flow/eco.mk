@@ -212,7 +212,8 @@ ECO_SIGNOFF_STEPS = "signoff run signoff/pre_slice_length_check.toml -j $(SIGNOF
                     "python3 scripts/flat_timing_check.py $(ECO)/flat/galatea_pre" \
                     "$(MAKE) targets TARGETS_LEVEL=pre_slice $(eco_targets)" \
                     "$(MAKE) targets TARGETS_LEVEL=galatea_pre $(eco_targets)" \
-                    "$(MAKE) eco-top-unchanged"
+                    "$(MAKE) eco-top-unchanged" \
+                    "$(MAKE) eco-model"
 
 .PHONY: signoff-eco
 signoff-eco: eco-layout
@@ -259,6 +260,15 @@ handoff-eco: eco-layout
 	  --pins flow/common/slice_pin_order.txt --slack-dir $(ECO)/flat/galatea_pre --run "the ECO of release 1.1" \
 	  --integration $(ECO)/doc_scratch/integration.rst --section 7 --plan $(ECO)/doc_scratch/plan.rst \
 	  --csv $(ECO_HANDOFF)/pre_slice_port_slack.csv
+
+# ----------------------------------------------------------------------------
+# Protocol models of the patched copy
+# ----------------------------------------------------------------------------
+.PHONY: eco-model
+eco-model: eco-source
+	@mkdir -p $(ECO_SRC)/scripts
+	cp scripts/run_model.sh $(ECO_SRC)/scripts/
+	$(ECO_SRC)/scripts/run_model.sh
 
 # ----------------------------------------------------------------------------
 # Patched bench and reference model in CI
