@@ -180,13 +180,15 @@ E1   the changed status registers read every      moderate   the length of each 
      about 760 cells and loads the slot select               ranked ahead of BOUNDS; the cone copy  slack in the ECO sign-off
      flops that start the worst paths                        reuses every released net it equals,   and flat timing
                                                              and new loads sit behind buffers
-E2   software written for 1.0 sends a short       moderate   none in hardware, since the slot       ``test=length``
-     frame and forgets the slot, which stays                 stays READY on purpose; section 4.2
-     READY, and after 32 such frames ingress                 says the core must DROP the slot or
-     stops                                                   lengthen, pad and send it
-E3   a short frame lengthened by ADJUST_TAIL      moderate   section 3.1 says adjusts bring old     ``test=length``
-     sends bytes of the slot's earlier frame                 bytes into a frame; section 4.2 says
-                                                             the core must STORE the padding
-E4   the 1.0 testbench, case files and models     minor      the ECO's testbench patch changes      ECO bench runs, model
-     expect short frames at egress                           them with the model                    tests
+E2   software written for 1.0 sends a short       moderate   none in hardware, since the slot       ``test=length`` (32 slots
+     frame and forgets the slot, which stays                 stays READY on purpose; section 4.2    held, no start beat taken,
+     READY, and after 32 such frames ingress                 says the core must DROP the slot or    a DROP lets the next frame
+     stops                                                   lengthen, pad and send it              in); model test
+E3   a short frame lengthened by ADJUST_TAIL      moderate   section 3.1 says adjusts bring old     ``test=length`` (egress
+     sends bytes of the slot's earlier frame                 bytes into a frame; section 4.2 says   bytes 64 to 79 are the
+                                                             the core must STORE the padding        earlier frame's); model
+                                                                                                    test
+E4   the 1.0 testbench, case files and models     minor      the ECO's testbench patch changes      the 12 bench runs of the
+     expect short frames at egress                           them with the model                    ECO sign-off, model tests,
+                                                                                                    protocol models
 ==== ============================================ ========== ====================================== ==========================

@@ -160,6 +160,30 @@ because the four threads search in a different order each time.
 The script exits with status 1 on any error in the models, on a variant that
 passes, on a crash, or on a run over 300 s.
 
+4.1 Release 1.1
+---------------
+
+The ECO's testbench patch adds the LENGTH rule to both models. In the op
+protocol model a frame in slice 0 may be short, as the source chooses at its
+start beat, and an ACCESS of a READY slot stands for the resize and padding
+that make it long enough to send. A faulted TRANSMIT leaves the slot READY
+and yields a skip marker. A trial with short frames in both slices ran past
+the script's limit of 300 s, so only slice 0 has them. ``make eco-model`` runs the patched
+models with the same script, and gave the results below (run of commit
+f10eba9).
+
+============================= =========== ============ ====== ================
+Run                           States      Rules fired  Time   Result
+============================= =========== ============ ====== ================
+op protocol                   33,395,502  158,105,214  112 s  no error
+slice pipeline                9,565,992   66,802,440   102 s  no error
+op protocol, ``STALE_READY``  533,057     1,761,017    1 s    counterexample
+op protocol,                  1,125       1,833        0 s    counterexample
+``LATE_CLASSIFY``
+slice pipeline,               29,630      78,842       0 s    counterexample
+``EARLY_FREE``
+============================= =========== ============ ====== ================
+
 5 Findings and decisions
 ========================
 
