@@ -31,3 +31,19 @@ pre_slice,setup_slack_ns,0.024975
 pre_slice,synth_cells,25616
 pre_slice,timed_endpoints,30166
 pre_slice,wire_length_um,234186
+pre_slice_length_check,bench_cycles,2652
+pre_slice_length_check,bench_in_ready_share,1
+pre_slice_length_check,bench_throughput_gbps,256.5
+pre_slice_length_check,cell_area_um2,5019.25
+pre_slice_length_check,core_area_um2,13809.7
+pre_slice_length_check,die_area_um2,14626
+pre_slice_length_check,excepted_endpoints,400
+pre_slice_length_check,exceptions,12
+pre_slice_length_check,hold_slack_ns,0.008045
+pre_slice_length_check,max_delays_ns,2.889
+pre_slice_length_check,period_ns,0.889
+pre_slice_length_check,power_mw,30.4072
+pre_slice_length_check,setup_slack_ns,0.019942
+pre_slice_length_check,synth_cells,25778
+pre_slice_length_check,timed_endpoints,30166
+pre_slice_length_check,wire_length_um,236213
