@@ -64,6 +64,7 @@ The table lists the runs in the order they were made.
    41, galatea_pre, "RTL: F's port registers, load latency 12", "routed, extracted", +33.6, 0, +5.5, passes, 0, n/a, "Top level: port registers at the foot"
    42, galatea_pre, "as 41, larger hold buffer at the ring inputs", "routed, extracted", +55.6, 0, +6.3, passes, 0, n/a, "Top level: port registers at the foot"
    43, galatea_pre, "leaf clusters 24 sinks and 40 um; handshake in kit cells, allocator's slot gate", "routed, extracted", +34.9, 0, +5.0, passes, 0, n/a, "Top level: leaf clusters, handshake depth, release"
+   44, pre_slice, "LENGTH ECO on run 18's routed slice: cones copied, released cells locked", "routed, extracted", +11.4, 0, +8.9, passes, 0, "7,894", "Functional ECO: LENGTH rule (release 1.1)"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold

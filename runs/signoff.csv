@@ -15,6 +15,22 @@ galatea_pre,setup_slack_ns,0.046551
 galatea_pre,synth_cells,27399
 galatea_pre,timed_endpoints,45125
 galatea_pre,wire_length_um,914251
+galatea_pre_length_check,bench_cycles,2652
+galatea_pre_length_check,bench_in_ready_share,1
+galatea_pre_length_check,bench_throughput_gbps,256.5
+galatea_pre_length_check,cell_area_um2,5970.93
+galatea_pre_length_check,core_area_um2,152020
+galatea_pre_length_check,die_area_um2,152020
+galatea_pre_length_check,excepted_endpoints,2102
+galatea_pre_length_check,exceptions,18
+galatea_pre_length_check,hold_slack_ns,0.002423
+galatea_pre_length_check,max_delays_ns,15.889
+galatea_pre_length_check,period_ns,0.889
+galatea_pre_length_check,power_mw,267.287
+galatea_pre_length_check,setup_slack_ns,0.046551
+galatea_pre_length_check,synth_cells,27399
+galatea_pre_length_check,timed_endpoints,45125
+galatea_pre_length_check,wire_length_um,914251
 pre_slice,bench_cycles,2652
 pre_slice,bench_in_ready_share,1
 pre_slice,bench_throughput_gbps,256.5

@@ -1,0 +1,151 @@
+..
+   ===========================================================================
+   eco_length_check.rst : functional ECO of the LENGTH rule
+   ===========================================================================
+
+=============================================
+Functional ECO: LENGTH rule (release 1.1)
+=============================================
+
+Release 1.1 adds rule 7 of the interface specification (section 4.2): a
+TRANSMIT of a READY slot whose frame is shorter than 60 bytes faults with
+LENGTH (5). The change was made as an ECO on the routed slice of release
+1.0 (run 18 of the runs table), and the top keeps its released database
+(run 43). ``rtl/`` stays as released. The RTL change is the patch
+``eco/length_check_rtl.patch`` and the testbench change
+``eco/length_check_tb.patch``, which make applies to a copy in
+``build/eco/src``.
+
+1 The patch
+===========
+
+The pointer unit compares each slot's ``end`` - ``data`` with 60 from the
+slot's own registers (``slot_short``), and ranks LENGTH after STATE and
+ahead of BOUNDS. The patch changes the next state of seven registers, which
+``eco/length_check.registers`` lists: bits 0 of the four slot states
+(READY against SENDING), bits 0 and 2 of the check status, and
+``transmit_ok_q``. The spine passes the status through and is not changed
+(plan review, section 5).
+
+The size goals of the slice's ECO sign-off are derived from the patch. The
+patched RTL was synthesized, and the fan-in cones of the seven registers
+were matched against the released routed netlist by simulation signatures
+(65,536 random patterns on the kit's Liberty functions). The match left 191
+cells to copy, with 199 new nets, reading 198 released nets.
+
+=============== ====== ===================================================
+Goal            Bound  Derivation
+=============== ====== ===================================================
+cells added     450    191 cone cells, at most 198 isolation buffers (one
+                       for each released net read), 15% for repair
+cells moved     0      every released cell is locked during placement
+nets rerouted   800    199 new nets, 198 released nets with a new load, up
+                       to 198 isolation outputs, a third more for repair
+                       and for nets the router moves beside new cells
+=============== ====== ===================================================
+
+2 Steps
+=======
+
+``make eco-layout`` rebuilds release 1.0 and then runs the steps below.
+
+1. Synthesis of the patched copy, with the release's script and settings.
+2. Cone matching (``flow/common/eco_cones.py``), which writes the cells to
+   copy as a script.
+3. The ECO stage (``flow/pre_slice/eco.tcl``) reads the released routed
+   database, removes the fillers, creates the cone cells, reconnects the
+   changed registers' D pins, puts a ``BUFx2_ASAP7_75t_R`` between each
+   released net and the new loads, and removes the gates that no longer
+   drive anything. It locks every released cell, places the new ones near
+   the mean of their pins, repairs setup and hold, destroys the wires of
+   changed nets only, routes incrementally, and fills.
+4. Equivalence of the changed routed netlist with the patched RTL, which
+   must pass before any view is written. Its self-test
+   (``make eco-equivalence-selftest``) copies the cones without
+   ``transmit_ok_q`` and was seen to fail.
+5. The release's final stage writes the slice's DEF, netlist, SPEF, LEF and
+   one timing view for each corner, and the GDS is streamed again.
+6. The top's GDS is streamed again with the new slice, and its timing views
+   are written again from the new slice views.
+
+3 Figures
+=========
+
+The table compares release 1.0 with the ECO. Flow figures come from the
+final stage's reports, sign-off figures from the whole runs with
+``--record`` at commits f10eba9 (slice) and aaecef9 (top), and flat timing
+from ``make flat-timing`` on the same databases.
+
+================================= ================== ==================
+Figure                            Release 1.0        ECO
+================================= ================== ==================
+slice synthesis cells             25,616             25,778
+cells added, removed, moved       n/a                418, 10, 0
+cells resized, nets rerouted      n/a                0, 686
+slice setup at SS, flow           +15.66 ps          +11.41 ps
+slice hold at SS, flow            +28.12 ps          +28.12 ps
+slice setup at FF, flow           +272.63 ps         +272.57 ps
+slice hold at FF, flow            +8.89 ps           +8.89 ps
+slice setup, sign-off             +25.0 ps           +19.9 ps
+slice hold, sign-off              +8.0 ps            +8.0 ps
+slice placed area                 7,859 um2          7,894 um2
+slice power, sign-off             30.40 mW           30.41 mW
+top setup, sign-off               +46.6 ps           +46.6 ps
+top hold, sign-off                +2.4 ps            +2.4 ps
+================================= ================== ==================
+
+The worst slice path at SS ends at ``u_pointer_unit.check_wait_q`` in both,
+and starts at the op queue's issue register (``issue_q[89]`` in release
+1.0, ``issue_q[88]`` after the ECO), whose nets now also select the length
+compare of the issued slot. The flow's slack on it fell by 4.3 ps.
+
+The ECO stage's log gives the steps' own counts:
+
+.. code-block:: text
+
+   eco_cones: 7 registers, 191 cells copied, 199 new nets, 198 released nets read
+   [WARNING DPL-9537] On the routed layout 45 cell(s) moved over 12 rows, eco_cell_32 by 7.1 um, since no place was free nearer.
+   [INFO RSZ-0059] Removed 15 buffers.
+   [INFO RSZ-0040] Inserted 47 buffers.
+   [INFO DRT-0199]   Number of violations = 112.
+   cells_removed 10
+   cells_added 418
+   nets_rerouted 624
+
+The router started from 112 violations around the new cells and ended with
+none. The stage counts 624 nets whose wires it destroyed, and sign-off's
+frozen check counts 686 nets whose wires differ from release 1.0.
+
+4 What failed on the way
+========================
+
+The first ECO copied the changed registers' cones whole from the patched
+netlist. That added 753 cells, loaded the slot select registers that start
+the worst paths, and left setup at SS at -18.6 ps after the ECO stage. A
+match by structure (same cell and the same matched inputs) was tried next
+and replaced by the match by simulation signatures, which also finds
+released nets that synthesis built with other cells. Its figures were not
+kept. Every matched net rests on the equivalence step and on sign-off's
+``equiv`` and ``rtl`` checks.
+
+A target-specific variable of the equivalence step, first written without
+``private``, reached the slice's own synthesis through make's inheritance
+and rebuilt release 1.0 from the patched RTL. It is private now. Release
+1.0 was rebuilt, and its routed database is equal byte for byte to the one
+built before (MD5 67c662bba2daa4bfb621ff127741449f).
+
+The top's ECO sign-off cannot pass its frozen check. The top's DEF is the
+release's, so start and final layout are equal, and the check stops with
+``frozen.start is the final layout itself``. This is an open item of the
+pending list. ``make eco-top-unchanged`` stands in. It compares the top's
+GDS with release 1.0's outside the slice's cell (581,781 shapes, 734,698
+placements and the 218 other cells placed at the top, all equal), and its
+self-test fails on a slice moved by one site and on a kit cell with an
+extra shape.
+
+5 Not checked
+=============
+
+The ECO's testbench patch was run by sign-off's bench, coverage, mutants
+and gate simulation of the slice's configuration. The deliberate faults of
+``make bench-faults`` were not applied to the patched copy.
