@@ -277,3 +277,12 @@ eco-model: eco-source
 ci-eco: eco-source
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run signoff/pre_slice_length_check.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci_eco_pre_slice
+
+# ----------------------------------------------------------------------------
+# Picture of the changed slice
+# ----------------------------------------------------------------------------
+.PHONY: eco-picture
+eco-picture: $(ECO_SLICE_FINAL)/pre_slice.def
+	@mkdir -p doc/images
+	python3 scripts/eco_picture.py --def $< --output doc/images/pre_slice_eco.png --width 320 \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
