@@ -143,7 +143,31 @@ placements and the 218 other cells placed at the top, all equal), and its
 self-test fails on a slice moved by one site and on a kit cell with an
 extra shape.
 
-5 Not checked
+5 Clean checkout
+================
+
+``make signoff-eco SIGNOFF_JOBS=4`` ran from a clean checkout of commit
+5ce4f52, with its own build folder. Release 1.0 was rebuilt (routed slice
+database MD5 67c662bba2daa4bfb621ff127741449f, as above), and the ECO's
+slice DEF equals the one of the runs above byte for byte. The run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS pre_slice_length_check: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN galatea_pre_length_check (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+   PASS flat timing func_ss: setup +11.4 ps, hold +28.1 ps
+   PASS flat timing func_ff: setup +236.5 ps, hold +3.8 ps
+   PASS flat timing shift_ss: setup +3858.1 ps, hold +28.1 ps
+   PASS flat timing shift_ff: setup +4429.2 ps, hold +3.8 ps
+   top unchanged outside the block
+   make signoff-eco: every step passed
+
+``make signoff`` ran in a second clean checkout of the same commit and gave
+SIGNOFF PASS on ``pre_slice`` (29 checks) and ``galatea_pre`` (30 checks),
+with every own check passing, so release 1.0 is still rebuilt and signed
+off as it was.
+
+6 Not checked
 =============
 
 The ECO's testbench patch was run by sign-off's bench, coverage, mutants
