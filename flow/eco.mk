@@ -213,7 +213,8 @@ ECO_SIGNOFF_STEPS = "signoff run signoff/pre_slice_length_check.toml -j $(SIGNOF
                     "$(MAKE) targets TARGETS_LEVEL=pre_slice $(eco_targets)" \
                     "$(MAKE) targets TARGETS_LEVEL=galatea_pre $(eco_targets)" \
                     "$(MAKE) eco-top-unchanged" \
-                    "$(MAKE) eco-model"
+                    "$(MAKE) eco-model" \
+                    "$(MAKE) eco-bench-faults"
 
 .PHONY: signoff-eco
 signoff-eco: eco-layout
@@ -271,11 +272,21 @@ eco-model: eco-source
 	$(ECO_SRC)/scripts/run_model.sh
 
 # ----------------------------------------------------------------------------
+# Deliberate faults against the patched bench
+# ----------------------------------------------------------------------------
+# The release's fault patches touch only files that the ECO leaves as they
+# are, so each applies to the patched copy and must be caught there too.
+.PHONY: eco-bench-faults
+eco-bench-faults: eco-source
+	FAULT_SOURCE=$(ECO_SRC) FAULT_WORK=$(ECO)/faults SIMULATOR_BENCH=$(SIMULATOR_BENCH) scripts/bench_faults.sh
+
+# ----------------------------------------------------------------------------
 # Patched bench and reference model in CI
 # ----------------------------------------------------------------------------
 .PHONY: ci-eco
 ci-eco: eco-source
 	cd $(ECO_SRC) && python3 -m pytest -q model
+	$(MAKE) eco-bench-faults
 	signoff run signoff/pre_slice_length_check.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci_eco_pre_slice
 
 # ----------------------------------------------------------------------------

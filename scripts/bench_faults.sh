@@ -11,7 +11,10 @@ cd "$(dirname "$0")/.."
 # testbench's plusargs without "+" and PATTERN is an extended regular
 # expression that the failing run's log must match.
 
-work=build/faults
+# FAULT_SOURCE names another tree of rtl/, tb/ and tests/, such as a
+# patched copy, and FAULT_WORK its own work folder
+source=${FAULT_SOURCE:-.}
+work=${FAULT_WORK:-build/faults}
 time_limit=${FAULT_TIMEOUT:-600}
 
 # Two simulation threads keep a run within three cores, because the
@@ -42,7 +45,8 @@ mkdir -p "$work"
 make_copy() {
   rm -rf "$1"
   mkdir -p "$1"
-  cp -r rtl tb tests tools "$1"/
+  cp -r "$source"/rtl "$source"/tb "$source"/tests "$1"/
+  cp -r tools "$1"/
 }
 
 # Runs one bench run in a copy and leaves its log in $run_log. The outcome
