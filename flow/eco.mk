@@ -275,10 +275,14 @@ eco-model: eco-source
 # Deliberate faults against the patched bench
 # ----------------------------------------------------------------------------
 # The release's fault patches touch only files that the ECO leaves as they
-# are, so each applies to the patched copy and must be caught there too.
+# are, so each applies to the patched copy and must be caught there too. The
+# ECO's own faults need cases of the patched testbench. The patch in
+# eco/faults/not_caught is a fault that no case can show at the ports, and
+# is run only by hand.
 .PHONY: eco-bench-faults
 eco-bench-faults: eco-source
-	FAULT_SOURCE=$(ECO_SRC) FAULT_WORK=$(ECO)/faults SIMULATOR_BENCH=$(SIMULATOR_BENCH) scripts/bench_faults.sh
+	FAULT_SOURCE=$(ECO_SRC) FAULT_WORK=$(ECO)/faults SIMULATOR_BENCH=$(SIMULATOR_BENCH) \
+	  scripts/bench_faults.sh tests/faults/*.patch eco/faults/*.patch
 
 # ----------------------------------------------------------------------------
 # Patched bench and reference model in CI
