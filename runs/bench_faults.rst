@@ -160,3 +160,55 @@ No patch was written for the two mutants that were not killed.
 After the change the simulator's whole list passed, 12 of 12, and
 ``make bench-faults`` caught 11 of 11 patches. Verilator and sign-off were
 not run.
+
+6 Faults on the ECO's patched copy
+==================================
+
+``make eco-bench-faults`` runs the same script on the patched copy of
+release 1.1 (``FAULT_SOURCE`` and ``FAULT_WORK`` name the copy and its work
+folder). The release's eleven patches touch only the foot station and the
+ingress writer, which the ECO leaves as they are, so each applies there.
+The target runs in ``make signoff-eco`` and in CI.
+
+``test=reset_clk`` gained a part ``tail_after_reset`` in the ECO's
+testbench patch. In each slice in turn it resets the core clock domain
+while a 1,500-byte frame is open there, and then presents the frame's
+remaining beats without a start beat, as a sender stalled by the reset would.
+Per the interface specification (sections 1.2 and 3.3) the tail is taken
+and discarded. The part then checks that every slot answers READ_POINTERS
+with STATE, the spine's and slices' STATUS and COUNT3 read as after a reset,
+and eight frames after it go to slots 0, 4 to 28 with exactly their own
+bytes. The faults of this section are listed in the table below. They were
+run at commit 03c90ce with ``make eco-bench-faults`` and by hand.
+
+================================ ============================== ====================================================== ==========
+Fault                            Run                            Message                                                Result
+================================ ============================== ====================================================== ==========
+release patches (11)             as in section 1                as in section 1                                        11 caught
+foot's frame state kept          ``test=reset_clk``, also with  ``reset_clk tail after reset in slice 0: 32 of 32      caught
+                                 ``part=tail_after_reset`` and  READ_POINTERS to free slots unanswered after 300
+                                 ``two_state=7``                cycles``
+writer's ``open_q`` kept         ``test=reset_clk``, default    none                                                   not caught
+                                 start and ``two_state=7``
+================================ ============================== ====================================================== ==========
+
+The foot fault is in ``eco/faults`` and the writer fault in
+``eco/faults/not_caught``. The whole target took 31 s. The patched
+testbench without the new part passes all 12 runs under the foot fault, so
+the part is what catches it. The patched bench passed the sign-off
+command's ``lock``, ``design`` and ``bench`` checks of the slice's ECO
+configuration (16 of 16 bench items).
+
+The writer fault is the narrow form of the sign-off mutant "writer reset
+stuck at 1" of section 5, which keeps only ``open_q`` out of reset. A probe
+in a scratch copy of the testbench, not kept, saw writers leave a reset
+with ``open_q`` still set 18 times in ``test=reset_clk`` from the default
+start and 24 times from ``two_state=7``. In each case the first beat to reach
+that writer was a start beat, which loads the frame state whatever
+``open_q`` held. ``open_q`` is read only for beats without a start beat,
+and after a reset the foot passes none of those on, since its own frame
+state is cleared and such beats are discarded at the port (section 3.3). A
+stale ``open_q`` is therefore never read, and no case at the top's ports can
+show the fault. With both faults applied together the new part fails at
+once, because the tail is then written into slot 0 as a 1,340-byte frame.
+The patch is kept, outside the default set, as the record of this run.

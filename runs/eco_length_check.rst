@@ -172,4 +172,64 @@ off as it was.
 
 The ECO's testbench patch was run by sign-off's bench, coverage, mutants
 and gate simulation of the slice's configuration. The deliberate faults of
-``make bench-faults`` were not applied to the patched copy.
+``make bench-faults`` were not applied to the patched copy at the release
+commit; section 7 covers that.
+
+7 After the release
+===================
+
+The work below changed no layout input. It added tests and records only,
+so release 1.1 stays at commit 5ce4f52.
+
+The frozen row of the pending list was tried again with signoff 1.6d
+(``--only frozen``) and stopped with the same message. A start given as the
+top's released database (``5_eco.odb``) instead of its DEF was tried once
+in a scratch configuration, not kept. The command's OpenROAD stopped on
+reading it with "incompatible database schema revision 0.139 > 0.129". The
+row stays open.
+
+The tool notes on closing now say that a block's timing views must each be
+written in a session of their own and from constraints without
+``set_driving_cell``. Both levels already do this (``flow/pre_slice/final.tcl``
+and ``flow/galatea_pre/views.tcl`` write one corner per run, from
+``views.sdc``). The clock-to-output arcs of the written views were read
+back to confirm it. They are listed in the table below, as the first entry
+of each rising-edge arc's table, over all output arcs.
+
+============================ ====== ================ ================ ================
+View                         Arcs   SS (ps)          TT (ps)          FF (ps)
+============================ ====== ================ ================ ================
+slice, release 1.0 and ECO   726    253.0 to 494.7   177.3 to 340.4   135.6 to 255.0
+top, release 1.0 and ECO     736    479.7 to 1338.8  362.9 to 939.9   299.5 to 718.9
+============================ ====== ================ ================ ================
+
+The fast views carry fast delays, so the top's hold check at FF does not
+read slow arcs from them. Flat timing reads one corner per run as well.
+
+The ECO's testbench patch gained the part ``tail_after_reset`` of
+``test=reset_clk``, and the deliberate faults now run on the patched copy
+(``make eco-bench-faults``, 12 of 12 caught). Both are described in the
+record *Testbench: faults of the port registers*, section 6. ``make
+signoff-eco`` then ran again on the working build at commit 03c90ce with
+8 jobs. Every step passed, with the figures below.
+
+================================ ================================= ===========================
+Check                            Run 44 (commit 5ce4f52)           Commit 03c90ce
+================================ ================================= ===========================
+slice ECO sign-off               SIGNOFF PASS, 30 checks           SIGNOFF PASS, 30 checks
+top ECO sign-off                 SIGNOFF OPEN, frozen open         SIGNOFF OPEN, frozen open
+slice mutants, all and control   26 of 30, 17 of 20                26 of 30, 17 of 20
+top mutants, all and control     29 of 30, 17 of 20                29 of 30, 17 of 20
+slice coverage, lines, branches  99.70%, 99.63%                    99.70%, 99.63%
+flat timing func SS, FF          +11.4 / +28.1, +236.5 / +3.8 ps   the same
+================================ ================================= ===========================
+
+The survivors are the same mutants as at the release. At the top, the
+writer's ``open_q`` mutant was shown to be invisible at the ports (record
+*Testbench: faults of the port registers*, section 6), the store mask's bit
+13 cannot be set, the reservation mutant changes only latency, and the
+allocator's reset of ``mid_eg_ready`` is masked by the row bank's later
+reset (section 5 of that record). In the slice the survivors are in the
+places that the record *Slice: mutants* discusses, the hazard tracker and the
+op queue's replay select. Which tracker entry mutant 29 (the crossing
+compare) changes was not read from the sign-off command's output.
