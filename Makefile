@@ -366,9 +366,18 @@ scan-shift-top-selftest: $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST)
 xcheck:
 	tools/four_state_check.sh
 
-# An unknown op_valid must make the check fail
+# An unknown op_valid must make the check fail, and so must a slot gate that
+# keeps the shown slot through a reset
+XCHECK_FAULT := build/xcheck_fault
+
 xcheck-selftest:
 	! tools/four_state_check.sh +op_valid_unknown
+	rm -rf $(XCHECK_FAULT)
+	mkdir -p $(XCHECK_FAULT)/src
+	cp -r rtl tests $(XCHECK_FAULT)/src/
+	patch -d $(XCHECK_FAULT)/src -p1 --no-backup-if-mismatch < tests/xcheck/slot_gate_reset.patch
+	! XCHECK_SOURCE=$(XCHECK_FAULT)/src XCHECK_BUILD=$(XCHECK_FAULT)/build tools/four_state_check.sh
+	grep "reset 2: in_slot is 00100 when in_ready rose, expected slot 0" $(XCHECK_FAULT)/build/xcheck.log
 
 # ============================================================================
 # Deliberate faults that the testbench must catch

@@ -140,10 +140,10 @@ lists the cases found.
 ==== ============================================ ========== ====================================== ==========================
 ID   Failing case                                 Severity   Fix                                    Covered by
 ==== ============================================ ========== ====================================== ==========================
-R1   with ``in_valid`` unknown during reset,      moderate   the allocator stores its slot-empty    four-state check passes;
-     ``slot_valid`` and the slot gate's enable               bit, so the reset folds in as a zero,  no testbench case drives
-     stayed unknown, and in a four-state                     and the gate's test enable takes the   ``in_valid`` unknown
-     simulation the first frame after release                reset with ``scan_en``                 through a reset (open)
+R1   with ``in_valid`` unknown during reset,      moderate   the allocator stores its slot-empty    four-state check drives
+     ``slot_valid`` and the slot gate's enable               bit, so the reset folds in as a zero,  ``in_valid`` unknown
+     stayed unknown, and in a four-state                     and the gate's test enable takes the   through two resets, first
+     simulation the first frame after release                reset with ``scan_en``                 frame in slot 0
      went to slot 4
 R2   with the gate open in test mode the pointer  moderate   the gate's test enable is ``scan_en``; ``test=reset_clk``
      ran on, and after a reset in test mode the              the interface specification (section   reset in test mode, first

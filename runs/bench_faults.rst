@@ -212,3 +212,47 @@ stale ``open_q`` is therefore never read, and no case at the top's ports can
 show the fault. With both faults applied together the new part fails at
 once, because the tail is then written into slot 0 as a 1,340-byte frame.
 The patch is kept, outside the default set, as the record of this run.
+
+7 Four-state check: ``in_valid`` unknown through a reset
+========================================================
+
+The plan review's finding R1 (section 4) had no case that drives
+``in_valid`` unknown through a reset. The four-state check (``make
+xcheck``) now holds ``in_valid``, ``in_sop`` and ``in_eop`` unknown through
+the power-up reset and through a second core clock reset of 17 cycles,
+taken while slot 0 holds a frame and ``in_slot`` shows 4. The inputs are
+known again one cycle before each release. After each release ``in_slot``
+must be exactly 0 when ``in_ready`` rises, one single-beat frame must be
+READY in slot 0 (READ_POINTERS answers OK with its pointers), slot 4 must
+answer STATE, and ``in_slot`` must then show 4 (interface specification,
+sections 1.2 and 3.3). The count of unknown control outputs runs as before.
+
+In the second reset the unknowns start one edge after ``rst_n`` falls. From
+the assertion edge itself, ``in_ready`` is still high and the slot gate's
+enable goes unknown, and the simulator takes the unknown gated edge as a
+rising one, which runs the allocator's reset and hides a gate that the
+reset does not open.
+
+The runs below were made with ``tools/four_state_check.sh`` at the working
+tree after commit 4ea3766.
+
+======================================= ===================================================================== =========
+Run                                     Message                                                               Result
+======================================= ===================================================================== =========
+unchanged RTL                           ``reset 2: in_ready rose 11 cycles after release, frame of 28 bytes   pass
+                                        READY in slot 0, next slot 4``
+unchanged RTL, ``+op_valid_unknown``    ``4 failed checks of the first frame after reset``                    fail
+slot gate's test enable without the     ``reset 2: in_slot is 00100 when in_ready rose, expected slot 0``     fail
+reset (``slot_gate_reset.patch``)
+the same fault, check as before         ``1 passed, 0 failed``                                                pass
+ECO's patched copy                      as for the unchanged RTL                                              pass
+======================================= ===================================================================== =========
+
+``make xcheck-selftest`` now applies the slot gate fault to a copy and
+requires that message. The fault undoes half of the R1 fix and is caught
+with known inputs as well, since the gate then never opens in reset and the
+allocator keeps the slot it showed. An unknown ``in_valid`` alone could not
+be made to outlast a release: the allocator's state is computed again at
+every edge, and the reset edges with known inputs clear it. So the case
+guards the first slot after a reset, and that R1's unknowns do not return,
+but no fault that depends on the unknown ``in_valid`` itself was found.
