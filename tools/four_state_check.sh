@@ -12,7 +12,7 @@ build=${XCHECK_BUILD:-build/xcheck}
 mkdir -p "$build"
 bench=$source/tests/xcheck/galatea_pre_xcheck.sv
 
-ls tb/models/*.sv "$source"/rtl/*.sv "$bench" > "$build/files.f"
+ls tb/pre_tb_pkg.sv tb/models/*.sv "$source"/rtl/*.sv "$bench" > "$build/files.f"
 
 # Four states throughout: registers start at X, so any control output that
 # reset does not reach shows as unknown.
