@@ -6,6 +6,10 @@
 
 module galatea_pre_xcheck;
 
+  import pre_tb_pkg::OP_READ_POINTERS;
+  import pre_tb_pkg::STATUS_OK;
+  import pre_tb_pkg::STATUS_STATE;
+
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -49,9 +53,6 @@ module galatea_pre_xcheck;
   localparam int         OPEN_CYCLES      = 16;
   localparam int         RESPONSE_CYCLES  = 100;
   localparam int         RUN_CYCLES       = 200;
-  localparam logic [3:0] OP_READ_POINTERS = 4'd5;
-  localparam logic [2:0] STATUS_OK        = 3'd0;
-  localparam logic [2:0] STATUS_STATE     = 3'd1;
   localparam logic [4:0] FIRST_SLOT       = 5'd0;
   localparam logic [4:0] NEXT_SLOT        = 5'd4;
 
