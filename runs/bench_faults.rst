@@ -234,7 +234,10 @@ rising one, which runs the allocator's reset and hides a gate that the
 reset does not open.
 
 The runs below were made with ``tools/four_state_check.sh`` at the working
-tree after commit 4ea3766.
+tree after commit 4ea3766. At commit dded48b, where the bench takes its op
+code and statuses from the testbench package, the unchanged RTL, the slot
+gate fault (``make xcheck-selftest``) and the patched copy gave the same
+results.
 
 ======================================= ===================================================================== =========
 Run                                     Message                                                               Result
