@@ -185,8 +185,13 @@ The frozen row of the pending list was tried again with signoff 1.6d
 (``--only frozen``) and stopped with the same message. A start given as the
 top's released database (``5_eco.odb``) instead of its DEF was tried once
 in a scratch configuration, not kept. The command's OpenROAD stopped on
-reading it with "incompatible database schema revision 0.139 > 0.129". The
-row stays open.
+reading it with "incompatible database schema revision 0.139 > 0.129". A
+third scratch configuration took the top's released netlist as start, with
+only the four kinds that a netlist can show. Its frozen check passed 4 of 4
+(ports, netlist, clock tree and logic). A netlist start cannot hold the
+placement, base layers, pins, pin order or outline, so the committed
+configuration keeps the released DEF as start with every kind, and the row
+stays open.
 
 The tool notes on closing now say that a block's timing views must each be
 written in a session of their own and from constraints without
