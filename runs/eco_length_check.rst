@@ -229,6 +229,13 @@ slice coverage, lines, branches  99.70%, 99.63%                    99.70%, 99.63
 flat timing func SS, FF          +11.4 / +28.1, +236.5 / +3.8 ps   the same
 ================================ ================================= ===========================
 
+``make signoff-eco SIGNOFF_JOBS=8`` then ran in a clean checkout of commit
+4c48ed0, with its own build folder, and every step passed with the same
+figures. Release 1.0 was rebuilt (routed slice database MD5
+67c662bba2daa4bfb621ff127741449f), the ECO's slice DEF came out byte for
+byte as before (MD5 74f8b6650b4234fcabf81892fad463d6), and the
+faults on the patched copy caught 12 of 12.
+
 The survivors are the same mutants as at the release. At the top, the
 writer's ``open_q`` mutant was shown to be invisible at the ports (record
 *Testbench: faults of the port registers*, section 6), the store mask's bit
