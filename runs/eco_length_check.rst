@@ -234,7 +234,11 @@ flat timing func SS, FF          +11.4 / +28.1, +236.5 / +3.8 ps   the same
 figures. Release 1.0 was rebuilt (routed slice database MD5
 67c662bba2daa4bfb621ff127741449f), the ECO's slice DEF came out byte for
 byte as before (MD5 74f8b6650b4234fcabf81892fad463d6), and the
-faults on the patched copy caught 12 of 12.
+faults on the patched copy caught 12 of 12. ``make signoff SIGNOFF_JOBS=4``
+ran at the same time in a second clean checkout of 4c48ed0 and gave
+SIGNOFF PASS on ``pre_slice`` (29 checks) and ``galatea_pre`` (30 checks),
+with every own step passing, the four-state check's new reset case
+included (flat timing func SS +15.7 / +28.1 ps, FF +236.5 / +3.8 ps).
 
 The survivors are the same mutants as at the release. At the top, the
 writer's ``open_q`` mutant was shown to be invisible at the ports (record
