@@ -164,24 +164,48 @@ passes, on a crash, or on a run over 300 s.
 ---------------
 
 The ECO's testbench patch adds the LENGTH rule to both models. In the op
-protocol model a frame in slice 0 may be short, as the source chooses at its
-start beat, and an ACCESS of a READY slot stands for the resize and padding
-that make it long enough to send. A faulted TRANSMIT leaves the slot READY
-and yields a skip marker. A trial with short frames in both slices ran past
-the script's limit of 300 s, so only slice 0 has them. ``make eco-model`` runs the patched
-models with the same script, and gave the results below (run of commit
-f10eba9).
+protocol model a frame in either slice may be short, as the source chooses
+at its start beat, and an ACCESS of a READY slot stands for the resize and
+padding that make it long enough to send. A faulted TRANSMIT leaves the slot
+READY and yields a skip marker. Short frames in both slices give the op
+protocol model about twice the states of short frames in slice 0 alone, so
+the run needs eight threads to stay within the script's limit of 300 s.
+
+Two known-defect variants come with the rule. In ``LENGTH_SENDS`` the slice
+answers a short frame's TRANSMIT with LENGTH but still makes the slot
+SENDING and sends the frame, which reaches egress where the pins expect a
+skip marker. In ``LENGTH_STALE_DATA`` the slice judges a TRANSMIT's length
+from ``data`` as it stands when the op arrives, so an ADJUST_HEAD ahead of it
+that still waits in the side register is missed and the TRANSMIT is carried
+out although the reference faults it with LENGTH.
+
+The models check less of the rule than the testbench does. The slice
+pipeline model moves only the head, so the length is judged on ``data`` and
+never on ``end``. It never issues an op to an adjust's slot in the cycle in
+which that adjust issues or leaves the side register, so a length compare
+that lags the pointers by one cycle is not caught (a scratch copy with such
+a lag passed with 9,772,616 states). In the op protocol model a frame's
+length is chosen at its start beat and an ACCESS only makes it long enough,
+so an adjust that shortens a frame is not modelled. Neither model checks
+that a faulted TRANSMIT returns ``rsp_rdata`` of 0.
+
+``make eco-model`` runs the patched models with the same script and eight
+threads, and gave the results below (3.5 minutes in all).
 
 ============================= =========== ============ ====== ================
 Run                           States      Rules fired  Time   Result
 ============================= =========== ============ ====== ================
-op protocol                   33,395,502  158,105,214  112 s  no error
-slice pipeline                9,565,992   66,802,440   102 s  no error
-op protocol, ``STALE_READY``  533,057     1,761,017    1 s    counterexample
-op protocol,                  1,125       1,833        0 s    counterexample
+op protocol                   65,485,810  311,690,988  123 s  no error
+slice pipeline                9,565,992   66,802,440   57 s   no error
+op protocol, ``STALE_READY``  523,733     1,593,567    0 s    counterexample
+op protocol,                  78,046      184,773      0 s    counterexample
 ``LATE_CLASSIFY``
-slice pipeline,               29,630      78,842       0 s    counterexample
+slice pipeline,               68,874      175,722      0 s    counterexample
 ``EARLY_FREE``
+op protocol,                  244,083     674,339      1 s    counterexample
+``LENGTH_SENDS``
+slice pipeline,               34,990      104,480      0 s    counterexample
+``LENGTH_STALE_DATA``
 ============================= =========== ============ ====== ================
 
 5 Findings and decisions

@@ -265,11 +265,15 @@ handoff-eco: eco-layout
 # ----------------------------------------------------------------------------
 # Protocol models of the patched copy
 # ----------------------------------------------------------------------------
+# Short frames in both slices of the op protocol model need eight threads
+# to stay within the script's time limit.
+ECO_MODEL_DEFECTS := op_protocol:LENGTH_SENDS slice_pipeline:LENGTH_STALE_DATA
+
 .PHONY: eco-model
 eco-model: eco-source
 	@mkdir -p $(ECO_SRC)/scripts
 	cp scripts/run_model.sh $(ECO_SRC)/scripts/
-	$(ECO_SRC)/scripts/run_model.sh
+	MODEL_THREADS=8 MODEL_DEFECTS="$(ECO_MODEL_DEFECTS)" $(ECO_SRC)/scripts/run_model.sh
 
 # ----------------------------------------------------------------------------
 # Deliberate faults against the patched bench

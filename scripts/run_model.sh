@@ -9,7 +9,7 @@ out=$root/build/model
 mkdir -p "$out"
 
 limit=300
-threads=4
+threads=${MODEL_THREADS:-4}
 failed=0
 
 # run_check NAME SOURCE DEADLOCK EXPECT [CONSTANT]
@@ -65,5 +65,18 @@ run_check slice_pipeline "$root/model/slice_pipeline.m" off   pass
 run_check op_protocol_stale_ready      "$root/model/op_protocol.m"    stuck fail STALE_READY
 run_check op_protocol_late_classify    "$root/model/op_protocol.m"    stuck fail LATE_CLASSIFY
 run_check slice_pipeline_early_free    "$root/model/slice_pipeline.m" off   fail EARLY_FREE
+
+# further defects, as MODEL:CONSTANT pairs
+for defect in ${MODEL_DEFECTS:-}; do
+    model=${defect%%:*}
+    constant=${defect#*:}
+    case $model in
+        op_protocol)    deadlock=stuck ;;
+        slice_pipeline) deadlock=off ;;
+        *) echo "unknown model in $defect"; failed=1; continue ;;
+    esac
+    name=${model}_$(echo "$constant" | tr '[:upper:]' '[:lower:]')
+    run_check "$name" "$root/model/$model.m" "$deadlock" fail "$constant" || failed=1
+done
 
 exit $failed
