@@ -259,3 +259,28 @@ be made to outlast a release: the allocator's state is computed again at
 every edge, and the reset edges with known inputs clear it. So the case
 guards the first slot after a reset, and that R1's unknowns do not return,
 but no fault that depends on the unknown ``in_valid`` itself was found.
+
+8 A length compare one cycle late
+=================================
+
+The op protocol and slice pipeline models of release 1.1 never issue an op
+to a slot in the cycle after an adjust of that slot has issued or left the
+side register. A length compare that reads the slot's pointers one cycle
+late is therefore invisible to them (*Galatea-PRE protocol model checking*,
+section 4.1). A fault patch of that kind was written for the testbench
+instead: ``eco/faults/length_compare_lag.patch`` judges a TRANSMIT's length
+from copies of ``data`` and ``end`` that follow an ADJUST one cycle late,
+while a new frame's pointers are taken at once. It was run with ``make
+eco-bench-faults`` at commit e82e615 plus the patch, and was caught.
+
+======================= ============================================================================ ==========
+Run                     Message                                                                      Result
+======================= ============================================================================ ==========
+``test=length``         ``BENCH FAIL cycle 2148: tag 1 op 6 slot 0: status 5 rdata 0..0, expected    caught
+                        status 0``
+``test=ops,length``     ``BENCH FAIL cycle 1846: tag 27 op 6 slot 0: status 5 ...``                  caught
+======================= ============================================================================ ==========
+
+A wider form, a compare that also lags a new frame's pointers, failed at
+the same cycle in a scratch copy and is not kept. The target now catches
+13 of 13 patches and took 34 s.

@@ -248,4 +248,34 @@ allocator's reset of ``mid_eg_ready`` is masked by the row bank's later
 reset (section 5 of that record). In the slice the survivors are in the
 places that the record *Slice: mutants* discusses, the hazard tracker and the
 op queue's replay select. Which tracker entry mutant 29 (the crossing
-compare) changes was not read from the sign-off command's output.
+compare) changes was not read from the sign-off command's output; section
+8 reads it.
+
+8 Second round after the release
+================================
+
+This round also changed tests, models and records only, so release 1.1
+stays at commit 5ce4f52.
+
+The frozen row was tried once more with signoff 1.6d. A scratch
+configuration gave a byte copy of the top's released DEF, at another path,
+as the final layout (``--only frozen``), and the check stopped at once with
+the same message, "frozen.start is the final layout itself". The command
+therefore compares the files' content and not their paths, and a top that
+the ECO leaves as it is cannot pass it. The committed configuration is
+unchanged and the row stays open.
+
+Mutant 29 of the slice's draw was read from the mutated netlist of the
+slice's whole ECO run (``mutants/mutated.v``). Its gate ANDs the adjust's
+valid with bit 6 of a seven-bit register that is read in the same way for
+each of the seven tracker entries, so it changes entry 6, one of the
+entries that the record *Slice: mutants* (section 4) shows are never taken.
+
+The patched protocol models now give short frames to both slices of the op
+protocol model, and each model has a known defect of the LENGTH rule
+(*Galatea-PRE protocol model checking*, section 4.1). ``make eco-model``
+at commit e82e615 passed with 8 threads in 3.5 minutes: the op protocol
+model explored 65,485,810 states without error, and both new defects gave
+counterexamples. A length compare one cycle late, which the models cannot
+show, was added as a deliberate fault and is caught by ``test=length``
+(record *Testbench: faults of the port registers*, section 8).
