@@ -279,3 +279,25 @@ model explored 65,485,810 states without error, and both new defects gave
 counterexamples. A length compare one cycle late, which the models cannot
 show, was added as a deliberate fault and is caught by ``test=length``
 (record *Testbench: faults of the port registers*, section 8).
+
+The model script now takes a thread count (``MODEL_THREADS``, 4 by default)
+and a list of further defects (``MODEL_DEFECTS``), which only ``make
+eco-model`` sets. Run on release 1.0's models with a list that names a
+constant the model lacks and a model that does not exist, it ran the five
+runs of release 1.0 with their expected results (op protocol 17,027,706
+states, no error) and exited with status 1 on both bad entries ("no
+constant NO_SUCH_DEFECT", "unknown model in bogus:X").
+
+``make signoff-eco SIGNOFF_JOBS=8`` then ran in a clean checkout of commit
+f35bae2, with its own build folder, in 67 minutes, and every step passed.
+The figures equal those of section 7: slice ECO sign-off SIGNOFF PASS, top
+ECO sign-off SIGNOFF OPEN with only ``frozen`` open, mutants slice 26 of 30
+and 17 of 20, top 29 of 30 and 17 of 20, coverage of the slice 99.70% and
+99.63%, flat timing func SS +11.4 / +28.1 ps and FF +236.5 / +3.8 ps.
+Release 1.0's routed slice (MD5 67c662bba2daa4bfb621ff127741449f) and the
+ECO's slice DEF (MD5 74f8b6650b4234fcabf81892fad463d6) came out byte for
+byte as before, and the faults on the patched copy caught 13 of 13. The
+clean checkout lay outside the project's usual folder, so the sign-off
+command found no lock to compare and marked ``lock`` not applicable (29
+checks passed at each level, not 30). ``signoff run ... --only lock`` of
+both ECO configurations at the same commit in the working tree passed.
