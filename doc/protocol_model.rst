@@ -165,47 +165,58 @@ passes, on a crash, or on a run over 300 s.
 
 The ECO's testbench patch adds the LENGTH rule to both models. In the op
 protocol model a frame in either slice may be short, as the source chooses
-at its start beat, and an ACCESS of a READY slot stands for the resize and
-padding that make it long enough to send. A faulted TRANSMIT leaves the slot
-READY and yields a skip marker. Short frames in both slices give the op
-protocol model about twice the states of short frames in slice 0 alone, so
-the run needs eight threads to stay within the script's limit of 300 s.
+at its start beat. An ACCESS of a READY slot stands for a resize that leaves
+the frame short or makes it long enough to send, as the core chooses when it
+issues the op. A faulted TRANSMIT leaves the slot READY and yields a skip
+marker. Short frames in both slices give the op protocol model about twice
+the states of short frames in slice 0 alone, so the run needs eight threads
+to stay within the script's limit of 300 s.
 
-Two known-defect variants come with the rule. In ``LENGTH_SENDS`` the slice
+Three known-defect variants come with the rule. In ``LENGTH_SENDS`` the slice
 answers a short frame's TRANSMIT with LENGTH but still makes the slot
 SENDING and sends the frame, which reaches egress where the pins expect a
 skip marker. In ``LENGTH_STALE_DATA`` the slice judges a TRANSMIT's length
 from ``data`` as it stands when the op arrives, so an ADJUST_HEAD ahead of it
 that still waits in the side register is missed and the TRANSMIT is carried
-out although the reference faults it with LENGTH.
+out although the reference faults it with LENGTH. In ``LENGTH_ONLY_GROWS``
+the slice clears its length flag on an ACCESS that makes the frame long but
+never sets it on one that makes it short, so a TRANSMIT after a shortening
+resize is sent, and the earlier model, in which an ACCESS could only lengthen
+a frame, passes this variant.
 
 The models check less of the rule than the testbench does. The slice
 pipeline model moves only the head, so the length is judged on ``data`` and
 never on ``end``. It never issues an op to an adjust's slot in the cycle in
 which that adjust issues or leaves the side register, so a length compare
 that lags the pointers by one cycle is not caught (a scratch copy with such
-a lag passed with 9,772,616 states). In the op protocol model a frame's
-length is chosen at its start beat and an ACCESS only makes it long enough,
-so an adjust that shortens a frame is not modelled. Neither model checks
-that a faulted TRANSMIT returns ``rsp_rdata`` of 0.
+a lag passed with 9,772,616 states). In both models a frame's length is a
+single flag, so the bound of 60 bytes and the difference of ``end`` and
+``data`` are checked only by the testbench, and an ACCESS never faults, so a
+faulted adjust is not shown to leave the length as it was. Neither model
+checks that a faulted TRANSMIT returns ``rsp_rdata`` of 0.
 
 ``make eco-model`` runs the patched models with the same script and eight
-threads, and gave the results below (3.5 minutes in all).
+threads, and gave the results below (5.6 minutes in all). The op protocol
+run takes 215 s of its 300 s, so on a loaded machine it can run out of time,
+which the script reports as a failure. With eight threads the search order
+varies, so the states before a counterexample differ from run to run.
 
 ============================= =========== ============ ====== ================
 Run                           States      Rules fired  Time   Result
 ============================= =========== ============ ====== ================
-op protocol                   65,485,810  311,690,988  123 s  no error
-slice pipeline                9,565,992   66,802,440   57 s   no error
-op protocol, ``STALE_READY``  523,733     1,593,567    0 s    counterexample
-op protocol,                  78,046      184,773      0 s    counterexample
+op protocol                   94,215,638  446,633,934  215 s  no error
+slice pipeline                9,565,992   66,802,440   63 s   no error
+op protocol, ``STALE_READY``  1,864,833   6,530,536    3 s    counterexample
+op protocol,                  60,917      133,817      0 s    counterexample
 ``LATE_CLASSIFY``
-slice pipeline,               68,874      175,722      0 s    counterexample
+slice pipeline,               70,603      183,299      0 s    counterexample
 ``EARLY_FREE``
-op protocol,                  244,083     674,339      1 s    counterexample
+op protocol,                  381,482     1,081,948    0 s    counterexample
 ``LENGTH_SENDS``
-slice pipeline,               34,990      104,480      0 s    counterexample
+slice pipeline,               194,234     482,337      1 s    counterexample
 ``LENGTH_STALE_DATA``
+op protocol,                  978,408     3,112,465    1 s    counterexample
+``LENGTH_ONLY_GROWS``
 ============================= =========== ============ ====== ================
 
 5 Findings and decisions

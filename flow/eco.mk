@@ -267,7 +267,7 @@ handoff-eco: eco-layout
 # ----------------------------------------------------------------------------
 # Short frames in both slices of the op protocol model need eight threads
 # to stay within the script's time limit.
-ECO_MODEL_DEFECTS := op_protocol:LENGTH_SENDS slice_pipeline:LENGTH_STALE_DATA
+ECO_MODEL_DEFECTS := op_protocol:LENGTH_SENDS op_protocol:LENGTH_ONLY_GROWS slice_pipeline:LENGTH_STALE_DATA
 
 .PHONY: eco-model
 eco-model: eco-source

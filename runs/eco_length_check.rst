@@ -301,3 +301,35 @@ clean checkout lay outside the project's usual folder, so the sign-off
 command found no lock to compare and marked ``lock`` not applicable (29
 checks passed at each level, not 30). ``signoff run ... --only lock`` of
 both ECO configurations at the same commit in the working tree passed.
+
+9 Third round after the release
+===============================
+
+This round changed a model, its make target and records only, so release
+1.1 stays at commit 5ce4f52.
+
+The frozen row was tried again with the committed configuration and signoff
+1.6d (``--only frozen``), and stopped in 10 s with the same message,
+"frozen.start is the final layout itself". The row stays open.
+
+The sign-off command's notes on closing now say that a block's timing views
+must be written one corner to a session, since with several corners loaded
+the fast view takes the slow clock-to-output. The slice's and the top's
+views were already written so (``final.tcl`` and ``views.tcl``, one make
+rule per corner, each loading one corner's libraries). In the ECO slice's
+views of the working build, the clock-to-output arcs (726 rising-edge
+arcs, least table entry) run from 135.6 to 255.0 ps at FF and from 253.0 to
+494.7 ps at SS, so the fast view holds fast delays.
+
+In the op protocol model of the patched copy an ACCESS of a READY slot now
+stands for a resize that may leave the frame short or make it long enough,
+as the core chooses when it issues the op, and a new defect
+``LENGTH_ONLY_GROWS`` (a slice that clears its length flag but never sets
+it) must give a counterexample (*Galatea-PRE protocol model checking*,
+section 4.1). The same defect in a scratch copy of the earlier model, where
+an ACCESS could only lengthen a frame, passed with 65,485,810 states, so
+the change lets the model see it. The source's length flag is now cleared
+when a TRANSMIT or DROP closes the slot, since nothing reads it before the
+next start beat, which took the run from 102,699,374 to 94,215,638 states.
+``make eco-model`` in the working tree passed in 5.6 minutes, the op
+protocol model taking 215 s of its 300 s.
