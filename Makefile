@@ -223,7 +223,7 @@ include flow/galatea_pre/top.mk
 # ============================================================================
 # Testbench, models and continuous integration
 # ============================================================================
-.PHONY: bench model model-test ci ci-function ci-top-early
+.PHONY: bench model model-test ci ci-function ci-function-top ci-function-slice ci-lane-top ci-lane-rest ci-top-early
 
 bench:
 	scripts/run_bench.sh
@@ -234,16 +234,33 @@ model:
 model-test:
 	python3 -m pytest -q model
 
-CI_CORES ?= 12
+CI_CORES     ?= 12
+CI_TOP_CORES ?= 9
 
-ci-function:
-	signoff run signoff/galatea_pre.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_galatea_pre
+ci-function: ci-function-top ci-function-slice
+
+ci-function-top:
+	signoff run signoff/galatea_pre.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out build/signoff/ci_galatea_pre
+
+ci-function-slice:
 	signoff run signoff/pre_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_pre_slice
 
 ci-top-early: slice-views top-synth
 	signoff run signoff/galatea_pre.toml --early $(TOP_SYNTH)/galatea_pre.v --out build/signoff/ci_galatea_pre_early
 
-ci: model-test ci-function ci-slice ci-top-early ci-eco
+# CI runs in two lanes of a make of their own, the top's function run and
+# the ECO's bench in one and the rest in the other, each on its own share of
+# the cores. Each lane's output is printed whole when the lane ends.
+CI_REST_CORES = $(shell echo $$(( $(CI_CORES) + 3 - $(CI_TOP_CORES) )))
+
+ci-lane-top:
+	$(MAKE) -j1 ci-function-top ci-eco CI_CORES=$(CI_TOP_CORES)
+
+ci-lane-rest:
+	$(MAKE) -j1 model-test ci-function-slice ci-slice ci-top-early CI_CORES=$(CI_REST_CORES)
+
+ci:
+	$(MAKE) -j2 -Orecurse ci-lane-top ci-lane-rest
 
 # ============================================================================
 # Both levels to GDS, hand-off views and sign-off
