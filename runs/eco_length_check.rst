@@ -333,3 +333,21 @@ when a TRANSMIT or DROP closes the slot, since nothing reads it before the
 next start beat, which took the run from 102,699,374 to 94,215,638 states.
 ``make eco-model`` in the working tree passed in 5.6 minutes, the op
 protocol model taking 215 s of its 300 s.
+
+``make signoff-eco SIGNOFF_JOBS=8`` then ran in a clean checkout of commit
+a7a935d, with its own build folder, in 84 minutes, and every step passed.
+The figures equal those of sections 7 and 8: slice ECO sign-off SIGNOFF
+PASS, top ECO sign-off SIGNOFF OPEN with only ``frozen`` open, mutants
+slice 26 of 30 and 17 of 20, top 29 of 30 and 17 of 20 (the same
+survivors), coverage of the slice 99.70% and 99.63%, flat timing func SS
++11.4 / +28.1 ps and FF +236.5 / +3.8 ps. Release 1.0's routed slice (MD5
+67c662bba2daa4bfb621ff127741449f) and the ECO's slice DEF (MD5
+74f8b6650b4234fcabf81892fad463d6) came out byte for byte as before, the
+faults on the patched copy caught 13 of 13, and ``make eco-model`` passed
+with the op protocol model at 94,215,638 states in 208 s. As in section 8
+the clean checkout had no lock beside it, and ``--only lock`` of both ECO
+configurations passed in the working tree at the same commit.
+
+CI now runs in two lanes (README, section on tests). From a clean clone of
+a7a935d with an empty home folder, ``.ci/run`` took 1,111 s in one lane and
+806 s with the two lanes applied, with the same survivors on both levels.
