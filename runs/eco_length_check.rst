@@ -351,3 +351,13 @@ configurations passed in the working tree at the same commit.
 CI now runs in two lanes (README, section on tests). From a clean clone of
 a7a935d with an empty home folder, ``.ci/run`` took 1,111 s in one lane and
 806 s with the two lanes applied, with the same survivors on both levels.
+
+The CI rehearsal was repeated at commit d396e6c, with the two lanes
+committed: ``.ci/run`` from a clean clone with an empty home folder passed
+in 892 s. ``make signoff SIGNOFF_JOBS=8`` of release 1.0 then ran alone in
+a clean checkout of d396e6c and every step passed in 72 minutes: SIGNOFF
+PASS on ``pre_slice`` (28 checks) and ``galatea_pre`` (29 checks), with
+``lock`` not applicable for want of a lock beside the checkout, and flat
+timing func SS +15.7 / +28.1 ps and FF +236.5 / +3.8 ps. The routed slice
+came out byte for byte as before (MD5 67c662bba2daa4bfb621ff127741449f).
+``--only lock`` of both release configurations passed in the working tree.
