@@ -158,7 +158,8 @@ The counts of a run that stops at a counterexample change from run to run,
 because the four threads search in a different order each time.
 
 The script exits with status 1 on any error in the models, on a variant that
-passes, on a crash, or on a run over 300 s.
+passes, on a crash, or on a run over its limit (300 s, or ``MODEL_LIMIT``
+seconds).
 
 4.1 Release 1.1
 ---------------
@@ -169,8 +170,7 @@ at its start beat. An ACCESS of a READY slot stands for a resize that leaves
 the frame short or makes it long enough to send, as the core chooses when it
 issues the op. A faulted TRANSMIT leaves the slot READY and yields a skip
 marker. Short frames in both slices give the op protocol model about twice
-the states of short frames in slice 0 alone, so the run needs eight threads
-to stay within the script's limit of 300 s.
+the states of short frames in slice 0 alone, so the run needs eight threads.
 
 Three known-defect variants come with the rule. In ``LENGTH_SENDS`` the slice
 answers a short frame's TRANSMIT with LENGTH but still makes the slot
@@ -196,10 +196,17 @@ faulted adjust is not shown to leave the length as it was. Neither model
 checks that a faulted TRANSMIT returns ``rsp_rdata`` of 0.
 
 ``make eco-model`` runs the patched models with the same script and eight
-threads, and gave the results below (5.6 minutes in all). The op protocol
-run takes 215 s of its 300 s, so on a loaded machine it can run out of time,
-which the script reports as a failure. With eight threads the search order
-varies, so the states before a counterexample differ from run to run.
+threads, and gave the results below (5.6 minutes in all). With eight
+threads the search order varies, so the states before a counterexample
+differ from run to run.
+
+The op protocol run took 215 s there, and 251 s on the idle machine of a
+later session (same states, 6.8 minutes in all), against the script's
+limit of 300 s. A run beside sign-off's could therefore fail on time
+alone. ``make eco-model`` now gives the script a limit of 900 s
+(``MODEL_LIMIT``; the release's ``make model`` keeps 300 s). A run past the
+limit still fails: with ``MODEL_LIMIT=5`` the script reported
+``TIMEOUT after 5 s`` for the models and exited with status 1.
 
 ============================= =========== ============ ====== ================
 Run                           States      Rules fired  Time   Result

@@ -265,15 +265,17 @@ handoff-eco: eco-layout
 # ----------------------------------------------------------------------------
 # Protocol models of the patched copy
 # ----------------------------------------------------------------------------
-# Short frames in both slices of the op protocol model need eight threads
-# to stay within the script's time limit.
+# Short frames in both slices of the op protocol model need eight threads,
+# and the run takes about 210 s on an idle machine. Its limit is 900 s, so
+# that sign-off runs beside it can slow it without a false time-out; a run
+# past the limit still fails.
 ECO_MODEL_DEFECTS := op_protocol:LENGTH_SENDS op_protocol:LENGTH_ONLY_GROWS slice_pipeline:LENGTH_STALE_DATA
 
 .PHONY: eco-model
 eco-model: eco-source
 	@mkdir -p $(ECO_SRC)/scripts
 	cp scripts/run_model.sh $(ECO_SRC)/scripts/
-	MODEL_THREADS=8 MODEL_DEFECTS="$(ECO_MODEL_DEFECTS)" $(ECO_SRC)/scripts/run_model.sh
+	MODEL_THREADS=8 MODEL_LIMIT=900 MODEL_DEFECTS="$(ECO_MODEL_DEFECTS)" $(ECO_SRC)/scripts/run_model.sh
 
 # ----------------------------------------------------------------------------
 # Deliberate faults against the patched bench

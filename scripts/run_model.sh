@@ -8,7 +8,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/model
 mkdir -p "$out"
 
-limit=300
+# Wall-clock limit of each run in seconds: a run past it fails, so a hung
+# search never passes.
+limit=${MODEL_LIMIT:-300}
 threads=${MODEL_THREADS:-4}
 failed=0
 
