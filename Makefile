@@ -223,7 +223,7 @@ include flow/galatea_pre/top.mk
 # ============================================================================
 # Testbench, models and continuous integration
 # ============================================================================
-.PHONY: bench model model-test ci ci-function ci-function-top ci-function-slice ci-lane-top ci-lane-rest ci-top-early
+.PHONY: bench model model-test ci ci-function ci-function-top ci-function-slice ci-lane-top ci-lane-eco ci-lane-rest ci-top-early
 
 bench:
 	scripts/run_bench.sh
@@ -235,7 +235,7 @@ model-test:
 	python3 -m pytest -q model
 
 CI_CORES     ?= 12
-CI_TOP_CORES ?= 9
+CI_TOP_CORES ?= 8
 
 ci-function: ci-function-top ci-function-slice
 
@@ -248,19 +248,24 @@ ci-function-slice:
 ci-top-early: slice-views top-synth
 	signoff run signoff/galatea_pre.toml --early $(TOP_SYNTH)/galatea_pre.v --out build/signoff/ci_galatea_pre_early
 
-# CI runs in two lanes of a make of their own, the top's function run and
-# the ECO's bench in one and the rest in the other, each on its own share of
-# the cores. Each lane's output is printed whole when the lane ends.
-CI_REST_CORES = $(shell echo $$(( $(CI_CORES) + 3 - $(CI_TOP_CORES) )))
+# CI runs in three lanes of a make of their own, each on its own share of
+# the cores: the top's function run, the ECO's checks, and the rest. The
+# ECO's lane spends most of its time in one compile of the patched bench, so
+# two cores serve it. Each lane's output is printed whole when the lane ends.
+CI_ECO_CORES  ?= 2
+CI_REST_CORES = $(shell echo $$(( $(CI_CORES) + 3 - $(CI_TOP_CORES) - $(CI_ECO_CORES) )))
 
 ci-lane-top:
-	$(MAKE) -j1 ci-function-top ci-eco CI_CORES=$(CI_TOP_CORES)
+	$(MAKE) -j1 ci-function-top
+
+ci-lane-eco:
+	$(MAKE) -j1 ci-eco CI_CORES=$(CI_ECO_CORES)
 
 ci-lane-rest:
 	$(MAKE) -j1 model-test ci-function-slice ci-slice ci-top-early CI_CORES=$(CI_REST_CORES)
 
 ci:
-	$(MAKE) -j2 -Orecurse ci-lane-top ci-lane-rest
+	$(MAKE) -j3 -Orecurse ci-lane-top ci-lane-eco ci-lane-rest
 
 # ============================================================================
 # Both levels to GDS, hand-off views and sign-off
