@@ -361,3 +361,57 @@ PASS on ``pre_slice`` (28 checks) and ``galatea_pre`` (29 checks), with
 timing func SS +15.7 / +28.1 ps and FF +236.5 / +3.8 ps. The routed slice
 came out byte for byte as before (MD5 67c662bba2daa4bfb621ff127741449f).
 ``--only lock`` of both release configurations passed in the working tree.
+
+10 On the machine that replaced the earlier one
+===============================================
+
+The work moved to another machine (Debian 13, same tool versions: synthesis
+0.19.0, the router 0.25.0, the equivalence check 0.14.0, the simulator of
+2026-12-14, signoff 1.6d). The build folder started empty. ``make layout``
+rebuilt release 1.0, whose routed slice database came out byte for byte as
+before (MD5 67c662bba2daa4bfb621ff127741449f), and ``make eco-layout
+eco-equivalence`` gave the ECO's slice DEF byte for byte as before (MD5
+74f8b6650b4234fcabf81892fad463d6).
+
+The frozen row was tried again there with the committed configuration
+(``--only frozen``): it stopped in 14 s with the same message,
+"frozen.start is the final layout itself". The row stays open.
+
+The model checker (Debian's rumur) was not installed on the new machine and
+``make eco-model`` stopped at once on the missing command; it was
+installed by hand, as the README's table of targets says. The op protocol
+model of the patched copy then took 251 s of the script's 300 s on the idle
+machine (94,215,638 states, the same count). So that sign-off runs beside
+it cannot make it fail on time alone, ``make eco-model`` now gives the
+script a limit of 900 s (``MODEL_LIMIT``); the release's ``make model``
+keeps 300 s. With ``MODEL_LIMIT=5`` the script reported ``TIMEOUT after 5
+s`` and exited with status 1.
+
+``.ci/run`` from a clean clone with an empty home folder passed in 1,133 s
+at commit 6ee9edb, in two lanes. The top's lane ended last: its function
+run took 12.6 minutes and the ECO's checks after it 6.3 minutes, nearly all
+of that in one compile of the patched bench, while the other lane had ended
+after 14.4 minutes. CI now runs the ECO's checks in a third lane on two
+cores, with eight for the top's function run and five for the rest. At
+commit ff8afd2 ``.ci/run`` passed in 836 s (ECO lane 6.4 minutes, top 12.3,
+rest 13.9). The release configurations' mutants gave slice 26 of 30 and
+17 of 20, top 29 of 30 and 17 of 20. The slice's survivors are mutants 1,
+8, 15 and 28 and control mutants 90, 91 and 101, and the command proved
+control mutant 97 equivalent. In run 43 it had proved mutant 90 equivalent
+instead, which gave 18 of 20 there; which mutant its proof settles varies
+from run to run (record *Slice: mutants*, section 4).
+
+``make signoff-eco SIGNOFF_JOBS=8`` then ran in a clean checkout of commit
+ff8afd2, with its own build folder, in 134 minutes (8,056 s; the earlier
+machine took 67 to 84), and every step passed. The figures equal those of
+sections 7 to 9: slice ECO sign-off SIGNOFF PASS (29 checks, ``lock`` not
+applicable without a lock beside the checkout), top ECO sign-off SIGNOFF
+OPEN with only ``frozen`` open (29 passed), ECO size 418 cells added, 10
+removed, 0 moved and 686 nets rerouted, mutants slice 26 of 30 and 17 of
+20 and top 29 of 30 and 17 of 20 with the same survivors, coverage of the
+slice 99.70% and 99.63%, flat timing func SS +11.4 / +28.1 ps and FF
++236.5 / +3.8 ps, shift met. The routed slice of release 1.0 and the ECO's
+slice DEF came out with the MD5 sums above, the faults on the patched copy
+caught 13 of 13, and ``make eco-model`` passed with the op protocol model
+at 94,215,638 states in 216 s. ``--only lock`` of both ECO configurations
+and of both release configurations passed in the working tree.
