@@ -415,3 +415,11 @@ slice DEF came out with the MD5 sums above, the faults on the patched copy
 caught 13 of 13, and ``make eco-model`` passed with the op protocol model
 at 94,215,638 states in 216 s. ``--only lock`` of both ECO configurations
 and of both release configurations passed in the working tree.
+
+``make signoff SIGNOFF_JOBS=8`` of release 1.0 then ran alone in a clean
+checkout of commit d2158ce (whose inputs to it equal those of section 9) and
+every step passed in 111 minutes (6,678 s): SIGNOFF PASS on ``pre_slice``
+(28 checks) and ``galatea_pre`` (29 checks), ``lock`` not applicable for
+want of a lock beside the checkout, flat timing func SS +15.7 / +28.1 ps
+and FF +236.5 / +3.8 ps, shift met. The routed slice came out byte for byte
+as before (MD5 67c662bba2daa4bfb621ff127741449f).
