@@ -423,3 +423,36 @@ every step passed in 111 minutes (6,678 s): SIGNOFF PASS on ``pre_slice``
 want of a lock beside the checkout, flat timing func SS +15.7 / +28.1 ps
 and FF +236.5 / +3.8 ps, shift met. The routed slice came out byte for byte
 as before (MD5 67c662bba2daa4bfb621ff127741449f).
+
+11 A further session on the same machine
+========================================
+
+The frozen row was tried again with the committed configuration and
+signoff 1.6d (``--only frozen``, commit 34f939d): it stopped in 12 s with
+the same message, "frozen.start is the final layout itself". The row stays
+open.
+
+CI at the landing of commit 34f939d passed in 1,085 s, against 836 s for
+``.ci/run`` on this machine at commit ff8afd2 (section 10). To see where
+the time goes, the three lanes' targets were run one at a time in a clean
+clone of 34f939d, with the lanes side by side and their cores as in CI:
+
+====================== ====== ======== ==========
+Target                 Lane   Cores    Time (s)
+====================== ====== ======== ==========
+``ci-function-top``    top    8        746
+``ci-eco``             ECO    2        405
+``model-test``         rest   5        2
+``ci-function-slice``  rest   5        535
+``ci-slice``           rest   5        224
+``ci-top-early``       rest   5        116
+whole                                  877
+====================== ====== ======== ==========
+
+A split that moved the slice's flow and the early runs into the ECO's lane
+behind its checks (three cores, with ``-j`` of the early runs pinned to the
+lane's cores) and left the slice's function run on four took longer:
+``.ci/run`` passed in 902 s, since the slice's early run took 318 s on
+three cores against 138 s on all of them, and the slice's bench 396 s on
+four cores against 232 s on five. The split was not kept; CI stays as at
+commit ff8afd2.
