@@ -223,13 +223,19 @@ include flow/galatea_pre/top.mk
 # ============================================================================
 # Testbench, models and continuous integration
 # ============================================================================
-.PHONY: bench model model-test ci ci-function ci-function-top ci-function-slice ci-lane-top ci-lane-eco ci-lane-rest ci-top-early
+.PHONY: bench model model-test ci ci-function ci-function-top ci-function-slice ci-lane-top ci-lane-rest ci-top-early
 
 bench:
 	scripts/run_bench.sh
 
+# Short frames in both slices of the op protocol model need eight threads,
+# and its run takes about 210 s on an idle machine. The limit of 900 s lets
+# sign-off runs beside it slow it without a false time-out; a run past the
+# limit still fails.
+MODEL_DEFECTS := op_protocol:LENGTH_SENDS op_protocol:LENGTH_ONLY_GROWS slice_pipeline:LENGTH_STALE_DATA
+
 model:
-	scripts/run_model.sh
+	MODEL_THREADS=8 MODEL_LIMIT=900 MODEL_DEFECTS="$(MODEL_DEFECTS)" scripts/run_model.sh
 
 model-test:
 	python3 -m pytest -q model
@@ -248,24 +254,19 @@ ci-function-slice:
 ci-top-early: slice-views top-synth
 	signoff run signoff/galatea_pre.toml --early $(TOP_SYNTH)/galatea_pre.v --out build/signoff/ci_galatea_pre_early
 
-# CI runs in three lanes of a make of their own, each on its own share of
-# the cores: the top's function run, the ECO's checks, and the rest. The
-# ECO's lane spends most of its time in one compile of the patched bench, so
-# two cores serve it. Each lane's output is printed whole when the lane ends.
-CI_ECO_CORES  ?= 2
-CI_REST_CORES = $(shell echo $$(( $(CI_CORES) + 3 - $(CI_TOP_CORES) - $(CI_ECO_CORES) )))
+# CI runs in two lanes of a make of their own, each on its own share of the
+# cores: the top's function run, and the rest. Each lane's output is printed
+# whole when the lane ends.
+CI_REST_CORES = $(shell echo $$(( $(CI_CORES) + 3 - $(CI_TOP_CORES) )))
 
 ci-lane-top:
 	$(MAKE) -j1 ci-function-top
-
-ci-lane-eco:
-	$(MAKE) -j1 ci-eco CI_CORES=$(CI_ECO_CORES)
 
 ci-lane-rest:
 	$(MAKE) -j1 model-test ci-function-slice ci-slice ci-top-early CI_CORES=$(CI_REST_CORES)
 
 ci:
-	$(MAKE) -j3 -Orecurse ci-lane-top ci-lane-eco ci-lane-rest
+	$(MAKE) -j2 -Orecurse ci-lane-top ci-lane-rest
 
 # ============================================================================
 # Both levels to GDS, hand-off views and sign-off
@@ -310,7 +311,9 @@ SIGNOFF_STEPS = "signoff run signoff/pre_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF
                 "$(MAKE) flat-timing" \
                 "python3 scripts/flat_timing_check.py build/flat/galatea_pre" \
                 "$(MAKE) targets TARGETS_LEVEL=pre_slice" \
-                "$(MAKE) targets TARGETS_LEVEL=galatea_pre"
+                "$(MAKE) targets TARGETS_LEVEL=galatea_pre" \
+                "$(MAKE) model" \
+                "$(MAKE) bench-faults"
 
 signoff: layout
 	@failed=""; \
@@ -424,8 +427,3 @@ bench-faults-selftest:
 # Own measurements of the layout targets
 # ============================================================================
 include scripts/targets/targets.mk
-
-# ============================================================================
-# Functional ECO of release 1.1
-# ============================================================================
-include flow/eco.mk

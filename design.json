@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec",
-      "+test=ops",
+      "+test=ops,length",
       "+test=hazards",
       "+test=order",
       "+test=ingress",

@@ -65,7 +65,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec",
-      "+test=ops",
+      "+test=ops,length",
       "+test=hazards",
       "+test=order",
       "+test=ingress",

@@ -17,6 +17,7 @@ SLOT_BYTES      = 2048
 HEADROOM        = 256
 MAX_FRAME       = SLOT_BYTES - HEADROOM
 MIN_HEADER      = 14
+MIN_FRAME       = 60
 BEAT_BYTES      = 32
 
 RING_NODES      = 9
@@ -40,6 +41,7 @@ class Status(IntEnum):
     BOUNDS = 2
     ADJUST = 3
     OPCODE = 4
+    LENGTH = 5
 
 
 class SlotState(IntEnum):
@@ -287,6 +289,8 @@ class GalateaModel:
             return Response(Status.OK, pack_pointers(pointers))
 
         if code == Opcode.TRANSMIT:
+            if pointers.end - pointers.data < MIN_FRAME:
+                return Response(Status.LENGTH)
             pointers.state = SlotState.SENDING
             payload = tuple(self.buffer[slot][pointers.data:pointers.end])
             self.egress.append(EgressFrame(slot, payload))

@@ -8,6 +8,7 @@ import random
 from pathlib import Path
 
 from galatea_model import (
+    MIN_FRAME,
     MIN_HEADER,
     SLOT_BYTES,
     SLOTS,
@@ -21,7 +22,7 @@ from galatea_model import (
 
 EGRESS_WAIT   = 200
 RANDOM_LENGTH = 300
-EDGE_LENGTHS  = (14, 15, 31, 32, 33, 63, 64, 65, 1791, 1792, 1793, 1800)
+EDGE_LENGTHS  = (14, 15, 31, 32, 33, 59, 60, 61, 63, 64, 65, 1791, 1792, 1793, 1800)
 
 LOAD          = Opcode.LOAD
 STORE         = Opcode.STORE
@@ -117,6 +118,17 @@ class CaseWriter:
             self.wait(EGRESS_WAIT)
         return response
 
+    # A frame refused with LENGTH is lengthened to the minimum, at its tail
+    # where the slot has room, and sent with its new bytes stored over
+    def pad_and_send(self, slot):
+        meta, data, end = self.pointers(slot)
+        missing = MIN_FRAME - (end - data)
+        if end + missing <= SLOT_BYTES:
+            self.op(ADJUST_TAIL, slot, missing)
+        else:
+            self.op(ADJUST_HEAD, slot, -missing)
+        return self.transmit(slot)
+
     def text(self):
         return "\n".join(self.lines) + "\n"
 
@@ -180,6 +192,8 @@ def basic_case():
     op(ADJUST_HEAD, medium, 5)
     writer.transmit(medium)
     writer.transmit(single)
+    op(READ_POINTERS, single)
+    writer.pad_and_send(single)
     writer.transmit(long)
     op(LOAD, short, 0, 0)
     op(READ_POINTERS, long)
@@ -201,10 +215,14 @@ def basic_case():
     # Reuse of freed slots
     while writer.model.in_slot not in (short, odd):
         writer.frame(20, writer.records & 0xFF)
-    reused = writer.frame(50, 0x5E)
+    reused = writer.frame(30, 0x5E)
     op(READ_POINTERS, reused)
-    writer.load(reused, 42, 3)
-    op(ADJUST_TAIL, reused, -20)
+    writer.load(reused, 22, 3)
+    writer.transmit(reused)
+
+    # Lengthened past its end row, the frame sends bytes of the slot's
+    # earlier frame
+    op(ADJUST_TAIL, reused, 30)
     writer.transmit(reused)
     op(DROP, full_beat)
     return writer
@@ -288,18 +306,31 @@ def adjust_case():
     op(ADJUST_TAIL, 31, 0)
     op(ADJUST_META, 31, 0)
 
-    # Egress of adjusted frames
+    # Egress of adjusted frames, those below 60 bytes padded after LENGTH
     op(ADJUST_TAIL, drag, -(writer.model.slots[drag].end - 320))
     writer.transmit(drag, followups=((ADJUST_HEAD, 0, 0), (ADJUST_TAIL, 0, 0), (ADJUST_META, 0, 0)))
     writer.transmit(pulled)
+    writer.pad_and_send(pulled)
     op(ADJUST_TAIL, head, 14 - (writer.model.slots[head].end - writer.model.slots[head].data))
     writer.transmit(head)
+    writer.pad_and_send(head)
     op(ADJUST_TAIL, tail, 80)
     writer.transmit(tail)
     op(ADJUST_HEAD, full, 1500)
     writer.transmit(full)
     writer.transmit(bounds)
+    writer.pad_and_send(bounds)
     op(DROP, meta)
+
+    # Length rule across 60 bytes, moved by each pointer both ways
+    for length, code, first, second in ((64, ADJUST_TAIL, -5, 1), (64, ADJUST_HEAD, 5, -1),
+                                        (60, ADJUST_TAIL, -1, 1), (60, ADJUST_HEAD, 1, -1),
+                                        (59, ADJUST_TAIL, 0, 1), (59, ADJUST_HEAD, 0, -1)):
+        slot = writer.frame(length, 0x30 + length)
+        op(code, slot, first)
+        writer.transmit(slot)
+        op(code, slot, second)
+        writer.transmit(slot)
     return writer
 
 
@@ -359,7 +390,9 @@ def random_transmit(writer, rng, slot):
     for _ in range(rng.choice((0, 0, 1, 2))):
         code = rng.choice((LOAD, STORE, ADJUST_HEAD, ADJUST_TAIL, ADJUST_META, READ_POINTERS, TRANSMIT, DROP))
         followups.append((code, rng.randint(-8, 8), rng.randrange(4)))
-    writer.transmit(slot, followups)
+    response = writer.transmit(slot, followups)
+    if response.status == Status.LENGTH and writer.model.slots[slot].state == SlotState.READY and rng.random() < 0.6:
+        writer.pad_and_send(slot)
 
 
 def random_drop(writer, rng, slot):

@@ -5,6 +5,11 @@
 -- Each slice holds one slot, so slot s lives in slice s. Every path between
 -- the foot and a slice is an in-order channel with its own delay.
 
+-- A frame may be short (below 60 bytes), as the source chooses at its start
+-- beat. An ACCESS of a READY slot stands for a resize, and the core chooses
+-- when it issues the op whether the frame is then short or long enough to
+-- send.
+
 const
   SLICES:      2;
   TAGS:        2;
@@ -25,26 +30,34 @@ const
   -- accepted
   LATE_CLASSIFY: false;
 
+  -- true: a TRANSMIT of a short frame answers LENGTH but sends the frame
+  LENGTH_SENDS: false;
+
+  -- true: an ACCESS clears the slice's length flag but never sets it
+  LENGTH_ONLY_GROWS: false;
+
 type
   slice_t:  0..SLICES-1;
   tag_t:    0..TAGS-1;
   kind_t:   enum { ACCESS, TRANSMIT, DROP };
-  status_t: enum { OK, STATE };
+  status_t: enum { OK, STATE, LENGTH };
   view_t:   enum { V_FREE, V_OPEN, V_ENDED };
   slot_t:   enum { FREE, FILLING, READY, SENDING };
   report_t: enum { RDY, FREED };
 
   beat_t: record
-    slot: slice_t;
-    sop:  boolean;
-    eop:  boolean;
-    gen:  boolean;
+    slot:  slice_t;
+    sop:   boolean;
+    eop:   boolean;
+    gen:   boolean;
+    short: boolean;
   end;
 
   op_t: record
     slot:   slice_t;
     tag:    tag_t;
     kind:   kind_t;
+    short:  boolean;
     reject: boolean;
   end;
 
@@ -77,14 +90,15 @@ var
   -- ------------------------------------------------------------------------
   -- Core cluster and ingress source, as seen at the pins
   -- ------------------------------------------------------------------------
-  view:       array [slice_t] of view_t;
-  closed:     array [slice_t] of boolean;
-  frame_gen:  array [slice_t] of boolean;
-  tag_busy:   array [tag_t] of boolean;
-  tag_expect: array [tag_t] of status_t;
-  expected:   expect_queue_t;
-  draining:   boolean;
-  fresh:      array [slice_t] of boolean;   -- end beat taken at this edge
+  view:        array [slice_t] of view_t;
+  closed:      array [slice_t] of boolean;
+  frame_gen:   array [slice_t] of boolean;
+  frame_short: array [slice_t] of boolean;
+  tag_busy:    array [tag_t] of boolean;
+  tag_expect:  array [tag_t] of status_t;
+  expected:    expect_queue_t;
+  draining:    boolean;
+  fresh:       array [slice_t] of boolean;   -- end beat taken at this edge
 
   -- ------------------------------------------------------------------------
   -- Foot station
@@ -118,9 +132,10 @@ var
   -- ------------------------------------------------------------------------
   -- Slices
   -- ------------------------------------------------------------------------
-  state:    array [slice_t] of slot_t;
-  slot_gen: array [slice_t] of boolean;
-  eg_queue: array [slice_t] of token_queue_t;
+  state:      array [slice_t] of slot_t;
+  slot_gen:   array [slice_t] of boolean;
+  slot_short: array [slice_t] of boolean;
+  eg_queue:   array [slice_t] of token_queue_t;
 
 -- ============================================================================
 -- Queue helpers
@@ -269,6 +284,7 @@ begin
     view[s] := V_FREE;
     closed[s] := false;
     frame_gen[s] := false;
+    frame_short[s] := false;
     allocatable[s] := true;
     ig_credit[s] := IG_CREDITS;
     ready[s] := false;
@@ -278,6 +294,7 @@ begin
     fresh[s] := false;
     state[s] := FREE;
     undefine slot_gen[s];
+    undefine slot_short[s];
     undefine ig_path[s];
     ig_path[s].count := 0;
     undefine op_path[s];
@@ -319,7 +336,7 @@ end;
 -- The pins take a beat into F's port register, and the allocator moves
 -- in_slot at once. Room in the foot is reserved at the pins, so the port
 -- register always empties at the next edge.
-ruleset single: boolean do
+ruleset single: boolean; short: boolean do
   rule "start beat accepted"
     !draining & !isundefined(in_slot) & !port_beat_busy
     & foot_beats.count + (isundefined(held.slot) ? 0 : 1) + (single ? 1 : 0) <= FOOT_QUEUE
@@ -335,6 +352,7 @@ ruleset single: boolean do
       end;
     end;
     frame_gen[s] := !frame_gen[s];
+    frame_short[s] := short;
     view[s] := single ? V_ENDED : V_OPEN;
     fresh[s] := single;
     closed[s] := false;
@@ -342,6 +360,7 @@ ruleset single: boolean do
     port_beat.sop := true;
     port_beat.eop := single;
     port_beat.gen := frame_gen[s];
+    port_beat.short := short;
     port_beat_busy := true;
     undefine in_slot;
   end;
@@ -358,6 +377,7 @@ ruleset s: slice_t do
     port_beat.sop := false;
     port_beat.eop := true;
     port_beat.gen := frame_gen[s];
+    port_beat.short := false;
     port_beat_busy := true;
   end;
 end;
@@ -519,6 +539,7 @@ ruleset s: slice_t do
       assert state[s] = FREE "start beat for a slot in use";
       state[s] := FILLING;
       slot_gen[s] := beat.gen;
+      slot_short[s] := beat.short;
     else
       assert state[s] = FILLING "beat for a slot not filling";
     end;
@@ -548,12 +569,27 @@ ruleset s: slice_t do
       if state[s] = READY then
         status := OK;
         switch op.kind
+          case ACCESS:
+            if !(LENGTH_ONLY_GROWS & op.short) then
+              slot_short[s] := op.short;
+            end;
           case TRANSMIT:
-            state[s] := SENDING;
-            push_token(eg_queue[s], false, slot_gen[s]);
+            if slot_short[s] then
+              status := LENGTH;
+              if LENGTH_SENDS then
+                state[s] := SENDING;
+                push_token(eg_queue[s], false, slot_gen[s]);
+              else
+                push_token(eg_queue[s], true, false);
+              end;
+            else
+              state[s] := SENDING;
+              push_token(eg_queue[s], false, slot_gen[s]);
+            end;
           case DROP:
             state[s] := FREE;
             undefine slot_gen[s];
+            undefine slot_short[s];
             push_report(report_path[s], FREED);
         end;
       elsif op.kind = TRANSMIT then
@@ -577,6 +613,7 @@ ruleset s: slice_t do
       assert state[s] = SENDING "frame token for a slot not sending";
       state[s] := FREE;
       undefine slot_gen[s];
+      undefine slot_short[s];
       push_report(report_path[s], FREED);
     end;
     eg_path[s].entry[eg_path[s].count] := token;
@@ -589,29 +626,40 @@ end;
 -- Core cluster
 -- ============================================================================
 
-ruleset s: slice_t; kind: kind_t; tag: tag_t do
+ruleset s: slice_t; kind: kind_t; tag: tag_t; short: boolean do
   rule "op accepted"
     !draining & !port_op_busy & !foot_busy & !tag_busy[tag] & !closed[s]
+    & (kind = ACCESS | !short)
   ==>
   var
     expect: status_t;
   begin
-    expect := (view[s] = V_ENDED & !fresh[s]) ? OK : STATE;
+    expect := STATE;
+    if view[s] = V_ENDED & !fresh[s] then
+      expect := (kind = TRANSMIT & frame_short[s]) ? LENGTH : OK;
+    end;
+    if kind = ACCESS & expect = OK then
+      frame_short[s] := short;
+    end;
     tag_busy[tag] := true;
     tag_expect[tag] := expect;
     port_op.slot := s;
     port_op.tag := tag;
     port_op.kind := kind;
+    port_op.short := short;
     port_op.reject := false;
     port_op_busy := true;
     if kind = TRANSMIT then
       expected.entry[expected.count].slot := s;
-      expected.entry[expected.count].skip := expect = STATE;
+      expected.entry[expected.count].skip := expect != OK;
       expected.entry[expected.count].gen := frame_gen[s] & expect = OK;
       expected.count := expected.count + 1;
     end;
+    -- Nothing reads frame_short again before the next start beat, so it is
+    -- cleared here to keep dead values from splitting states.
     if kind != ACCESS & expect = OK then
       closed[s] := true;
+      frame_short[s] := false;
     end;
   end;
 end;

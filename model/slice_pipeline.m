@@ -4,7 +4,8 @@
 
 -- One slice with two slots. Each slot is one buffer lane of two one-bit
 -- bytes, with the frame from data up to the end of the lane. Every rule
--- firing is one clk cycle.
+-- firing is one clk cycle. The minimum frame is the whole lane, so a
+-- TRANSMIT faults with LENGTH once the head has moved up by one byte.
 
 const
   SLOTS:       2;
@@ -14,9 +15,13 @@ const
   EG_DEPTH:    1;
   PORT_WAIT:   2;      -- cycles before ingress or egress takes the port
   STALL_LIMIT: 10;
+  MIN_FRAME:   2;
 
   -- true: a store's tracker entry is freed at +4 instead of +5
   EARLY_FREE: false;
+
+  -- true: a TRANSMIT's length is judged from data at arrival, not at +1
+  LENGTH_STALE_DATA: false;
 
 
 type
@@ -25,7 +30,7 @@ type
   lane_t:  array [byte_id] of boolean;
   kind_t:  enum { LOAD, STORE, ADJUST, TRANSMIT };
   state_t: enum { FREE, READY, SENDING };
-  status_t: enum { OK, BOUNDS, ADJUST_FAULT, STATE };
+  status_t: enum { OK, BOUNDS, ADJUST_FAULT, STATE, LENGTH_FAULT };
   entry_id: 0..FWD_ENTRIES-1;
 
   op_t: record
@@ -36,6 +41,7 @@ type
     value:  boolean;           -- store data
     status: status_t;          -- reference result
     result: boolean;           -- reference load data
+    short_on_arrival: boolean; -- LENGTH_STALE_DATA only
   end;
 
   stage_t: record
@@ -58,6 +64,7 @@ type
   frame_t: record
     slot:     slot_id;
     resolved: boolean;
+    skip:     boolean;         -- LENGTH fault, nothing to read
     frame:    lane_t;          -- reference bytes, data to end
     data:     byte_id;
   end;
@@ -120,6 +127,11 @@ end;
 function adjust_ok(d: byte_id; up: boolean): boolean;
 begin
   return up ? d + 1 < BYTES : d > 0;
+end;
+
+function length_ok(d: byte_id): boolean;
+begin
+  return BYTES - d >= MIN_FRAME;
 end;
 
 procedure apply_adjust(s: slot_id; up: boolean);
@@ -314,9 +326,17 @@ begin
   -- ---------------------------------------------------------------------
   -- Ingress and egress on the buffer port
   -- ---------------------------------------------------------------------
+  -- a skip marker leaves without the port
+  if eg_count > 0 then
+    if eg_queue[0].resolved & eg_queue[0].skip then
+      pop_egress();
+      progress := true;
+    end;
+  end;
+
   egress_req := false;
   if eg_count > 0 then
-    if eg_queue[0].resolved & !slot_held(eg_queue[0].slot) then
+    if eg_queue[0].resolved & !eg_queue[0].skip & !slot_held(eg_queue[0].slot) then
       egress_req := true;
     end;
   end;
@@ -443,8 +463,12 @@ begin
         end;
       end;
     else
-      assert op.status = OK "TRANSMIT differs from reference";
-      state[op.slot] := SENDING;
+      if LENGTH_STALE_DATA ? !op.short_on_arrival : length_ok(data[op.slot]) then
+        assert op.status = OK "TRANSMIT differs from reference";
+        state[op.slot] := SENDING;
+      else
+        assert op.status = LENGTH_FAULT "length check differs from reference";
+      end;
       for i := 0 to EG_DEPTH-1 do
         if i < eg_count then
           if eg_queue[i].slot = op.slot & !eg_queue[i].resolved then
@@ -515,6 +539,7 @@ begin
     op.value := flag & kind = STORE;
     op.result := false;
     op.status := OK;
+    op.short_on_arrival := LENGTH_STALE_DATA & kind = TRANSMIT & !length_ok(data[s]);
     switch kind
       case LOAD, STORE:
         if ref_data[s] + offset >= BYTES then
@@ -533,12 +558,17 @@ begin
           ref_data[s] := ref_data[s] - 1;
         end;
       case TRANSMIT:
-        ref_state[s] := SENDING;
+        if length_ok(ref_data[s]) then
+          ref_state[s] := SENDING;
+        else
+          op.status := LENGTH_FAULT;
+        end;
         eg_queue[eg_count].slot := s;
         eg_queue[eg_count].resolved := false;
+        eg_queue[eg_count].skip := op.status = LENGTH_FAULT;
         eg_queue[eg_count].data := ref_data[s];
         for b: byte_id do
-          eg_queue[eg_count].frame[b] := ref_mem[s][b] & b >= ref_data[s];
+          eg_queue[eg_count].frame[b] := ref_mem[s][b] & b >= ref_data[s] & op.status = OK;
         end;
         eg_count := eg_count + 1;
     end;

@@ -329,7 +329,7 @@ def test_end_row_tail_is_undefined(model):
 # ----------------------------------------------------------------------------
 
 def test_transmit_sends_data_to_end(model):
-    payload = payload_pattern(0x77, 64)
+    payload = payload_pattern(0x77, 80)
     slot = model.ingress_frame(payload)
     model.op(Opcode.ADJUST_HEAD, slot, 6)
     model.op(Opcode.ADJUST_TAIL, slot, -3)
@@ -337,7 +337,7 @@ def test_transmit_sends_data_to_end(model):
     assert model.slots[slot].state == SlotState.SENDING
     frame = model.take_egress()
     assert frame.slot == slot
-    assert bytes(frame.payload) == payload[6:61]
+    assert bytes(frame.payload) == payload[6:77]
     assert model.slots[slot].state == SlotState.FREE
 
 
@@ -364,13 +364,13 @@ def test_ops_after_transmit_fault(model):
 
 
 def test_egress_in_transmit_order(model):
-    slots = [receive(model, 20 + index, seed=index) for index in range(4)]
+    slots = [receive(model, 60 + index, seed=index) for index in range(4)]
     for slot in (slots[2], slots[0], slots[3]):
         model.op(Opcode.TRANSMIT, slot)
     model.op(Opcode.TRANSMIT, slots[0])
     sent = [model.take_egress() for _ in range(3)]
     assert [frame.slot for frame in sent] == [slots[2], slots[0], slots[3]]
-    assert [frame.length for frame in sent] == [22, 20, 23]
+    assert [frame.length for frame in sent] == [62, 60, 63]
     assert not model.egress
 
 
@@ -410,6 +410,115 @@ def test_reuse_keeps_stale_bytes_outside_frame(model):
 
 
 # ----------------------------------------------------------------------------
+# Frame length rule
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("length, status", [(1, Status.LENGTH), (14, Status.LENGTH), (59, Status.LENGTH),
+                                            (60, Status.OK), (61, Status.OK), (64, Status.OK)])
+def test_transmit_length_bound(model, length, status):
+    slot = receive(model, length)
+    assert model.op(Opcode.TRANSMIT, slot).status == status
+
+
+def test_length_fault_changes_nothing(model):
+    payload = payload_pattern(0x31, 59)
+    slot = model.ingress_frame(payload)
+    before = model.op(Opcode.READ_POINTERS, slot).rdata
+    response = model.op(Opcode.TRANSMIT, slot)
+    assert response == model.op(Opcode.TRANSMIT, slot)
+    assert (response.status, response.rdata) == (Status.LENGTH, 0)
+    assert model.slots[slot].state == SlotState.READY
+    assert not model.egress
+    assert model.op(Opcode.READ_POINTERS, slot).rdata == before
+    assert model.op(Opcode.LOAD, slot, 58, 0).rdata == payload[58]
+    assert ring_read(model, 1, 7).frame[2:] == bytes((0x00, 0x02))
+    assert model.op(Opcode.DROP, slot).status == Status.OK
+    assert model.slots[slot].state == SlotState.FREE
+
+
+def test_state_checked_before_length(model):
+    assert model.op(Opcode.TRANSMIT, 0).status == Status.STATE
+    model.ingress_beat(bytes(32), sop=True)
+    assert model.op(Opcode.TRANSMIT, 0).status == Status.STATE
+    model.ingress_beat(bytes(32), eop=True, in_bytes=10)
+    assert model.op(Opcode.TRANSMIT, 0).status == Status.LENGTH
+    short = receive(model, 20)
+    assert model.op(Opcode.DROP, short).status == Status.OK
+    assert model.op(Opcode.TRANSMIT, short).status == Status.STATE
+    slot = receive(model, 60)
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.OK
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.STATE
+    assert len(model.egress) == 1
+
+
+@pytest.mark.parametrize("length, code, offset, status", [
+    (64, Opcode.ADJUST_TAIL, -4, Status.OK), (64, Opcode.ADJUST_TAIL, -5, Status.LENGTH),
+    (64, Opcode.ADJUST_HEAD, 4, Status.OK), (64, Opcode.ADJUST_HEAD, 5, Status.LENGTH),
+    (60, Opcode.ADJUST_TAIL, -1, Status.LENGTH), (60, Opcode.ADJUST_HEAD, 1, Status.LENGTH),
+    (59, Opcode.ADJUST_TAIL, 1, Status.OK), (59, Opcode.ADJUST_HEAD, -1, Status.OK),
+    (59, Opcode.ADJUST_META, -1, Status.LENGTH), (60, Opcode.ADJUST_META, -8, Status.OK)])
+def test_length_after_adjust(model, length, code, offset, status):
+    slot = receive(model, length)
+    assert model.op(code, slot, offset).status == Status.OK
+    assert model.op(Opcode.TRANSMIT, slot).status == status
+
+
+def test_length_fault_then_resize_both_ways(model):
+    slot = receive(model, 59)
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.LENGTH
+    model.op(Opcode.ADJUST_TAIL, slot, 1)
+    model.op(Opcode.ADJUST_HEAD, slot, 1)
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.LENGTH
+    model.op(Opcode.ADJUST_HEAD, slot, -1)
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.OK
+    assert model.take_egress().length == 60
+
+
+def test_resize_and_padding_after_length_fault(model):
+    payload = payload_pattern(0x52, 20)
+    slot = model.ingress_frame(payload)
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.LENGTH
+    assert model.op(Opcode.ADJUST_TAIL, slot, 40).rdata == pointers(256, 316, 256)
+    assert model.undefined_bytes(slot, 256, 316) == list(range(276, 316))
+    for offset in range(20, 60, 8):
+        model.op(Opcode.STORE, slot, offset, 3, 0)
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.OK
+    frame = model.take_egress()
+    assert frame.is_defined()
+    assert bytes(frame.payload) == payload + bytes(40)
+
+
+def test_lengthened_frame_sends_stale_bytes(model):
+    old = payload_pattern(0x13, 100)
+    slot = model.ingress_frame(old)
+    model.op(Opcode.DROP, slot)
+    for _ in range(7):
+        receive(model, 64)
+    payload = payload_pattern(0x77, 30)
+    assert model.ingress_frame(payload) == slot
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.LENGTH
+    model.op(Opcode.ADJUST_TAIL, slot, 30)
+    assert model.op(Opcode.TRANSMIT, slot).status == Status.OK
+    sent = model.take_egress().payload
+    assert bytes(sent[:30]) == payload
+    assert sent[30:32] == (None, None)
+    assert bytes(sent[32:]) == old[32:60]
+
+
+def test_short_frames_left_ready_stop_ingress(model):
+    for _ in range(32):
+        slot = receive(model, 59)
+        assert model.op(Opcode.TRANSMIT, slot).status == Status.LENGTH
+    assert model.in_slot is None
+    assert ring_read(model, 0, 7).frame[2:] == bytes((32, 0))
+    with pytest.raises(RuntimeError):
+        receive(model, 100)
+    assert model.op(Opcode.DROP, 9).status == Status.OK
+    assert model.in_slot == 9
+    assert receive(model, 100) == 9
+
+
+# ----------------------------------------------------------------------------
 # Resets and control ring
 # ----------------------------------------------------------------------------
 
@@ -445,8 +554,8 @@ def test_ring_frame_flags(model):
 
 
 def test_ring_status(model):
-    receive(model, 20)
-    receive(model, 20)
+    receive(model, 64)
+    receive(model, 64)
     model.op(Opcode.TRANSMIT, 4)
     assert ring_read(model, 1, 7).frame[2:] == bytes((0x00, 0x02))
     assert ring_read(model, 2, 7).frame[2:] == bytes((0x00, 0x03))
@@ -482,7 +591,7 @@ def test_ring_reset(model):
 
 RECORD = {
     "F": re.compile(r"F \d+ \d+ [0-9a-f]{2}"),
-    "O": re.compile(r"O \d+ \d+ [0-9a-f]{4} [0-3] [0-9a-f]{16} [0-4] [0-9a-f]{16}"),
+    "O": re.compile(r"O \d+ \d+ [0-9a-f]{4} [0-3] [0-9a-f]{16} [0-5] [0-9a-f]{16}"),
     "E": re.compile(r"E \d+ \d+"),
     "B": re.compile(r"B [0-9a-f]{16}"),
     "W": re.compile(r"W \d+"),

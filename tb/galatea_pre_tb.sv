@@ -298,6 +298,7 @@ module galatea_pre_tb;
     port.flush_stimulus();
     port.eg_ready_percent = 100;
     port.eg_hold_low = 0;
+    port.eg_hold_after_start = 0;
     port.ingress_gap_percent = 0;
     port.op_gap_percent = 0;
     port.strict_latency = 0;
@@ -761,6 +762,9 @@ module galatea_pre_tb;
     op(OP_TRANSMIT, slot_d);
     op(OP_TRANSMIT, slot_f);
     op(OP_TRANSMIT, slot_a);
+
+    // slot_f holds 15 bytes, so its TRANSMIT faults with LENGTH
+    op(OP_DROP, slot_f);
     port.strict_latency = 0;
     wait_idle("ops");
     ops_beside_end_beats();
@@ -1052,6 +1056,9 @@ module galatea_pre_tb;
       port.op_queue.push_back(load);
     end
     wait_ops();
+
+    // the tail moves back first, so that the frame is long enough to send
+    port.queue_op(OP_ADJUST_TAIL, slot_a, 30, 0);
     port.queue_op(OP_STORE, slot_a, 0, 3, random.word());
     port.queue_op(OP_ADJUST_HEAD, slot_a, 2, 0);
     port.queue_op(OP_STORE, slot_a, 8, 3, random.word());
@@ -1399,7 +1406,7 @@ module galatea_pre_tb;
 
     // eight TRANSMITs waiting in every row bank with egress stopped
     fresh();
-    for (int index = 0; index < 32; index++) ingest(40 + 24 * (index % 4), 170 + index, slot);
+    for (int index = 0; index < 32; index++) ingest(60 + 24 * (index % 4), 170 + index, slot);
     wait_cycles(40);
     port.eg_hold_low = 100000;
     accepted = port.ops_accepted;
@@ -1421,9 +1428,10 @@ module galatea_pre_tb;
     random_egress_limit();
   endtask
 
-  // A one-beat frame shows its end beat at once, and with eg_ready low it
-  // stays on the pins. Its TRANSMIT keeps its place in the limit until the
-  // beat leaves, so exactly 7 TRANSMITs to the slice are taken until then.
+  // The shortest frame that can be sent has two beats. eg_ready falls once
+  // its start beat is taken, so its end beat stays on the pins. Its TRANSMIT
+  // keeps its place in the limit until that beat leaves, so exactly 7
+  // TRANSMITs to the slice are taken until then.
   task automatic held_end_beat_limit();
     int slot;
     int slots[$];
@@ -1433,13 +1441,13 @@ module galatea_pre_tb;
 
     fresh();
     for (int index = 0; index < 9; index++) begin
-      ingest(20, 930 + index, slot);
+      ingest(MIN_FRAME, 930 + index, slot);
       slots.push_back(slot);
     end
     if (slots[0] / 4 != slots[8] / 4)
       report_error($sformatf("held end beat: slots %0d and %0d are not in one slice", slots[0], slots[8]));
     wait_cycles(40);
-    port.eg_hold_low = 100000;
+    port.eg_hold_after_start = 100000;
     accepted = port.ops_accepted;
     answered = port.responses;
     sent = port.egress_frames;
@@ -1534,7 +1542,7 @@ module galatea_pre_tb;
     int order[$];
 
     fresh();
-    for (int index = 0; index < 24; index++) ingest(20 + 97 * index % 1400, 700 + index, slot);
+    for (int index = 0; index < 24; index++) ingest(60 + 97 * index % 1400, 700 + index, slot);
     wait_cycles(40);
     order = '{9, 2, 17, 4, 12, 0, 23, 6, 1, 14, 20, 7};
     for (int round = 0; round < 2; round++) begin
@@ -1586,6 +1594,9 @@ module galatea_pre_tb;
     foreach (slots[index]) port.queue_op(OP_TRANSMIT, slots[index]);
     wait_idle("frame sizes");
 
+    // frames below 60 bytes were refused, and leave once lengthened
+    send_remaining();
+
     // in_bytes of 0 and 40 count as 32
     fresh();
     void'(port.queue_frame(96, 180, 0, 0, 0));
@@ -1613,6 +1624,7 @@ module galatea_pre_tb;
       port.queue_op(OP_TRANSMIT, port.started_slot[frame - 6 + index]);
     end
     wait_idle("framing");
+    send_remaining();
 
     // R2: an op one cycle after the end beat, while the slice sends another frame
     fresh();
@@ -1712,6 +1724,7 @@ module galatea_pre_tb;
         port.queue_op(OP_TRANSMIT, slot);
       end
       wait_idle("end beat sizes");
+      send_remaining();
     end
   endtask
 
@@ -1745,6 +1758,7 @@ module galatea_pre_tb;
       port.queue_op(OP_TRANSMIT, slot);
     end
     wait_idle("one-beat frames");
+    send_remaining();
   endtask
 
   // 31 slots hold frames, and the last free slot takes the first of the
@@ -1872,6 +1886,7 @@ module galatea_pre_tb;
       port.queue_op(OP_TRANSMIT, port.started_slot[closed]);
       port.queue_op(OP_TRANSMIT, port.started_slot[opened]);
       wait_idle("closing start beat");
+      send_remaining();
     end
   endtask
 
@@ -1891,10 +1906,22 @@ module galatea_pre_tb;
     port.eg_ready_percent = 100;
   endtask
 
-  // frames still held at the end are sent, so that every byte is checked
+  // Frames still held at the end are sent, so that every byte is checked.
+  // A frame below 60 bytes is lengthened first, at its head where the slot
+  // has no room past its end. Its new bytes are compared only where the
+  // model knows them.
   task automatic send_remaining();
-    for (int slot = 0; slot < NUM_SLOTS; slot++)
-      if (port.model.state[slot] == SLOT_READY) port.queue_op(OP_TRANSMIT, slot);
+    int missing;
+    wait_ops();
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      if (port.model.state[slot] != SLOT_READY) continue;
+      missing = MIN_FRAME - (port.model.tail[slot] - port.model.data[slot]);
+      if (missing > 0 && port.model.tail[slot] + missing <= SLOT_BYTES)
+        port.queue_op(OP_ADJUST_TAIL, slot, missing);
+      else if (missing > 0)
+        port.queue_op(OP_ADJUST_HEAD, slot, -missing);
+      port.queue_op(OP_TRANSMIT, slot);
+    end
     wait_idle("remaining frames");
   endtask
 
@@ -2240,6 +2267,9 @@ module galatea_pre_tb;
       wait_idle("reset in mid-frame");
     end
 
+    // the same, with the rest of the frame sent after the release
+    tail_after_reset();
+
     reset_held_egress();
 
     // resets in test mode, which bypass the synchronizers
@@ -2256,6 +2286,124 @@ module galatea_pre_tb;
     test_mode = 0;
     check_ports("reset in test mode");
     check_reset_bypass();
+  endtask
+
+  // A reset while a frame is open in each slice in turn. The sender goes on
+  // with the frame's remaining beats once in_ready rises, and the frames
+  // after them must find every slot free.
+  task automatic tail_after_reset();
+    string       what;
+    int          slot;
+    int          frame;
+    int          first;
+    int          taken;
+    int          waited;
+    int          sent;
+    int          lengths[8];
+    int          order[$];
+    beat_t       tail[$];
+    logic [15:0] values[RING_NODES];
+
+    for (int index = 0; index < 8; index++) order.push_back(reset_order(index));
+
+    for (int slice = 0; slice < 8; slice++) begin
+      what = $sformatf("reset_clk tail after reset in slice %0d", slice);
+      fresh();
+      port.case_name = what;
+
+      // a long frame open in the slice, its start beat already passed on
+      for (int index = 0; index < slice; index++) ingest(40, 900 + index, slot);
+      frame = port.queue_frame(1500, 910 + slice);
+      while (!(port.frames_started > frame && port.frame_beats >= 3 + 2 * slice)) @(posedge clk);
+      if (port.started_slot[frame] != 4 * slice)
+        report_error($sformatf("%s: interrupted frame went to slot %0d, expected %0d", what,
+                               port.started_slot[frame], 4 * slice));
+
+      // reset, keeping the beats not yet taken
+      @(posedge clk);
+      #(clk_high_ps * 1ps / 2);
+      settle();
+      rst_n = 0;
+      tail = port.ingress_queue;
+      taken = port.frame_beats;
+      port.flush_stimulus();
+      if (tail.size() < 2)
+        report_error($sformatf("%s: %0d beats left after %0d taken, too few for a tail", what, tail.size(), taken));
+
+      // Even slices hold the next beat on the pins through the reset. Odd
+      // slices resume a few cycles after the ports open.
+      if (slice % 2 && tail.size() > 0) tail[0].gap = 28 + 2 * slice;
+      foreach (tail[index]) port.ingress_queue.push_back(tail[index]);
+      repeat (16) @(posedge clk);
+      #(clk_high_ps * 1ps / 2);
+      settle();
+      rst_n = 1;
+
+      // every tail beat taken
+      waited = 0;
+      while ((port.ingress_queue.size() > 0 || port.in_valid) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (port.ingress_queue.size() > 0)
+        report_error($sformatf("%s: %0d of %0d tail beats not taken %0d cycles after the release", what,
+                               port.ingress_queue.size(), tail.size(), waited));
+      $display("NOTE reset in slice %0d after %0d beats, %0d tail beats taken within %0d cycles of the release",
+               slice, taken, tail.size() - port.ingress_queue.size(), waited);
+
+      // no slot READY from the tail
+      wait_cycles(40);
+      if (in_slot !== 5'd0) report_error($sformatf("%s: in_slot shows %0d after the tail, expected 0", what, in_slot));
+      for (int probe = 0; probe < NUM_SLOTS; probe++) port.queue_op(OP_READ_POINTERS, probe);
+      waited = 0;
+      while ((port.op_queue.size() > 0 || port.outstanding > 0) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 300)
+        report_error($sformatf("%s: %0d of %0d READ_POINTERS to free slots unanswered after %0d cycles", what,
+                               port.op_queue.size() + port.outstanding, NUM_SLOTS, waited));
+      wait_snapshot();
+      expect_spine_status(NUM_SLOTS, 0, what);
+      ring_read_all(REG_STATUS, values);
+      for (int node = 1; node < RING_NODES; node++)
+        if (values[node] !== 16'h0000)
+          report_error($sformatf("%s: slice %0d STATUS %h after the tail, expected 0000", what, node - 1, values[node]));
+      ring_read_all(REG_COUNT3, values);
+      for (int node = 0; node < RING_NODES; node++)
+        if (values[node] !== 16'h0000)
+          report_error($sformatf("%s: node %0d COUNT3 %0d after the tail, expected 0", what, node, values[node]));
+
+      // The frame for the interrupted slot covers every row of the tail,
+      // so a row written from the tail shows in its bytes.
+      first = port.frames_queued;
+      for (int index = 0; index < 8; index++) begin
+        lengths[index] = index == slice ? 1500 : 64 + 8 * index;
+        frame = port.queue_frame(lengths[index], 920 + 8 * slice + index);
+      end
+      wait_closed(frame);
+      expect_slots(first, 8, order, what);
+      sent = port.egress_frames;
+      for (int index = 0; index < 8; index++) begin
+        slot = port.started_slot[first + index];
+        port.queue_op(OP_LOAD, slot, lengths[index] - 8, 3);
+        if (index == slice) port.queue_op(OP_LOAD, slot, 32 * taken, 3);
+        port.queue_op(OP_READ_POINTERS, slot);
+        port.queue_op(OP_TRANSMIT, slot);
+      end
+      wait_idle(what);
+      if (port.egress_frames - sent != 8)
+        report_error($sformatf("%s: %0d frames left at egress, expected 8", what, port.egress_frames - sent));
+
+      // one frame written in each slice, eight sent
+      wait_snapshot();
+      ring_read_all(REG_COUNT3, values);
+      if (values[0] !== 16'd8) report_error($sformatf("%s: spine COUNT3 %0d, expected 8 frames sent", what, values[0]));
+      for (int node = 1; node < RING_NODES; node++)
+        if (values[node] !== 16'd1)
+          report_error($sformatf("%s: slice %0d COUNT3 %0d, expected 1 frame written", what, node - 1, values[node]));
+      port.case_name = "";
+    end
   endtask
 
   // A reset while a beat waits at egress with eg_ready low, once per slice.
@@ -2768,6 +2916,368 @@ module galatea_pre_tb;
   endtask
 
   // ==========================================================================
+  // test=length
+  // ==========================================================================
+
+  task automatic test_length();
+    length_bound();
+    length_behind_stores();
+    length_padded_frames();
+    length_state_first();
+    length_egress_order();
+    length_slots_held();
+  endtask
+
+  // Local slots 0 to 3 of every slice hold frames of 59, 60, 60 and 60 bytes
+  task automatic length_bound();
+    int          lengths[4];
+    int          order[$];
+    int          first;
+    int          slot;
+    int          sent;
+    int          faults;
+    logic [15:0] values[RING_NODES];
+
+    fresh();
+    lengths = '{59, 60, 60, 60};
+    first = port.frames_started;
+    for (int index = 0; index < 32; index++) begin
+      ingest(lengths[index / 8], 900 + index, slot);
+      order.push_back(reset_order(index));
+    end
+    expect_slots(first, 32, order, "length bound");
+    wait_cycles(40);
+    clear_counters();
+
+    // 59 bytes refused and 60 bytes sent, at the fixed latency
+    sent = port.egress_frames;
+    faults = port.length_faults;
+    port.strict_latency = 1;
+    for (int slice = 0; slice < 8; slice++) begin
+      port.queue_op(OP_TRANSMIT, 4 * slice);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 1);
+    end
+    wait_idle("TRANSMIT at 59 and 60 bytes");
+    port.strict_latency = 0;
+    if (port.egress_frames - sent != 8 || port.length_faults - faults != 8)
+      report_error($sformatf("length bound: %0d frames sent and %0d LENGTH faults, expected 8 of each",
+                             port.egress_frames - sent, port.length_faults - faults));
+
+    // refused slots stay READY, and nothing of them was read for egress
+    wait_snapshot();
+    ring_read_all(REG_STATUS, values);
+    for (int slice = 0; slice < 8; slice++)
+      if (values[slice + 1][1:0] !== 2'd2 || values[slice + 1] !== port.model.slice_status(slice))
+        report_error($sformatf("length bound: slice %0d STATUS %h after LENGTH, expected %h", slice,
+                               values[slice + 1], port.model.slice_status(slice)));
+    expect_spine_status(8, 24, "length bound: spine STATUS");
+    ring_read_all(REG_COUNT1, values);
+    for (int slice = 0; slice < 8; slice++)
+      if (values[slice + 1] != 16'd1)
+        report_error($sformatf("length bound: slice %0d COUNT1 %0d, expected 1 fault", slice, values[slice + 1]));
+    ring_read_all(REG_COUNT4, values);
+    if (values[0] != 16'd8)
+      report_error($sformatf("length bound: spine COUNT4 %0d, expected 8 skip markers", values[0]));
+    for (int slice = 0; slice < 8; slice++)
+      if (values[slice + 1] != 16'd1)
+        report_error($sformatf("length bound: slice %0d COUNT4 %0d, expected 1 frame read", slice, values[slice + 1]));
+    ring.read(0, REG_COUNT3, values[0]);
+    if (values[0] != 16'd8)
+      report_error($sformatf("length bound: spine COUNT3 %0d, expected 8 frames sent", values[0]));
+
+    // ops to a refused slot act as before it
+    for (int slice = 0; slice < 8; slice++) begin
+      port.queue_op(OP_READ_POINTERS, 4 * slice);
+      port.queue_op(OP_LOAD, 4 * slice, 51, 3);
+      port.queue_op(OP_LOAD, 4 * slice, 58, 0);
+      port.queue_op(OP_TRANSMIT, 4 * slice);
+      port.queue_op(OP_STORE, 4 * slice, 52, 2, random.word());
+      port.queue_op(OP_LOAD, 4 * slice, 52, 2);
+    end
+    wait_idle("ops after LENGTH");
+
+    // across the bound and back, at the tail and at the head
+    faults = port.length_faults;
+    sent = port.egress_frames;
+    for (int slice = 0; slice < 8; slice++) begin
+      port.queue_op(OP_ADJUST_TAIL, 4 * slice, 1);
+      port.queue_op(OP_TRANSMIT, 4 * slice);
+      port.queue_op(OP_ADJUST_HEAD, 4 * slice + 2, 1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 2);
+      port.queue_op(OP_ADJUST_HEAD, 4 * slice + 2, -1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 2);
+      port.queue_op(OP_ADJUST_TAIL, 4 * slice + 3, -1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 3);
+      port.queue_op(OP_ADJUST_HEAD, 4 * slice + 3, -1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 3);
+    end
+    wait_idle("LENGTH across the bound");
+    if (port.egress_frames - sent != 24 || port.length_faults - faults != 16)
+      report_error($sformatf("length adjusts: %0d frames sent and %0d LENGTH faults, expected 24 and 16",
+                             port.egress_frames - sent, port.length_faults - faults));
+  endtask
+
+  // A STORE to the slot right before its TRANSMIT, and resizes that cross
+  // a store in flight, with the TRANSMIT right behind them
+  task automatic length_behind_stores();
+    int          lengths[4];
+    int          slot;
+    logic [15:0] counts[RING_NODES];
+
+    fresh();
+    lengths = '{59, 60, 60, 60};
+    for (int index = 0; index < 32; index++) ingest(lengths[index / 8], 1000 + index, slot);
+    wait_cycles(40);
+    for (int slice = 0; slice < 8; slice++) port.queue_op(OP_ADJUST_META, 4 * slice + 3, -8);
+    wait_ops();
+    clear_counters();
+
+    for (int slice = 0; slice < 8; slice++) begin
+      port.queue_op(OP_STORE, 4 * slice, 51, 3, random.word());
+      port.queue_op(OP_TRANSMIT, 4 * slice);
+      port.queue_op(OP_LOAD, 4 * slice, 51, 3);
+      port.queue_op(OP_STORE, 4 * slice + 1, 52, 3, random.word());
+      port.queue_op(OP_TRANSMIT, 4 * slice + 1);
+      port.queue_op(OP_STORE, 4 * slice + 2, 56, 2, random.word());
+      port.queue_op(OP_ADJUST_TAIL, 4 * slice + 2, -1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 2);
+      port.queue_op(OP_READ_POINTERS, 4 * slice + 2);
+      port.queue_op(OP_STORE, 4 * slice + 3, 0, 3, random.word());
+      port.queue_op(OP_ADJUST_HEAD, 4 * slice + 3, 1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 3);
+      wait_ops();
+      port.queue_op(OP_STORE, 4 * slice + 3, -1, 0, random.word());
+      port.queue_op(OP_ADJUST_HEAD, 4 * slice + 3, -1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 3);
+      port.queue_op(OP_STORE, 4 * slice + 2, 55, 0, random.word());
+      port.queue_op(OP_ADJUST_TAIL, 4 * slice + 2, 1);
+      port.queue_op(OP_TRANSMIT, 4 * slice + 2);
+      wait_ops();
+    end
+    wait_idle("LENGTH behind stores");
+
+    // each of the three crossed resizes waited
+    wait_snapshot();
+    ring_read_all(REG_COUNT2, counts);
+    for (int slice = 0; slice < 8; slice++)
+      if (counts[slice + 1] < 16'd3)
+        report_error($sformatf("length stores: slice %0d COUNT2 %0d after three crossed resizes", slice,
+                               counts[slice + 1]));
+    send_remaining();
+  endtask
+
+  // A frame of 40 bytes is refused, lengthened to 80 and padded up to byte
+  // 63. Bytes 64 to 79 are not stored, so they leave as the slot's earlier
+  // frame of 200 bytes left them.
+  task automatic length_padded_frames();
+    int          slot;
+    int          slots[8];
+    int          earlier[NUM_SLOTS];
+    int          sent;
+    logic [63:0] pads[3];
+    logic [7:0]  want;
+
+    fresh();
+    for (int index = 0; index < NUM_SLOTS; index++) begin
+      ingest(200, 1040 + index, slot);
+      earlier[slot] = 1040 + index;
+    end
+    send_remaining();
+    for (int index = 0; index < 8; index++) ingest(40, 1080 + index, slots[index]);
+    wait_cycles(40);
+
+    foreach (slots[index]) begin
+      slot = slots[index];
+      sent = port.egress_frames;
+      foreach (pads[word]) pads[word] = random.word();
+      port.queue_op(OP_TRANSMIT, slot);
+      port.queue_op(OP_ADJUST_TAIL, slot, 40);
+      port.queue_op(OP_LOAD, slot, 64, 3);
+      port.queue_op(OP_LOAD, slot, 72, 3);
+      foreach (pads[word]) port.queue_op(OP_STORE, slot, 40 + 8 * word, 3, pads[word]);
+      port.queue_op(OP_TRANSMIT, slot);
+      wait_idle("padded frame");
+
+      if (port.egress_frames - sent != 1 || port.last_egress == null || port.last_egress.slot != slot ||
+          port.last_egress.bytes.size() != 80) begin
+        report_error($sformatf("length padding: no 80-byte frame from slot %0d", slot));
+        continue;
+      end
+      for (int byte_index = 0; byte_index < 80; byte_index++) begin
+        if (byte_index < 40) want = pattern_byte(1080 + index, byte_index);
+        else if (byte_index < 64) want = pads[(byte_index - 40) / 8][8 * (byte_index % 8) +: 8];
+        else want = pattern_byte(earlier[slot], byte_index);
+        if (port.last_egress.bytes[byte_index] != want) begin
+          report_error($sformatf("length padding: slot %0d byte %0d is %h, expected %h", slot, byte_index,
+                                 port.last_egress.bytes[byte_index], want));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Slots that are not READY fault with STATE, even with a short frame
+  task automatic length_state_first();
+    int  slot;
+    int  frame;
+    int  filling;
+    op_t item;
+
+    fresh();
+    op(OP_TRANSMIT, 31);
+
+    // dropped
+    ingest(30, 1070, slot);
+    op(OP_DROP, slot);
+    op(OP_TRANSMIT, slot);
+
+    // FILLING, then READY
+    port.queue_beat({4{pattern_word(1071, 0, 8)}}, 1, 0, 32);
+    port.queue_beat({4{pattern_word(1071, 32, 8)}}, 0, 1, 8, 0, 1);
+    frame = port.frames_queued - 1;
+    while (port.frames_started <= frame) @(posedge clk);
+    wait_cycles(4);
+    filling = port.started_slot[frame];
+    op(OP_TRANSMIT, filling);
+    port.release_level = 1;
+    wait_closed(frame);
+    wait_cycles(40);
+    op(OP_TRANSMIT, filling);
+
+    // with its end beat, and one edge after it
+    for (int round = 0; round < 2; round++) begin
+      frame = port.queue_frame(50, 1072 + round);
+      item = port.make_op(OP_TRANSMIT, 0);
+      item.frame = frame;
+      if (round == 0) begin
+        item.beside_frame = frame;
+        item.exact = 1;
+      end else begin
+        item.after_ends = frame + 1;
+      end
+      item.mark = 600 + round;
+      port.op_queue.push_back(item);
+      wait_ops();
+      wait_closed(frame);
+      expect_mark(600 + round, port.frame_end_cycle[frame] + round,
+                  round ? "TRANSMIT one edge after a short end beat" : "TRANSMIT with a short end beat");
+    end
+
+    // queued for egress, then sent
+    ingest(60, 1074, slot);
+    wait_cycles(40);
+    port.eg_hold_low = 100000;
+    op(OP_TRANSMIT, slot);
+    op(OP_TRANSMIT, slot);
+    op(OP_DROP, slot);
+    port.eg_hold_low = 0;
+    wait_idle("sent slot");
+    op(OP_TRANSMIT, slot);
+    send_remaining();
+  endtask
+
+  // Refused TRANSMITs among frames that wait for egress keep their order,
+  // and count toward the limit of their slice
+  task automatic length_egress_order();
+    int slot;
+    int slices[$];
+    int sent;
+    int accepted;
+    int answered;
+    logic [15:0] count;
+
+    fresh();
+    for (int index = 0; index < 16; index++) ingest(index < 8 ? 300 + 20 * index : 59, 1080 + index, slot);
+    wait_cycles(40);
+    port.eg_hold_low = 100000;
+    accepted = port.ops_accepted;
+    sent = port.egress_frames;
+    slices = '{3, 0, 6, 1, 7, 2, 5, 4};
+    foreach (slices[index]) begin
+      if (index % 2) port.queue_op(OP_TRANSMIT, 4 * slices[index] + 1);
+      port.queue_op(OP_TRANSMIT, 4 * slices[index]);
+      if (index % 2 == 0) port.queue_op(OP_TRANSMIT, 4 * slices[index] + 1);
+    end
+    wait_cycles(80);
+    if (port.ops_accepted - accepted != 16)
+      report_error($sformatf("length order: %0d of 16 TRANSMITs taken while egress was stopped",
+                             port.ops_accepted - accepted));
+    port.eg_hold_low = 0;
+    wait_idle("order with LENGTH");
+    if (port.egress_frames - sent != 8)
+      report_error($sformatf("length order: %0d frames left, expected 8", port.egress_frames - sent));
+    for (int index = 0; index < 8 && sent + index < port.egress_frames; index++)
+      if (port.egress_slot[sent + index] != 4 * slices[index])
+        report_error($sformatf("length order: frame %0d from slot %0d, expected slot %0d", index,
+                               port.egress_slot[sent + index], 4 * slices[index]));
+
+    // a frame at the head of slice 0, then seven refused TRANSMITs
+    fresh();
+    for (int index = 0; index < 9; index++) ingest(index == 8 ? 59 : 100, 1100 + index, slot);
+    if (slot != 1) report_error($sformatf("length order: short frame in slot %0d, expected 1", slot));
+    wait_cycles(40);
+    clear_counters();
+    port.eg_hold_low = 100000;
+    accepted = port.ops_accepted;
+    answered = port.responses;
+    sent = port.egress_frames;
+    port.queue_op(OP_TRANSMIT, 0);
+    for (int index = 0; index < 7; index++) port.queue_op(OP_TRANSMIT, 1);
+    port.queue_op(OP_READ_POINTERS, 4);
+    wait_cycles(60);
+    if (port.ops_accepted - accepted != TRANSMIT_TAKEN_STOPPED)
+      report_error($sformatf("length order: %0d TRANSMITs to slice 0 taken behind a stopped frame, expected %0d",
+                             port.ops_accepted - accepted, TRANSMIT_TAKEN_STOPPED));
+    port.eg_hold_low = 0;
+    wait_idle("LENGTH at the TRANSMIT limit");
+    if (port.ops_accepted - accepted != 9 || port.responses - answered != 9 || port.egress_frames - sent != 1)
+      report_error($sformatf("length order: 9 ops queued, %0d taken, %0d answered, %0d frames left",
+                             port.ops_accepted - accepted, port.responses - answered, port.egress_frames - sent));
+    wait_snapshot();
+    ring.read(0, REG_COUNT4, count);
+    if (count != 16'd7) report_error($sformatf("length order: spine COUNT4 %0d, expected 7 skip markers", count));
+    send_remaining();
+  endtask
+
+  // Refused frames that are neither sent nor dropped hold their slots. Once
+  // all 32 are held no start beat is taken, until a DROP frees a slot.
+  task automatic length_slots_held();
+    int slot;
+    int frame;
+    int started;
+    int stalls;
+    int faults;
+
+    fresh();
+    for (int index = 0; index < 32; index++) frame = port.queue_frame(14 + 45 * index % 46, 1110 + index);
+    wait_closed(frame, 20000);
+    wait_cycles(40);
+    faults = port.length_faults;
+    for (slot = 0; slot < NUM_SLOTS; slot++) port.queue_op(OP_TRANSMIT, slot);
+    wait_ops();
+    if (port.length_faults - faults != NUM_SLOTS)
+      report_error($sformatf("slots held: %0d of 32 TRANSMITs refused with LENGTH", port.length_faults - faults));
+
+    frame = port.queue_frame(200, 1150);
+    started = port.frames_started;
+    stalls = port.in_stall_edges;
+    wait_cycles(60);
+    if (port.frames_started != started)
+      report_error("slots held: a start beat was taken with every slot held by a refused frame");
+    if (port.in_stall_edges - stalls < 58)
+      report_error($sformatf("slots held: in_ready high at %0d of 60 edges", 60 - (port.in_stall_edges - stalls)));
+    wait_snapshot();
+    expect_spine_status(0, 32, "slots held: spine STATUS");
+
+    op(OP_DROP, 13);
+    wait_closed(frame);
+    if (port.started_slot[frame] != 13)
+      report_error($sformatf("slots held: frame after the DROP went to slot %0d, expected 13", port.started_slot[frame]));
+    op(OP_TRANSMIT, 13);
+    send_remaining();
+  endtask
+
+  // ==========================================================================
   // Reset bypass in test mode
   // ==========================================================================
 
@@ -2923,8 +3433,8 @@ module galatea_pre_tb;
 
     fresh();
     for (int gap = 0; gap < 40; gap++) begin
-      ingest(32, 540 + gap, first);
-      ingest(33 + gap, 580 + gap, second);
+      ingest(MIN_FRAME, 540 + gap, first);
+      ingest(MIN_FRAME + 1 + gap, 580 + gap, second);
       wait_cycles(20);
       port.queue_op(OP_TRANSMIT, first);
       port.queue_op(OP_TRANSMIT, second, 0, 0, 64'h0, gap);
@@ -2959,6 +3469,7 @@ module galatea_pre_tb;
       "ready_falls":           ready_falls();
       "contend_slices":        contend_slices();
       "reset_held_egress":     reset_held_egress();
+      "tail_after_reset":      tail_after_reset();
       default:                 report_error($sformatf("unknown part %s", name));
     endcase
   endtask
@@ -2966,6 +3477,51 @@ module galatea_pre_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "basic":        test_basic();
+      "ops":          test_ops();
+      "hazards":      test_hazards();
+      "order":        test_order();
+      "ingress":      test_ingress();
+      "backpressure": test_backpressure();
+      "reset_clk":    test_reset_clk();
+      "reset_ring":   test_reset_ring();
+      "reset_both":   test_reset_both();
+      "ring":         test_ring();
+      "random":       test_random();
+      "workload":     test_workload();
+      "length":       test_length();
+      "cases":        run_case_list(cases_list);
+      default:        report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Sign-off takes at most 12 runs, so one run can name several tests
+  // (test=ops,length). Each test after the first starts from a reset of the
+  // core clock domain.
+  task automatic run_tests(string list);
+    string name;
+    string previous;
+    name = "";
+    previous = "";
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (name.len() > 0) begin
+          if (previous.len() > 0) begin
+            wait_idle($sformatf("end of test=%s", previous));
+            fresh();
+          end
+          run_test(name);
+          previous = name;
+        end
+        name = "";
+      end else begin
+        name = {name, string'(list[index])};
+      end
+    end
+  endtask
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
@@ -3003,24 +3559,12 @@ module galatea_pre_tb;
     if ($value$plusargs("part=%s", part_name)) begin
       $display("NOTE part=%s", part_name);
       run_part(part_name);
-    end else case (test_name)
-      "basic":        test_basic();
-      "ops":          test_ops();
-      "hazards":      test_hazards();
-      "order":        test_order();
-      "ingress":      test_ingress();
-      "backpressure": test_backpressure();
-      "reset_clk":    test_reset_clk();
-      "reset_ring":   test_reset_ring();
-      "reset_both":   test_reset_both();
-      "ring":         test_ring();
-      "random":       test_random();
-      "workload":     test_workload();
-      "cases":        run_case_list(cases_list);
-      default:        report_error($sformatf("unknown test %s", test_name));
-    endcase
+    end else begin
+      run_tests(test_name);
+    end
 
     wait_idle("end of test");
+    $display("NOTE %0d TRANSMITs refused with LENGTH", port.length_faults);
     report_tracker();
     finish_bench();
   end

@@ -54,12 +54,16 @@ module pre_port_agent
   int  op_gap_max          = 4;
   int  eg_ready_percent    = 100;
   int  eg_hold_low         = 0;
+  int  eg_hold_after_start = 0;
   bit  eg_toggle           = 0;
   bit  watch_in_slot       = 0;
   int  release_level       = 0;
   bit  strict_latency      = 0;
   bit  cases_mode          = 0;
   int  response_timeout    = 4000;
+
+  // the case under way, which leads every message while set
+  string case_name = "";
 
   // random traffic
   int  random_ops_left        = 0;
@@ -81,6 +85,7 @@ module pre_port_agent
   int     started_slot[$];
   int     outstanding      = 0;
   int     egress_frames    = 0;
+  int     length_faults    = 0;
   bit     ports_open       = 0;
   int     held_cycles      = 0;
   int     delayed          = 0;
@@ -133,6 +138,7 @@ module pre_port_agent
   expect_t     expected[32];
   egress_frame received[$];
   egress_frame receiving;
+  egress_frame last_egress;
 
   int  ingress_idle       = 0;
   bit  ingress_gap_loaded = 0;
@@ -182,6 +188,7 @@ module pre_port_agent
     model = new();
     random = new(1);
     receiving = null;
+    last_egress = null;
     in_valid <= 0;
     in_data <= '0;
     in_sop <= 0;
@@ -205,6 +212,7 @@ module pre_port_agent
   endfunction
 
   function automatic void error(string message);
+    if (case_name.len() > 0) message = {case_name, ": ", message};
     report_error($sformatf("cycle %0d: %s", cycle, message));
   endfunction
 
@@ -488,6 +496,7 @@ module pre_port_agent
                       rsp_tag, want.code, want.slot, rsp_status, rsp_rdata, want.status, want.rdata, want.mask));
 
     if (want.mark >= 0) mark_latency[want.mark] = latency;
+    if (rsp_status === STATUS_LENGTH) length_faults++;
     if (response_order && want.accepted <= last_answered) begin
       order_breaks++;
       error($sformatf("tag %0d (op %0d slot %0d, taken at edge %0d) answered after an op taken at edge %0d",
@@ -565,6 +574,7 @@ module pre_port_agent
         end
       end
       if (!cases_mode) model.egress_done(want.slot);
+      last_egress = got;
       egress_frames++;
       egress_first_time.push_back(got.first_time);
       egress_last_time.push_back(got.last_time);
@@ -863,6 +873,19 @@ module pre_port_agent
       op.code = OP_DROP;
     end else begin
       op.code = OP_TRANSMIT;
+
+      // A frame below 60 bytes is refused with LENGTH and stays READY, so
+      // about half of them are lengthened instead, to keep slots free.
+      room = MIN_FRAME - (model.tail[slot] - model.data[slot]);
+      if (room > 0 && random.chance(50)) begin
+        if (model.tail[slot] + room <= SLOT_BYTES) begin
+          op.code = OP_ADJUST_TAIL;
+          op.offset = 16'(model.tail[slot] + room + 40 <= SLOT_BYTES ? room + random.range(0, 40) : room);
+        end else begin
+          op.code = OP_ADJUST_HEAD;
+          op.offset = 16'(-room);
+        end
+      end
     end
     return op;
   endfunction
@@ -882,7 +905,13 @@ module pre_port_agent
   // Egress ready
   // ==========================================================================
 
+  // With eg_hold_after_start set, eg_ready falls for that many cycles once
+  // a start beat is taken, so the next beat of the frame waits at the pins.
   task automatic drive_egress_ready();
+    if (eg_hold_after_start > 0 && eg_fire && eg_sop === 1'b1) begin
+      eg_hold_low = eg_hold_after_start;
+      eg_hold_after_start = 0;
+    end
     if (eg_hold_low > 0) begin
       eg_hold_low--;
       eg_ready <= 0;

@@ -16,6 +16,7 @@ package pre_tb_pkg;
   localparam int HEADROOM     = 256;
   localparam int MAX_FRAME    = 1792;
   localparam int MIN_HEADER   = 14;
+  localparam int MIN_FRAME    = 60;
   localparam int BEAT_BYTES   = 32;
   localparam int OP_LATENCY   = 12;
   localparam int RING_LATENCY = 12;
@@ -47,6 +48,7 @@ package pre_tb_pkg;
   localparam logic [2:0] STATUS_BOUNDS = 3'd2;
   localparam logic [2:0] STATUS_ADJUST = 3'd3;
   localparam logic [2:0] STATUS_OPCODE = 3'd4;
+  localparam logic [2:0] STATUS_LENGTH = 3'd5;
 
   // --------------------------------------------------------------------------
   // Ring registers
@@ -361,6 +363,10 @@ package pre_tb_pkg;
 
         OP_TRANSMIT: begin
           egress_frame frame;
+          if (tail[slot] - data[slot] < MIN_FRAME) begin
+            result.status = STATUS_LENGTH;
+            return;
+          end
           frame = new();
           frame.slot = slot;
           for (int index = data[slot]; index < tail[slot]; index++) begin

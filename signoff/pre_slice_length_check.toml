@@ -1,118 +1,0 @@
-# ============================================================================
-# pre_slice_length_check.toml : sign-off of the slice after the LENGTH ECO
-# ============================================================================
-include = "signoff/pre_slice.limits.toml"
-design  = "designs/pre_slice_length_check.json"
-
-# The patched RTL's netlist, from which the changed cones were copied, and
-# the released routed slice after the ECO script
-[files]
-synth = "build/eco/pre_slice/synth/pre_slice.v"
-def   = "build/eco/pre_slice/final/pre_slice.def"
-gds   = "build/eco/pre_slice/final/pre_slice.gds"
-
-# The slice's ports, pins and outline are those of release 1.0, so the top
-# keeps its database. The clock tree is kept too, since the ECO adds no
-# register and moves no clock cell.
-[frozen]
-start  = "build/pre_slice/final/pre_slice.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "functional ECO on the routed slice of release 1.0: only the cones of the changed registers are new"
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/pre_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pre_slice_shift.sdc"]
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
-
-# Port budgets of the slice toward its row bank (implementation
-# specification, section 6.1). The first entry that matches a port binds, so
-# the ring_clk ports come ahead of the rest.
-[[timing.port]]
-name      = "ring_*"
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver    = "BUFx4f_ASAP7_75t_R"
-load_ff   = 24
-
-[[timing.port]]
-name      = "slice_id*"
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-driver    = "BUFx4f_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_in[4]"
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-driver    = "BUFx4f_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_out[4]"
-modes     = ["func"]
-output_ns = [0.0, 2.5]
-load_ff   = 24
-
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver    = "BUFx4f_ASAP7_75t_R"
-load_ff   = 24
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver    = "BUFx4f_ASAP7_75t_R"
-load_ff   = 24
-
-# Crossings between ring_clk and clk, all inside the ring node
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.request", "u_ring_node.acknowledge"]
-reason = "toggle request and acknowledge of the status snapshot handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.holding"]
-to     = ["u_ring_node.snapshot"]
-reason = "snapshot held in clk until the ring side has copied it on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.control_sent"]
-to     = ["u_ring_node.control_clk"]
-reason = "CONTROL held in ring_clk and loaded into clk on the synchronized request toggle"
-
-# ECO size from the patch (run record of the LENGTH ECO): the cones of the
-# seven changed registers are 191 cells with 199 new nets, and they read 198
-# released nets, each through at most one isolation buffer. Repair of the
-# new paths may add up to 15% more cells, and the router may reroute up to
-# a third more nets beside the new cells. Every released cell is locked.
-[[goal]]
-figure = "cells_added"
-max    = 450
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 800
