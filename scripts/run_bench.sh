@@ -30,7 +30,7 @@ sources=(
 
 runs=(
   "+test=basic +cases=tests/cases/basic.vec,tests/cases/adjust.vec"
-  "+test=ops"
+  "+test=ops,length"
   "+test=hazards"
   "+test=order"
   "+test=ingress"
