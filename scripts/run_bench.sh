@@ -61,11 +61,12 @@ fi
 # Start from random register and memory values, as the sign-off runs do.
 # The define lets the testbench read the slices' tracker state, which only
 # an RTL build has.
-# Split output and -O1, as the sign-off runs build it: in one piece at the
-# default optimization the compiler spent over an hour on one file.
+# The testbench's initial blocks become one coroutine of about 80 MB of
+# C++, which the compiler did not finish in half an hour at -Os or -O1. It
+# is built without optimization, as the sign-off build treats it.
 verilator --binary --timing -j 4 \
   --output-groups 4 --output-split-cfuncs 1000 \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
   --top-module galatea_pre_tb \
   +define+PRE_RTL_HIERARCHY \
   --x-assign unique --x-initial unique \
