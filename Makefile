@@ -427,3 +427,25 @@ bench-faults-selftest:
 # Own measurements of the layout targets
 # ============================================================================
 include scripts/targets/targets.mk
+
+# ============================================================================
+# Power by unit and access duty
+# ============================================================================
+.PHONY: power-duty power-units
+
+# SRAM access and register load duty of the RTL at the workload
+power-duty:
+	scripts/power/access_duty.sh
+
+# Each level's sign-off power split by unit and cell group. The top counts
+# every slice at its own run's power.
+POWER_SLICE_RUN ?= build/signoff/pre_slice
+POWER_TOP_RUN   ?= build/signoff/galatea_pre
+slice_run_power  = $(shell python3 -c "import json; print(json.load(open('$(POWER_SLICE_RUN)/report.json'))['figures']['power_mw'])")
+
+power-units:
+	@mkdir -p build/power
+	python3 scripts/power/unit_power.py --netlist $(SLICE_FINAL)/pre_slice.v --table $(POWER_SLICE_RUN)/power/instances.tsv \
+	  --macro-power fakeram_256x64=1.5 --csv build/power/pre_slice_units.csv
+	python3 scripts/power/unit_power.py --netlist $(TOP_FINAL)/galatea_pre.v --table $(POWER_TOP_RUN)/power/instances.tsv \
+	  --depth 2 --macro-power pre_slice=$(slice_run_power) --csv build/power/galatea_pre_units.csv

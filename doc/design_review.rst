@@ -192,3 +192,54 @@ E4   the 1.0 testbench, case files and models     minor      the ECO's testbench
      expect short frames at egress                           them with the model                    ECO sign-off, model tests,
                                                                                                     protocol models
 ==== ============================================ ========== ====================================== ==========================
+
+6 Review of the power plan (release 1.2)
+========================================
+
+The power plan (implementation specification, section 9) was reviewed
+before any RTL change was committed, by a reviewer who had only the
+requirements, both specifications and the plan. The cases worked were a
+gated SRAM read whose data is needed the next cycle, the store's
+read-modify-write pair, the realigner's neighbour merge, the first access
+after each reset, back-to-back stores, a gate's enable in the cycle that a
+reset or ``scan_en`` changes, shift and capture, and the budgets of enable
+timing at SS, hold at FF, skew, insertion and the worst flat path. The
+table lists the findings. Three were reported as critical. Two of them
+rested on readings that the plan did not rule out, and the plan now says
+why they do not occur.
+
+==== ============================================ ========== ====================================== ==========================
+ID   Failing case                                 Severity   Fix                                    Covered by
+==== ============================================ ========== ====================================== ==========================
+P1   the plan gave 3.03 mW of SRAM clock once     critical   section 9.1 gives each lane's 3.18 mW  run 45: the lanes' gates
+     for the four lanes and once a lane, so the   (wording)  with its 3.03 mW of clock pin          alone took the slice from
+     8.5 mW saving and the budget were unsure                                                       30.41 to 21.69 mW
+P2   an op that reads only its touched lanes      critical   none needed: the LSU takes the second  ``test=hazards``,
+     leaves the LSU's second lane stale, which a  (not a     lane only when the access spans, a     ``test=workload`` (the
+     tracker entry could forward to a later       fault)     store writes it only then, and the     program's 4-byte stores
+     access of the next lane                                 tracker forwards an entry's second     at 8 and 12); section 9.3
+                                                             lane only when the entry spans
+P3   a crossed adjust released from the side      critical   none needed: an adjust writes its      ``test=hazards`` (crossed
+     register after another slot's op issued      (not a     pointers when it issues; the side      adjusts), sign-off equiv
+     misses the slot's pointer gate               fault)     register holds only its response;      and rtl
+                                                             section 9.5 says so
+P4   the side register's enable was taken to be   moderate   the enable is ``check_live_q`` AND     slack in sign-off, run 46
+     the late rule check and crossing compare                ``check_wait_q``, two registers;
+                                                             section 9.5 names it
+P5   a gate standing in for the SRAM's leaf       moderate   the gate hangs two levels above the    run 46: 272 hold buffers
+     buffer clocks the SRAM with its registers               leaf buffer's input, about one buffer  after the tree, SRAMs 13
+     and loses the skew that met its 50 ps hold              ahead of the registers                 to 25 ps ahead
+P6   the new gates take ``scan_en``, so in        moderate   interface specification section 7 and  ``make scan-shift``,
+     capture with ``test_mode`` = 1 they follow              implementation specification section   ``make scan-shift-top``,
+     their enables, unlike section 7's rule                  8 now say which gates take which       ``make xcheck``
+P7   8 x 21.0 mW + 24.0 mW is 192 mW, over the    moderate   section 9.4 sets the slice's budget    sign-off goals of both
+     top's 190 mW, and slice 6 runs busier than              at 20.75 mW and the spine's at 24.0,   levels
+     slice 0, whose activity sets the slice's                and notes slice 6's 1.3 mW more
+     figure
+P8   enables from free-running valid bits may     minor      the claim is dropped; gate enables are sign-off slack at FF,
+     miss hold at a gate that is clocked later               timed and repaired like other paths    ``make flat-timing``
+P9   savings arithmetic: 5,040 ungated flops,     minor      section 9.3 recomputes the banks by    section 9.3
+     entry 0 of the op queue nearly always open,             their bits and duties (4.7 mW), the
+     0.31 mW for touched lanes, 0.2 mW in the                lanes from the measured reads (0.31
+     drivers of the SRAMs' data pins                         mW) and names the drivers' 0.23 mW
+==== ============================================ ========== ====================================== ==========================

@@ -191,11 +191,11 @@ its pin and distributed to both levels.
 ============= ============================================================
 Port          Function
 ============= ============================================================
-``test_mode`` 1 opens every clock gate but the slot allocator's and lets
-              the synchronized resets follow ``rst_n`` and ``ring_rst_n``
-              directly
+``test_mode`` 1 opens the clock gates of the spine's stations and the
+              slices' ingress writers and lets the synchronized resets
+              follow ``rst_n`` and ``ring_rst_n`` directly
 ``scan_en``   1 with ``test_mode`` = 1 shifts every register but the
-              synchronizer stages, and opens the allocator's gate
+              synchronizer stages, and opens every other clock gate
 ============= ============================================================
 
 The scan chains of both levels are listed below. Chains never mix clocks.

@@ -126,8 +126,8 @@ Port               Dir Width Meaning
 ``ring_clk``       in  1     ring clock
 ``rst_n``          in  1     ``clk`` domain reset, active low
 ``ring_rst_n``     in  1     ``ring_clk`` domain reset, active low
-``scan_en``        in  1     scan shift enable, opens every clock gate
-``test_mode``      in  1     test mode, opens the clock gates and holds resets
+``scan_en``        in  1     scan shift enable, opens the other clock gates
+``test_mode``      in  1     test mode, opens the stations' and writers' gates, holds resets
 ``scan_in``        in  9     scan chain inputs
 ``scan_out``       out 9     scan chain outputs
 ================== === ===== ==================================================
@@ -533,11 +533,14 @@ request and acknowledge handshake. A read returns a snapshot at most 16
 7 Test ports
 ============
 
-With ``test_mode`` = 1, every clock gate but the slot allocator's is open,
-and the synchronized resets follow ``rst_n`` and ``ring_rst_n`` directly.
-The allocator's gate opens with ``scan_en`` = 1, so with ``scan_en`` = 0 the
-shown slot and the round-robin pointer load as in functional mode, and a
-reset in test mode leaves the next frame in slot 0. With ``scan_en`` = 1 as well,
+With ``test_mode`` = 1, the clock gates of the spine's stations and of the
+slices' ingress writers are open, and the synchronized resets follow
+``rst_n`` and ``ring_rst_n`` directly. The slot allocator's gate and the
+slices' other gates (the SRAM lanes' and those of the op pipeline and the
+realigner) open with ``scan_en`` = 1. With ``scan_en`` = 0 their registers
+load only on their own enables, as in functional mode, so the shown slot
+and the round-robin pointer load as in functional mode, and a reset in test
+mode leaves the next frame in slot 0. With ``scan_en`` = 1 as well,
 every register but the synchronizer stages shifts. There are nine chains.
 Chain *k* (0 to 7) runs on ``clk`` through part of the spine and the four
 ``clk`` chains of slice *k*. Chain 8 runs on ``ring_clk`` through the spine's

@@ -598,7 +598,270 @@ top links slice *k*'s four ``clk`` chains behind a segment of the spine's
 ``clk`` registers into top chain *k*, and every slice's ring chain behind the
 spine's ring registers into chain 8. Flops are swapped for scan flops after
 the floorplan and chained by location after global placement. Clock gates
-are the kit's ICG cell behind a wrapper, with ``test_mode`` on the test
-enable. The slot allocator's gate takes ``scan_en`` and the reset there, so
-that its registers load only on their own enable in test mode outside
-shift, and open in reset whatever ``in_valid`` is.
+are the kit's ICG cell behind a wrapper. The ingress writer's and the spine
+stations' gates have ``test_mode`` on the test enable. The slot allocator's
+gate takes ``scan_en`` and the reset there, so that its registers load only
+on their own enable in test mode outside shift, and open in reset whatever
+``in_valid`` is. The SRAM lanes' gates and the gates added in release 1.2
+take ``scan_en``, and the pointer unit's slot gates its reset as well, so
+they are open in shift and follow their enables in capture (section 9.5).
+
+Within a chain's band the flops behind one clock gate follow each other,
+in the order of the band's walk, so that few links of a chain join
+branches of the tree whose arrivals differ. With the slice's 55 gates of
+release 1.2, chaining by location alone left 3,428 hold misses after the
+tree and took 3,062 hold buffers. Grouped by gate, 679 misses took 966
+buffers (runs 46a and 46b).
+
+9 Power
+=======
+
+Release 1.2 cuts the power of both levels at the sustained workload of
+section 7 without changing the function or the ports. The figures below are
+the sign-off command's power check (typical corner, 2,399.9 ns of workload
+at 889 ps, parasitics extracted), split by unit with
+``scripts/power/unit_power.py``. Flip-flops, clock gates and SRAMs belong
+to the unit that their names give, and every other cell to the unit of the
+registers that its output reaches. The analysis adds a fixed 1.5 mW to each
+SRAM, which is not in any unit's row.
+
+9.1 Power of release 1.1
+------------------------
+
+The table gives the slice of release 1.1 by unit (run 44, sign-off of the
+slice's ECO configuration). The SRAM row holds the four macros' own
+Liberty power. Each lane takes 3.18 mW, of which 3.03 mW is its clock pin
+and 0.13 mW its leakage.
+
+=================== ====== ====== ========== ============= ======= ======
+Unit                SRAM   Clock  Sequential Combinational Leakage Total
+=================== ====== ====== ========== ============= ======= ======
+four SRAM lanes     12.74  0.16   0.00       0.23          0.52    13.14
+hazard tracker      0.00   0.76   1.83       0.08          0.00    2.68
+egress realigner    0.00   0.61   1.57       0.32          0.00    2.50
+op queue            0.00   0.48   1.38       0.08          0.00    1.95
+LSU                 0.00   0.14   0.75       0.31          0.00    1.20
+response queue      0.00   0.25   0.60       0.02          0.00    0.87
+ingress writer      0.00   0.07   0.35       0.42          0.01    0.84
+pointer unit        0.00   0.16   0.48       0.11          0.00    0.75
+ring node           0.00   0.06   0.17       0.01          0.00    0.24
+counters, arbiter   0.00   0.04   0.12       0.00          0.00    0.16
+port buffers        0.00   0.00   0.00       0.08          0.00    0.08
+fixed SRAM power                                                   6.00
+slice                                                              30.41
+=================== ====== ====== ========== ============= ======= ======
+
+Leakage is counted inside the other columns as well. Of the slice's 7.25 mW
+of flip-flops, only the ingress writer's 2,160 sit behind clock gates, at
+0.16 uW each. The other 3,900 or so clock on every edge through enable
+multiplexers, at 1.37 uW each (hazard tracker: 1.83 mW for 1,339).
+
+The spine of release 1.1 is given below by station (run 44, sign-off of the
+top's ECO configuration). The top's 267.3 mW holds eight slices at 30.41 mW
+and the spine's 24.0 mW.
+
+=================== ====== ====== ========== ============= ======= ======
+Station             Gates  Clock  Sequential Combinational Leakage Total
+=================== ====== ====== ========== ============= ======= ======
+F                   0.05   2.15   3.59       1.19          0.01    6.99
+J                   0.02   1.38   2.36       1.86          0.03    5.62
+R0 to R3            0.04   2.75   4.57       2.83          0.03    10.16
+ring node, rest     0.00   0.08   0.18       0.01          0.00    0.27
+H-tree, taps        0.00   0.45   0.00       0.30          0.00    0.74
+ports               0.00   0.00   0.00       0.24          0.00    0.24
+spine                                                              24.03
+=================== ====== ====== ========== ============= ======= ======
+
+9.2 Access and load duty
+------------------------
+
+The duties below were measured on the RTL at the locked workload
+(``scripts/power/access_duty.sh``, which attaches a counting probe to each
+slice) over the traffic window, from the first ingress transfer to the
+last egress transfer (edges 47 to 2,695 of 2,700), summed over the eight
+slices. The table gives each SRAM lane's cycles with ce, by requester.
+
+====== ======= ====== ======= =========== ====== ========== ============
+Lane   Ingress Egress Op read Op read,    Store  Duty       Duty,
+       write   read           lane needed write  release    touched
+                                                 1.1        lanes only
+====== ======= ====== ======= =========== ====== ========== ============
+0      2,304   2,504  800     600         400    28.4%      27.4%
+1      2,304   2,504  800     200         200    27.4%      24.6%
+2      2,304   2,504  800     0           0      26.5%      22.7%
+3      2,304   2,504  800     200         200    27.4%      24.6%
+all    9,216   10,016 3,200   1,000       800    27.4%      24.8%
+====== ======= ====== ======= =========== ====== ========== ============
+
+The slices differ. The even slices carry more frames, and lane 0 runs from
+20.6% (slices 3, 5 and 7) to 41.6% (slice 6); slice 0, whose netlist the
+slice's sign-off run simulates, is at 30.9%. Of the 1,200 ops that the
+eight slices issue in the window, 200 are LOADs that read one lane, 600 are
+STOREs (400 read one lane and 200 read two), and 400 are adjusts and
+TRANSMITs, which read nothing. No two requesters ever shared a cycle.
+
+The next table gives the share of cycles in which each register bank
+loads, per entry and summed over a unit's entries.
+
+========================== =============================== ========= ======
+Bank                       Load condition                  Entry     Summed
+========================== =============================== ========= ======
+realigner held row         landing, not flushed            11.8%
+realigner output rows (3)  push or pop of that place       12.6%     37.7%
+tracker entry fields (7)   store issued into the entry     0 to 0.9% 2.8%
+tracker store data (7)     merge into the entry            0 to 0.9% 2.8%
+LSU read register          every edge, used on check_valid 5.7%
+LSU result register        every edge, used on read_valid  5.7%
+op queue entries (8)       arrival into the entry          0.7%      5.6%
+op queue issue register    every edge, used on issue       5.7%
+response queue entries (6) push or pop at that place       5.8%      34.9%
+pointer unit slot pointers ready or adjust of the slot     0.5%      2.0%
+ingress writer FIFO (8)    arrival into the entry          1.4%      10.9%
+========================== =============================== ========= ======
+
+For registers that load on every edge, the figure is the share in which
+the loaded value is used. The tracker never holds more than three entries
+at this workload, so entries 3 to 6 never load.
+
+9.3 Changes and their savings
+-----------------------------
+
+Each change below was derived from the figures of sections 9.1 and 9.2
+before it was made. Savings are per slice at the workload unless stated.
+
+**SRAM clock gates.** The macro's Liberty charges 1.345 pJ on each edge of
+its clock pin, ce or not, so a lane costs 3.03 mW at 1.125 GHz whatever its
+duty. Each lane's wrapper passes the clock through a clock gate enabled by
+the lane's ce. A lane with duty *d* then costs 3.03 *d* mW, and at slice
+0's duty of 0.29 to 0.31 the four lanes save 8.5 mW. Laid out with these
+gates alone, the slice measured 21.69 mW at sign-off's power check, 8.72
+mW below release 1.1, with 1.02 to 1.07 mW in each macro (run 45).
+
+**Op reads in the touched lanes only.** An op read raised ce on all four
+lanes, though a LOAD or STORE of up to 8 bytes touches one lane, or two when
+it spans a lane boundary. The pointer unit gives the arbiter the touched
+lanes, and the other lanes stay idle. In the workload's program (section 7)
+the LOAD touches one lane, the STORE of 8 bytes after the head adjust two,
+and each STORE of 4 bytes one, so a frame's four op reads touch 5 lanes
+instead of 16. Section 9.2 measures 1,000 lane reads needed of 3,200, so
+the lanes' duty falls from 27.4% to 24.8%, and 2.6% of 4 x 3.03 mW saves
+0.31 mW. The LSU reads both lanes of its window whatever the size, so the
+second lane holds stale data when the access does not span. No reader
+takes it then: the LSU's load extract and store merge take bytes from the
+second lane only when the access spans, a store writes that lane only
+when it spans, and the tracker forwards an entry's second lane only when
+the entry spans.
+
+**Register banks.** An ungated flip-flop costs 1.37 uW at the workload and
+one behind a clock gate 0.16 uW (section 9.1). A bank of *n* flip-flops that
+loads in a share *d* of the cycles saves about 1.2 *n* (1 - *d*) uW once its
+clock is gated, and the leaf buffers behind its gate stop as well. The
+banks gated, with their gates, are listed in section 9.5, 4,271 bits in six
+units. With the duties of section 9.2 (the op queue's entry 0 counted as
+always open, since it is nearly always the lowest free entry) they save
+about 4.7 mW, and their leaf buffers, 2.4 mW in release 1.1, about 2 mW.
+
+**Not done.** The macros' own power on their address and data pins is under
+0.01 mW for the four lanes at the workload. The cells that drive those pins
+take 0.23 mW, so holding address and data while a lane is idle would save
+at most that, against 288 holding registers a slice. Leakage is
+0.54 mW, of which 0.52 mW is the SRAMs' own fixed figure, so a change of
+threshold voltage has nothing to gain.
+
+**Spine.** Most of the spine's registers were already gated in release
+1.0. Its stations' remaining banks of 8 bits or more that load on an enable
+in under 60% of the workload's cycles get gates by the same rules, except
+port registers and skids whose enable comes from a port of the spine or of
+a slice, which keep the logic depth of section 2.3.
+
+9.4 Budgets
+-----------
+
+The table sets the power budgets of release 1.2 at the workload. Eight
+slices at their budget and the spine at its budget make the top's 190 mW.
+The goals of the sign-off configurations are the specification's 21.0 mW a
+slice and 190 mW at the top. The slice's figure comes from slice 0, whose
+netlist the slice's sign-off run simulates, and the top counts every slice
+at that figure. Slice 6 carries the most frames, and its lanes' duty of
+about 40% would add about 1.3 mW to its SRAMs.
+
+=================== =========== ========== ============================
+Level               Release 1.1 Budget     Planned
+=================== =========== ========== ============================
+slice               30.41 mW    20.75 mW   about 15 mW
+spine               24.0 mW     24.0 mW    24.0 mW or less
+top (eight slices)  267.3 mW    190 mW     about 145 mW
+=================== =========== ========== ============================
+
+9.5 Clock gates
+---------------
+
+The table lists the slice's clock gates. An enable marked exact is the
+bank's own load condition. Where the load condition holds a late signal
+(named after "without"), the gate opens on the rest of it, and the bank
+keeps the whole condition as its own enable, so it loads exactly as
+before. The LSU's two registers loaded on every edge, and every reader
+takes them only behind the valid bit that the enable names, so they now
+hold their last op while no op passes.
+
+================ ================== ===== ===== =========================================
+Unit             Bank               Gates Bits  Enable
+================ ================== ===== ===== =========================================
+SRAM lanes       macro clock pin    4           the lane's ce, exact
+hazard tracker   entry fields       7     350   store issued into the entry, exact
+                 store data         7     896   merge into the entry, exact
+LSU              read register      1     215   check_valid
+                 result register    1     219   read_valid_q
+egress realigner held row           1     256   landing, not flushed, exact
+                 output rows        3     816   push or held row, without eg_ready
+                 frame registers    1     45    head ready and checked, without slot_held
+                 position registers 1     22    room or head ready, without port_grant
+                 landing registers  1     13    room, without port_grant
+response queue   entries            6     432   push or held entry, without rsp_ready
+op queue         entries            8     792   lowest free entry, without op_valid
+pointer unit     slot pointers      4     144   any ready, or an adjust of the slot
+                 side register      1     71    side_load, exact
+ingress writer   FIFO entries       8     2,160 arrival into the entry (release 1.0)
+================ ================== ===== ===== =========================================
+
+Left on the free clock are the banks that load on every edge and whose
+readers do not all qualify them (the op queue's issue register, 103 bits,
+and the pointer unit's check stage, 97 bits), the op queue's age matrix (64
+bits, whose only early enable, a queue that is not full, held in every
+cycle of the workload), the tracker's hit and select registers (56 bits),
+registers under 8 bits, and registers with a reset.
+
+Every gate is the kit's ICG cell behind the ``pre_clock_gate`` wrapper, and
+the test enable of every new gate is ``scan_en``, so each gate is open
+through scan shift and follows its enable in capture. A gate whose
+registers are cleared by a reset is also open while that reset is asserted.
+Registers with a reset otherwise stay on the free clock, so no gate holds
+back a reset value.
+
+A gate's clock input sits one or two tree levels above its registers, so
+its enable must settle earlier than a register's D input by that part of
+the tree, 20 to 50 ps at SS, plus the gate's setup. Enables come from
+registers or a few cells behind them. Where a bank's exact load condition
+is late (a port of the slice, a compare, the rule checks), its gate opens
+on an earlier condition that contains it, and the bank keeps the exact
+condition as its own enable. Enables whose bank loaded on every edge before
+come from registers (the LSU's ``check_valid`` and ``read_valid_q``, the
+side register's ``side_load``, which is two registers ANDed). A gate's
+enable is timed for setup at SS and for hold at FF like any other path, and
+its hold repairs count in the slice's hold buffers.
+
+A pointer of a slot changes only when an op to that slot issues or the slot
+becomes ready. An adjust writes its pointers when it issues, also when it
+then waits in the side register for a crossed store, which holds only its
+response, so the pointer gates need no term for the side register.
+
+Each SRAM's gate is placed beside the macro's clock pin and swapped for
+the kit's ICGx4 (SLVT), since it drives the pin's 25 fF alone. The gate and
+its stub take about 57 ps at SS, against a leaf buffer's 30, so its clock
+input hangs two levels above the input of the nearest leaf buffer of the
+ungated tree. The SRAM is then clocked about one buffer ahead of the
+registers around it, as in release 1.0, which meets the macros' 50 ps of
+hold mostly by skew (run 46 after the tree, at SS: SRAMs at 184 to 195 ps,
+registers at 197 to 229 ps). Hung at the leaf buffer's input, the SRAMs
+came 20 to 25 ps after the latest register and the slice's skew exceeded
+80 ps.

@@ -86,3 +86,10 @@ from   = ["ring_rst_n"]
 to     = ["u_spine.u_ring_reset_sync.u_sync.sync_stage1", "u_spine.u_ring_reset_sync.u_sync.sync_stage2"]
 modes  = ["func"]
 reason = "ring_rst_n asserts at any time and is released through a two-stage synchronizer on ring_clk"
+
+# Power at the workload (implementation specification, section 9.4): the
+# top's goal of release 1.2, eight slices and the spine, against 267.3 mW in
+# release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 190

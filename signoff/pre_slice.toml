@@ -89,3 +89,9 @@ scheme = "qualified"
 from   = ["u_ring_node.control_sent"]
 to     = ["u_ring_node.control_clk"]
 reason = "CONTROL held in ring_clk and loaded into clk on the synchronized request toggle"
+
+# Power at the workload (implementation specification, section 9.4): the
+# slice's goal of release 1.2, against 30.41 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 21.0
