@@ -5,6 +5,7 @@
 module pre_egress_realigner (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // queue entry for each TRANSMIT on arrival
   input  logic              allocate_valid,
@@ -167,19 +168,49 @@ module pre_egress_realigner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The frame and position gates leave out slot_held, which comes through
+  // the hazard tracker's entry scan, and the position gate also leaves out
+  // port_grant. Their enables are wider, and the exact loads stay inside.
+  logic frame_clock;
+  logic frame_enable;
+  logic position_clock;
+  logic position_enable;
+
+  assign frame_enable    = !active_q && head_ready && head_ok;
+  assign position_enable = active_q ? room : (head_ready && head_ok);
+
+  pre_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_enable),
+    .test_mode (scan_en),
+    .gclk      (frame_clock)
+  );
+
+  pre_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (position_enable),
+    .test_mode (scan_en),
+    .gclk      (position_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
     if (start_frame) begin
-      frame_slot_q    <= head_slot;
-      row_q           <= start_data[10:5];
-      rows_left_q     <= start_rows;
-      landings_left_q <= start_beats + 7'(start_data[4:0] != 5'd0);
-      rotate_q        <= start_data[4:0];
-      last_bytes_q    <= (start_length[4:0] == 5'd0) ? 6'd32 : 6'(start_length[4:0]);
-      first_q         <= 1'b1;
-      sop_pending_q   <= 1'b1;
+      frame_slot_q <= head_slot;
+      rotate_q     <= start_data[4:0];
+      last_bytes_q <= (start_length[4:0] == 5'd0) ? 6'd32 : 6'(start_length[4:0]);
       for (int index = 0; index < 32; index++) begin
         keep_mask_q[index] <= (index + 32'(start_data[4:0])) < 32;
       end
+    end
+  end
+
+  always_ff @(posedge position_clock) begin
+    if (start_frame) begin
+      row_q           <= start_data[10:5];
+      rows_left_q     <= start_rows;
+      landings_left_q <= start_beats + 7'(start_data[4:0] != 5'd0);
+      first_q         <= 1'b1;
+      sop_pending_q   <= 1'b1;
     end else if (landing) begin
       row_q           <= row_q + 6'd1;
       rows_left_q     <= rows_left_q - 7'(landing_read);
@@ -211,7 +242,21 @@ module pre_egress_realigner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The landing gate leaves out port_grant, so the exact load stays inside
+  // a wider enable.
+  logic land_clock;
+  logic land_enable;
+
+  assign land_enable = room && (active_q || (head_ready && !head_ok));
+
+  pre_clock_gate u_land_gate (
+    .clk       (clk),
+    .enable    (land_enable),
+    .test_mode (scan_en),
+    .gclk      (land_clock)
+  );
+
+  always_ff @(posedge land_clock) begin
     if (landing || start_skip) begin
       land_skip_q  <= start_skip;
       land_beat_q  <= start_skip || landing_beat;
@@ -248,17 +293,27 @@ module pre_egress_realigner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (landing_q && !land_flush_q) begin
-      held_q <= rotated;
-    end
+  logic held_clock;
+  logic held_load;
+
+  assign held_load = landing_q && !land_flush_q;
+
+  pre_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (held_load),
+    .test_mode (scan_en),
+    .gclk      (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_q <= rotated;
   end
 
   // ---------------------------------------------------------------------------
   // Output tokens
   // ---------------------------------------------------------------------------
 
-  token_t                   out_q [OUT_ENTRIES];
+  token_t                   out_tokens [OUT_ENTRIES];
   token_t                   push_token;
   logic                     push;
   logic                     pop;
@@ -281,22 +336,40 @@ module pre_egress_realigner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < OUT_ENTRIES; index++) begin
-      if (push && (3'(index) == out_count_q - 3'(pop))) begin
-        out_q[index] <= push_token;
+  // One clock gate per output place. The gates leave out eg_ready, which
+  // arrives late from the port, so every gate is open while a token waits
+  // and the exact load stays inside.
+  for (genvar entry = 0; entry < OUT_ENTRIES; entry++) begin : g_out
+    logic   out_enable;
+    logic   out_clock;
+    token_t out_q;
+
+    assign out_enable = (out_count_q != 3'd0) || (push && (out_count_q == 3'(entry)));
+
+    pre_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (out_enable),
+      .test_mode (scan_en),
+      .gclk      (out_clock)
+    );
+
+    always_ff @(posedge out_clock) begin
+      if (push && (3'(entry) == out_count_q - 3'(pop))) begin
+        out_q <= push_token;
       end else if (pop) begin
-        out_q[index] <= out_q[(index + 1) % OUT_ENTRIES];
+        out_q <= out_tokens[(entry + 1) % OUT_ENTRIES];
       end
     end
+
+    assign out_tokens[entry] = out_q;
   end
 
   assign eg_valid = (out_count_q != 3'd0);
-  assign eg_data  = out_q[0].data;
-  assign eg_sop   = out_q[0].sop;
-  assign eg_eop   = out_q[0].eop;
-  assign eg_bytes = out_q[0].bytes;
-  assign eg_slot  = out_q[0].slot;
-  assign eg_skip  = out_q[0].skip;
+  assign eg_data  = out_tokens[0].data;
+  assign eg_sop   = out_tokens[0].sop;
+  assign eg_eop   = out_tokens[0].eop;
+  assign eg_bytes = out_tokens[0].bytes;
+  assign eg_slot  = out_tokens[0].slot;
+  assign eg_skip  = out_tokens[0].skip;
 
 endmodule

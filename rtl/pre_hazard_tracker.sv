@@ -7,6 +7,7 @@ module pre_hazard_tracker #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // access in the issue register (+0)
   input  logic                   access_valid,
@@ -131,19 +132,60 @@ module pre_hazard_tracker #(
     for (int entry = 0; entry < FWD_ENTRIES; entry++) begin
       age_q[entry] <= age_q[entry] + 2'd1;
       if (issue_store && free_onehot[entry]) begin
-        age_q[entry]       <= '0;
-        slot_q[entry]      <= access_slot;
-        lane_q[entry]      <= access_lane;
-        lane_next_q[entry] <= access_lane + 8'd1;
-        lane_prev_q[entry] <= access_lane - 8'd1;
-        span_q[entry]      <= (4'(access_address[2:0]) + size_bytes) > 4'd8;
-        first_q[entry]     <= access_address;
-        end_q[entry]       <= store_end;
+        age_q[entry] <= '0;
       end
     end
-    if (merge_pending_q && merge_valid) begin
-      data_q[merge_index_q] <= merge_data;
+  end
+
+  // Entry fields and store data, two clock gates per entry
+  for (genvar entry = 0; entry < FWD_ENTRIES; entry++) begin : g_entry
+    logic             entry_clock;
+    logic             data_clock;
+    logic [1:0]       entry_slot_q;
+    logic [7:0]       entry_lane_q;
+    logic [7:0]       entry_lane_next_q;
+    logic [7:0]       entry_lane_prev_q;
+    logic             entry_span_q;
+    logic [10:0]      entry_first_q;
+    logic [11:0]      entry_end_q;
+    logic [1:0][63:0] entry_data_q;
+
+    pre_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (issue_store && free_onehot[entry]),
+      .test_mode (scan_en),
+      .gclk      (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_slot_q      <= access_slot;
+      entry_lane_q      <= access_lane;
+      entry_lane_next_q <= access_lane + 8'd1;
+      entry_lane_prev_q <= access_lane - 8'd1;
+      entry_span_q      <= (4'(access_address[2:0]) + size_bytes) > 4'd8;
+      entry_first_q     <= access_address;
+      entry_end_q       <= store_end;
     end
+
+    pre_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (merge_pending_q && merge_valid && (merge_index_q == INDEX_BITS'(entry))),
+      .test_mode (scan_en),
+      .gclk      (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      entry_data_q <= merge_data;
+    end
+
+    assign slot_q[entry]      = entry_slot_q;
+    assign lane_q[entry]      = entry_lane_q;
+    assign lane_next_q[entry] = entry_lane_next_q;
+    assign lane_prev_q[entry] = entry_lane_prev_q;
+    assign span_q[entry]      = entry_span_q;
+    assign first_q[entry]     = entry_first_q;
+    assign end_q[entry]       = entry_end_q;
+    assign data_q[entry]      = entry_data_q;
   end
 
   // ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module pre_lsu (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // checked op (+1)
   input  logic              check_valid,
@@ -71,7 +72,18 @@ module pre_lsu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every reader of these registers takes them with read_valid_q or later
+  // valid bits, so they hold their last op while no op is checked.
+  logic read_clock;
+
+  pre_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (check_valid),
+    .test_mode (scan_en),
+    .gclk      (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_tag_q     <= check_tag;
     read_status_q  <= check_status;
     read_slot_q    <= check_slot;
@@ -146,7 +158,18 @@ module pre_lsu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pipe_valid and result_store_q qualify every result register, so the
+  // bank loads only behind a valid op.
+  logic result_clock;
+
+  pre_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (read_valid_q),
+    .test_mode (scan_en),
+    .gclk      (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     pipe_tag          <= read_tag_q;
     pipe_status       <= read_status_q;
     pipe_data         <= read_load_q ? load_data : ((read_store_q || (read_status_q != 3'd0)) ? 64'd0 : read_payload_q);

@@ -5,6 +5,7 @@
 module pre_op_queue (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // ops from the row bank
   input  logic              op_valid,
@@ -69,7 +70,7 @@ module pre_op_queue (
   } op_t;
 
   logic                          reset_n_q;
-  op_t                           entry_q   [ENTRIES];
+  op_t                           stored    [ENTRIES];
   logic [ENTRIES-1:0]            valid_q;
   logic [ENTRIES-1:0]            pending_q;
   logic [ENTRIES-1:0]            replay_q;
@@ -84,6 +85,7 @@ module pre_op_queue (
   // ---------------------------------------------------------------------------
 
   op_t                arriving;
+  logic [ENTRIES-1:0] lowest_free;
   logic [ENTRIES-1:0] arrive_onehot;
 
   assign arriving.code         = op_code;
@@ -101,14 +103,16 @@ module pre_op_queue (
 
   // lowest free entry, which the row bank's credits guarantee
   always_comb begin
-    arrive_onehot = '0;
+    lowest_free = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (!valid_q[entry]) begin
-        arrive_onehot = '0;
-        arrive_onehot[entry] = op_valid;
+        lowest_free = '0;
+        lowest_free[entry] = 1'b1;
       end
     end
   end
+
+  assign arrive_onehot = op_valid ? lowest_free : '0;
 
   assign egress_allocate      = op_valid && (op_code == OP_TRANSMIT);
   assign egress_allocate_slot = op_slot;
@@ -138,7 +142,7 @@ module pre_op_queue (
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (valid_q[entry] && replay_q[entry]) begin
-        blocked[entry_q[entry].slot] = 1'b1;
+        blocked[stored[entry].slot] = 1'b1;
       end
     end
   end
@@ -146,7 +150,7 @@ module pre_op_queue (
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       candidate[entry] = valid_q[entry] && !pending_q[entry]
-                      && (!blocked[entry_q[entry].slot] || (replay_q[entry] && !side_busy));
+                      && (!blocked[stored[entry].slot] || (replay_q[entry] && !side_busy));
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
       head[entry] = candidate[entry];
@@ -174,7 +178,7 @@ module pre_op_queue (
       selected = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (head[entry]) begin
-          selected        = selected | entry_q[entry];
+          selected        = selected | stored[entry];
           selected_entry  = 3'(entry);
           selected_replay = replay_q[entry];
         end
@@ -278,10 +282,47 @@ module pre_op_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign op_credit = credit_q;
+
+  // ---------------------------------------------------------------------------
+  // Entry storage and age matrix
+  // ---------------------------------------------------------------------------
+
+  // The gates open on the lowest free entry, and the age matrix on any free
+  // entry, without op_valid, because op_valid is a slice input and settles
+  // too late for a gate. The exact arrival stays as the load condition.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clock;
+    op_t  entry_q;
+
+    pre_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (lowest_free[entry]),
+      .test_mode (scan_en),
+      .gclk      (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (arrive_onehot[entry]) begin
+        entry_q <= arriving;
+      end
+    end
+
+    assign stored[entry] = entry_q;
+  end
+
+  logic older_clock;
+
+  pre_clock_gate u_older_gate (
+    .clk       (clk),
+    .enable    (valid_q != '1),
+    .test_mode (scan_en),
+    .gclk      (older_clock)
+  );
+
+  always_ff @(posedge older_clock) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (arrive_onehot[entry]) begin
-        entry_q[entry] <= arriving;
         for (int other = 0; other < ENTRIES; other++) begin
           older_q[entry][other] <= 1'b0;
           older_q[other][entry] <= valid_q[other];
@@ -289,7 +330,5 @@ module pre_op_queue (
       end
     end
   end
-
-  assign op_credit = credit_q;
 
 endmodule

@@ -7,6 +7,7 @@ module pre_pointer_unit #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // issue register
   input  logic                   issue_valid,
@@ -27,6 +28,7 @@ module pre_pointer_unit #(
 
   // buffer read address of the issued op
   output logic [3:0][7:0]        read_address,
+  output logic [3:0]             read_lanes,
 
   // hazard tracker
   output logic                   access_valid,
@@ -246,6 +248,17 @@ module pre_pointer_unit #(
     end
   end
 
+  // Lanes that the access touches: its first lane, and the next if it spans
+  logic spans;
+
+  assign spans = (4'(address[2:0]) + 4'(size_bytes)) > 4'd8;
+
+  always_comb begin
+    read_lanes = '0;
+    read_lanes[address[4:3]] = 1'b1;
+    read_lanes[address[4:3] + 2'd1] = spans;
+  end
+
   // ---------------------------------------------------------------------------
   // Pointers after the op
   // ---------------------------------------------------------------------------
@@ -396,11 +409,23 @@ module pre_pointer_unit #(
     end
   end
 
+  logic side_clock;
+
+  pre_clock_gate u_side_gate (
+    .clk       (clk),
+    .enable    (side_load),
+    .test_mode (scan_en),
+    .gclk      (side_clock)
+  );
+
+  always_ff @(posedge side_clock) begin
+    side_slot_q <= check_slot;
+    side_tag_q  <= check_tag;
+    side_data_q <= check_payload;
+  end
+
   always_ff @(posedge clk) begin
     if (side_load) begin
-      side_slot_q    <= check_slot;
-      side_tag_q     <= check_tag;
-      side_data_q    <= check_payload;
       side_crossed_q <= check_crossed_q & ~entry_freeing;
     end else begin
       side_crossed_q <= side_crossed_q & ~entry_freeing;
@@ -440,26 +465,15 @@ module pre_pointer_unit #(
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       state_q <= '0;
-      meta_q  <= '0;
-      data_q  <= '0;
-      end_q   <= '0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (fill_valid && (fill_slot == 2'(slot))) begin
           state_q[slot] <= SLOT_FILLING;
         end else if (ready_valid && (ready_slot == 2'(slot))) begin
           state_q[slot] <= SLOT_READY;
-          meta_q[slot]  <= 12'd256;
-          data_q[slot]  <= 12'd256;
-          end_q[slot]   <= ready_end;
         end else if (done_valid && (done_slot == 2'(slot))) begin
           state_q[slot] <= SLOT_FREE;
         end else if (apply && (issue_slot == 2'(slot))) begin
-          if (is_adjust) begin
-            meta_q[slot] <= new_meta;
-            data_q[slot] <= new_data;
-            end_q[slot]  <= new_end;
-          end
           if (is_transmit) begin
             state_q[slot] <= SLOT_SENDING;
           end
@@ -469,6 +483,50 @@ module pre_pointer_unit #(
         end
       end
     end
+  end
+
+  // The gates open on every ready, whatever its slot, and on every adjust
+  // issued to the slot ahead of its rule checks, because ready_slot and the
+  // checks settle late. They also open in reset, which clears the pointers.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic        pointer_clock;
+    logic        slot_fill;
+    logic        slot_ready;
+    logic        slot_done;
+    logic [11:0] slot_meta_q;
+    logic [11:0] slot_data_q;
+    logic [11:0] slot_end_q;
+
+    assign slot_fill  = fill_valid && (fill_slot == 2'(slot));
+    assign slot_ready = ready_valid && (ready_slot == 2'(slot));
+    assign slot_done  = done_valid && (done_slot == 2'(slot));
+
+    pre_clock_gate u_pointer_gate (
+      .clk       (clk),
+      .enable    (ready_valid || (issue_valid && is_adjust && (issue_slot == 2'(slot)))),
+      .test_mode (scan_en || !reset_n_q),
+      .gclk      (pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock) begin
+      if (!reset_n_q) begin
+        slot_meta_q <= '0;
+        slot_data_q <= '0;
+        slot_end_q  <= '0;
+      end else if (!slot_fill && slot_ready) begin
+        slot_meta_q <= 12'd256;
+        slot_data_q <= 12'd256;
+        slot_end_q  <= ready_end;
+      end else if (!slot_fill && !slot_done && apply && is_adjust && (issue_slot == 2'(slot))) begin
+        slot_meta_q <= new_meta;
+        slot_data_q <= new_data;
+        slot_end_q  <= new_end;
+      end
+    end
+
+    assign meta_q[slot] = slot_meta_q;
+    assign data_q[slot] = slot_data_q;
+    assign end_q[slot]  = slot_end_q;
   end
 
   assign slot_data  = data_q;

@@ -16,6 +16,7 @@ module pre_port_arbiter (
   // op read from the issue register
   input  logic              op_read,
   input  logic [3:0][7:0]   op_address,
+  input  logic [3:0]        op_lanes,
   output logic              op_port_free,
 
   // ingress row write
@@ -145,9 +146,12 @@ module pre_port_arbiter (
 
   // The issue rule keeps an op read apart from every other user, so the
   // address is an AND-OR of one-hot selects with the op address shallowest.
+  // An op reads only the lanes that it touches, and the other lanes' read
+  // data is left stale.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_ce[lane]      = (store_write && store_lane_enable[lane]) || ingress_grant || egress_grant || op_read;
+      lane_ce[lane]      = (store_write && store_lane_enable[lane]) || ingress_grant || egress_grant
+                         || (op_read && op_lanes[lane]);
       lane_we[lane]      = store_write || ingress_grant;
       lane_address[lane] = ({8{op_read}} & op_address[lane])
                          | ({8{store_write}} & store_address[lane])

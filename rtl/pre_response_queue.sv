@@ -5,6 +5,7 @@
 module pre_response_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // op accounting
   input  logic        issue_new,
@@ -42,7 +43,7 @@ module pre_response_queue (
   } response_t;
 
   logic                reset_n_q;
-  response_t           entry_q [ENTRIES];
+  response_t           stored [ENTRIES];
   logic [2:0]          count_q;
   logic [2:0]          outstanding_q;
   response_t           pipe_response;
@@ -90,22 +91,42 @@ module pre_response_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (pipe_valid && (3'(index) == base)) begin
-        entry_q[index] <= pipe_response;
-      end else if (side_valid && (3'(index) == base + 3'(pipe_valid))) begin
-        entry_q[index] <= side_response;
+  // One clock gate per entry. The gates leave out rsp_ready, which arrives
+  // late from the port, so every gate is open while the queue holds a
+  // response and the exact load stays inside.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic      entry_enable;
+    logic      entry_clock;
+    response_t entry_q;
+
+    assign entry_enable = (count_q != 3'd0)
+                       || (pipe_valid && (count_q == 3'(entry)))
+                       || (side_valid && (count_q + 3'(pipe_valid) == 3'(entry)));
+
+    pre_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .test_mode (scan_en),
+      .gclk      (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (pipe_valid && (3'(entry) == base)) begin
+        entry_q <= pipe_response;
+      end else if (side_valid && (3'(entry) == base + 3'(pipe_valid))) begin
+        entry_q <= side_response;
       end else if (pop) begin
-        entry_q[index] <= entry_q[(index + 1) % ENTRIES];
+        entry_q <= stored[(entry + 1) % ENTRIES];
       end
     end
+
+    assign stored[entry] = entry_q;
   end
 
   assign rsp_valid   = (count_q != 3'd0);
-  assign rsp_rdata   = entry_q[0].data;
-  assign rsp_tag     = entry_q[0].tag;
-  assign rsp_status  = entry_q[0].status;
-  assign fault_event = pop && (entry_q[0].status != 3'd0);
+  assign rsp_rdata   = stored[0].data;
+  assign rsp_tag     = stored[0].tag;
+  assign rsp_status  = stored[0].status;
+  assign fault_event = pop && (stored[0].status != 3'd0);
 
 endmodule

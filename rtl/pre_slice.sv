@@ -67,39 +67,43 @@ module pre_slice #(
   logic [3:0][63:0] lane_rdata;
 
   pre_sram_256x64 u_lane_0 (
-    .clk   (clk),
-    .ce    (lane_ce[0]),
-    .we    (lane_we[0]),
-    .addr  (lane_address[0]),
-    .wdata (lane_wdata[0]),
-    .rdata (lane_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (lane_ce[0]),
+    .we      (lane_we[0]),
+    .addr    (lane_address[0]),
+    .wdata   (lane_wdata[0]),
+    .rdata   (lane_rdata[0])
   );
 
   pre_sram_256x64 u_lane_1 (
-    .clk   (clk),
-    .ce    (lane_ce[1]),
-    .we    (lane_we[1]),
-    .addr  (lane_address[1]),
-    .wdata (lane_wdata[1]),
-    .rdata (lane_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (lane_ce[1]),
+    .we      (lane_we[1]),
+    .addr    (lane_address[1]),
+    .wdata   (lane_wdata[1]),
+    .rdata   (lane_rdata[1])
   );
 
   pre_sram_256x64 u_lane_2 (
-    .clk   (clk),
-    .ce    (lane_ce[2]),
-    .we    (lane_we[2]),
-    .addr  (lane_address[2]),
-    .wdata (lane_wdata[2]),
-    .rdata (lane_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (lane_ce[2]),
+    .we      (lane_we[2]),
+    .addr    (lane_address[2]),
+    .wdata   (lane_wdata[2]),
+    .rdata   (lane_rdata[2])
   );
 
   pre_sram_256x64 u_lane_3 (
-    .clk   (clk),
-    .ce    (lane_ce[3]),
-    .we    (lane_we[3]),
-    .addr  (lane_address[3]),
-    .wdata (lane_wdata[3]),
-    .rdata (lane_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (lane_ce[3]),
+    .we      (lane_we[3]),
+    .addr    (lane_address[3]),
+    .wdata   (lane_wdata[3]),
+    .rdata   (lane_rdata[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -129,6 +133,7 @@ module pre_slice #(
   logic              side_busy;
   logic              check_replay;
   logic [3:0][7:0]   read_address;
+  logic [3:0]        read_lanes;
   logic              check_valid;
   logic [4:0]        check_tag;
   logic [2:0]        check_status;
@@ -206,6 +211,7 @@ module pre_slice #(
   pre_op_queue u_op_queue (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .op_valid             (op_valid),
     .op_code              (op_code),
     .op_tag               (op_tag),
@@ -244,6 +250,7 @@ module pre_slice #(
   ) u_pointer_unit (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .issue_valid         (issue_valid),
     .issue_code          (issue_code),
     .issue_tag           (issue_tag),
@@ -258,6 +265,7 @@ module pre_slice #(
     .side_busy           (side_busy),
     .check_replay        (check_replay),
     .read_address        (read_address),
+    .read_lanes          (read_lanes),
     .access_valid        (access_valid),
     .access_slot         (access_slot),
     .access_address      (access_address),
@@ -305,6 +313,7 @@ module pre_slice #(
   ) u_hazard_tracker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .access_valid   (access_valid),
     .access_slot    (access_slot),
     .access_address (access_address),
@@ -329,6 +338,7 @@ module pre_slice #(
   pre_lsu u_lsu (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .check_valid       (check_valid),
     .check_tag         (check_tag),
     .check_status      (check_status),
@@ -357,6 +367,7 @@ module pre_slice #(
   pre_response_queue u_response_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .issue_new     (issue_new),
     .issue_squash  (issue_squash),
     .check_replay  (check_replay),
@@ -390,6 +401,7 @@ module pre_slice #(
     .store_data        (store_data),
     .op_read           (issue_read),
     .op_address        (read_address),
+    .op_lanes          (read_lanes),
     .op_port_free      (op_port_free),
     .ingress_request   (ingress_request),
     .ingress_address   (ingress_address),
@@ -431,6 +443,7 @@ module pre_slice #(
   pre_egress_realigner u_egress_realigner (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .allocate_valid (egress_allocate),
     .allocate_slot  (egress_allocate_slot),
     .allocate_index (egress_index),
