@@ -5,7 +5,8 @@
 # of the first one; chain k runs from scan_in[k] to scan_out[k]. The flops of
 # one clock are cut into bands by height, one band a chain, and each band is
 # walked from the pin edge outwards along its lower half and back along its
-# upper half, so that both ends of a chain lie near the pins.
+# upper half, so that both ends of a chain lie near the pins. Within a band
+# the flops of one clock gate are kept together.
 
 # Clock port that reaches a net through buffers, inverters and clock gates.
 proc clock_root {net} {
@@ -66,8 +67,27 @@ proc band_order {flops column} {
         set rise [expr {($slot % 2 == 0) ? $y : -$y}]
         lappend keyed [list $leg $slot $rise [$flop getName] $flop]
     }
-    return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer \
+    set walk [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer \
                 [lsort -index 2 -integer [lsort -index 3 $keyed]]]] {lindex $entry 4}]
+
+    # Flops behind one clock gate follow each other, in walk order, so that
+    # few links of the chain cross between branches of the clock tree, whose
+    # arrivals differ more than those within a branch. The groups follow the
+    # mean place of their flops along the walk.
+    set place  0
+    set groups [dict create]
+    foreach flop $walk {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $place $flop]
+        incr place
+    }
+    set keyed {}
+    dict for {group members} $groups {
+        set mean [expr {double([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]]) / [llength $members]}]
+        foreach member $members {
+            lappend keyed [list $mean {*}$member]
+        }
+    }
+    return [lmap entry [lsort -index 0 -real [lsort -index 1 -integer $keyed]] {lindex $entry 2}]
 }
 
 proc stitch_chain {block flops index} {

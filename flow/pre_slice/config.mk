@@ -106,6 +106,9 @@ export OUTPUT_PORT_BUFFER = BUFx6f_ASAP7_75t_R
 # Repair sees setup at SS and hold at FF in one session.
 REPAIR_CORNERS                  = SS FF
 export SRAM_CLOCK_PIN           = clk
+export SRAM_GATE_CLOCK_PIN      = CLK
+export SRAM_GATE_CELL           = ICGx4_ASAP7_75t_SL
+export SRAM_GATE_LIFT           = 2
 export CTS_WIRE_LAYER           = M5
 export CTS_BUF_LIST             = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF             = BUFx16f_ASAP7_75t_SL

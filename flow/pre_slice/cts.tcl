@@ -21,18 +21,26 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# far from their registers. They are taken off and hung on the register
-# tree once it stands.
+# The tree builder would put each SRAM's gate on a branch of its own,
+# clocked far from the registers around it. The gates' clock inputs are
+# taken off and hung on the register tree once it stands.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
-        set iterm [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-        lappend sram_clock_pins $iterm
-        $iterm disconnect
+    if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} {
+        continue
     }
+    foreach iterm [[[$inst findITerm $::env(SRAM_CLOCK_PIN)] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set iterm [[$iterm getInst] findITerm $::env(SRAM_GATE_CLOCK_PIN)]
+            lappend sram_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+if {[llength $sram_clock_pins] != 4} {
+    error "expected four SRAM clock gates, found [llength $sram_clock_pins]"
 }
 
 # ----------------------------------------------------------------------------
@@ -44,12 +52,14 @@ clock_tree_synthesis \
     -max_skew $::env(CTS_MAX_SKEW)
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM takes its clock from the input of the nearest leaf buffer of the
-# ungated clk tree, one buffer ahead of the registers around it, so that
-# the SRAM's hold is met mostly by skew. No two SRAMs share a net, because
-# each clock pin weighs 25 fF.
+# Each SRAM's gate finds the nearest leaf buffer of the ungated clk tree and
+# takes its clock SRAM_GATE_LIFT levels above that buffer's input. The gate
+# and its stub to the macro take about 57 ps at SS against a leaf buffer's
+# 30, so two levels up clock the SRAM about one buffer ahead of the
+# registers around it, as in release 1.0, and its hold is met mostly by
+# skew. No two gates start from the same leaf buffer.
 #
 # Clock port that reaches a net through buffers, or nothing behind a gate.
 proc clock_source {net} {
@@ -72,7 +82,26 @@ proc clock_source {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-set leaf_buffers {}
+# Buffers between the clock port and a net
+proc clock_depth {net} {
+    set depth 0
+    while {[llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        incr depth
+    }
+    return $depth
+}
+
+set candidates {}
 foreach inst [$block getInsts] {
     if {![string match *BUF* [[$inst getMaster] getName]]} {
         continue
@@ -89,6 +118,9 @@ foreach inst [$block getInsts] {
     if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL"} {
         continue
     }
+    if {[llength [$input getBTerms]] > 0} {
+        continue
+    }
     set drives_registers 0
     foreach sink [$output getITerms] {
         set master [[$sink getInst] getMaster]
@@ -98,6 +130,22 @@ foreach inst [$block getInsts] {
         }
     }
     if {$drives_registers && [clock_source $input] eq "clk"} {
+        lappend candidates [list $inst $input [clock_depth $input]]
+    }
+}
+
+# Only leaf buffers at the tree's most common depth are taken, because the
+# tree builder also hangs a few leaf buffers high up, where a gate would
+# clock its SRAM a whole branch early.
+set depth_count [dict create]
+foreach candidate $candidates {
+    dict incr depth_count [lindex $candidate 2]
+}
+set leaf_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_count] 0]
+set leaf_buffers {}
+foreach candidate $candidates {
+    lassign $candidate inst input depth
+    if {$depth == $leaf_depth} {
         lappend leaf_buffers $inst $input
     }
 }
@@ -116,10 +164,19 @@ foreach iterm $sram_clock_pins {
             set best_net $net
         }
     }
-    $iterm connect $best_net
+    # The gate takes more than a leaf buffer's delay, so it hangs higher
+    set net $best_net
+    for {set level 0} {$level < $::env(SRAM_GATE_LIFT)} {incr level} {
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+    }
+    $iterm connect $net
     set leaf_buffers [concat {*}[lmap {buffer net} $leaf_buffers {
         expr {$net eq $best_net ? [continue] : [list $buffer $net]}}]]
-    puts $file [format "%-20s %-30s %s" [[$iterm getInst] getName] [$best_net getName] [$best getName]]
+    puts $file [format "%-28s %-24s %-24s %s" [[$iterm getInst] getName] [$net getName] [$best_net getName] [$best getName]]
 }
 close $file
 

@@ -25,6 +25,45 @@ global_placement -timing_driven \
     -random_seed $::env(PLACE_SEED)
 
 # ----------------------------------------------------------------------------
+# SRAM clock gates at the macros' clock pins
+# ----------------------------------------------------------------------------
+# Each SRAM's gate drives the macro's clock pin alone, so it is put just
+# outside the keep-out at that pin and the gated net stays a short stub.
+# The wrapper's gate is too weak for the pin's 25 fF and is swapped for a
+# stronger one. Detailed placement legalizes it with the rest.
+set dbu  [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set file [open $reports/place_sram_gates.txt w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} {
+        continue
+    }
+    set pin  [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+    lassign [$pin getAvgXY] found x y
+    set box [$inst getBBox]
+    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+        set gate_x [expr {[$box xMax] + $halo}]
+    } else {
+        set gate_x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    }
+    set gate_y [expr {min($y, [$box yMax] - [[$gate getMaster] getHeight])}]
+    $gate setLocation $gate_x $gate_y
+    puts $file [format "%-24s %-36s %8.3f %8.3f" [$inst getName] [$gate getName] \
+        [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+}
+close $file
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 stitch_scan_chains $block $::env(SCAN_CHAINS) $reports/scan_chains.txt
