@@ -61,6 +61,13 @@ set core_area   [expr {($cell_area + $scan_area + $sram_area) / ($::env(CORE_UTI
 set core_width  [snap_up [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $site_width]
 set core_height [snap_up [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] $row_height]
 
+# A given core keeps an earlier outline, so that the top's floorplan and the
+# slice's pins stay as they were.
+if {$::env(CORE_WIDTH) ne ""} {
+    set core_width  [snap_up $::env(CORE_WIDTH) $site_width]
+    set core_height [snap_up $::env(CORE_HEIGHT) $row_height]
+}
+
 # The pins sit in a band between the core and the east edge of the die.
 set margin    $::env(CORE_MARGIN)
 set core_llx  $margin
