@@ -233,7 +233,7 @@ P6   the new gates take ``scan_en``, so in        moderate   interface specifica
      capture with ``test_mode`` = 1 they follow              implementation specification section   ``make scan-shift-top``,
      their enables, unlike section 7's rule                  8 now say which gates take which       ``make xcheck``
 P7   8 x 21.0 mW + 24.0 mW is 192 mW, over the    moderate   section 9.4 sets the slice's budget    sign-off goals of both
-     top's 190 mW, and slice 6 runs busier than              at 20.75 mW and the spine's at 24.0,   levels
+     top's 190 mW, and slice 6 runs busier than              at 20.7 mW and the spine's at 24.1,    levels
      slice 0, whose activity sets the slice's                and notes slice 6's 1.3 mW more
      figure
 P8   enables from free-running valid bits may     minor      the claim is dropped; gate enables are sign-off slack at FF,

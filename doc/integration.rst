@@ -59,9 +59,9 @@ File                            Level        Corner or mode
 
 Release 1.1 adds the LENGTH rule of the interface specification (section
 4.2). It was made as an ECO on the routed slice of release 1.0, and the
-spine is unchanged. ``make handoff-eco`` builds the views of release 1.1
-into ``build/handoff_1.1/``. The table lists which views differ from
-release 1.0.
+spine is unchanged. ``make handoff-eco`` at commit 5ce4f52 builds the views
+of release 1.1 into ``build/handoff_1.1/``. The table lists which views
+differ from release 1.0.
 
 =============================== ============================================
 File                            Release 1.1 against release 1.0
@@ -83,7 +83,33 @@ The slice's pins, pin order and outline are those of release 1.0, which the
 slice's ECO sign-off holds under its frozen checks, so the top's database
 and every slice placement stay as they were.
 
-1.3 Parasitics and corners
+1.3 Release 1.2
+---------------
+
+Release 1.2 has the function of release 1.1 at lower power (implementation
+specification, section 9). Both levels were laid out again from the RTL,
+so every view of ``make handoff`` is new. The table lists what changed for
+chip integration.
+
+=============================== ============================================
+File                            Release 1.2 against release 1.1
+=============================== ============================================
+``pre_slice.lef``               same outline, pins, pin layers and pin
+                                order; obstructions follow the new routing
+``pre_slice_*.lib``             new arcs, from the gated slice
+``pre_slice.gds``, ``.v``,      new layout, with 55 clock gates
+``.spef``
+``galatea_pre.*``               new layout of the top, with the spine's RTL
+                                and floorplan of release 1.1
+constraints, ``htree.tcl``      equal
+=============================== ============================================
+
+The slice's ports keep their budgets (section 6.1 of the implementation
+specification), and the top places the slices as before. Scan shift now
+needs ``scan_en`` = 1 as well as ``test_mode`` = 1 to open every gate of
+the slice (section 5).
+
+1.4 Parasitics and corners
 --------------------------
 
 The kit's extraction rules hold a single RC model, with no process corner

@@ -768,18 +768,23 @@ at most that, against 288 holding registers a slice. Leakage is
 0.54 mW, of which 0.52 mW is the SRAMs' own fixed figure, so a change of
 threshold voltage has nothing to gain.
 
-**Spine.** Most of the spine's registers were already gated in release
-1.0. Its stations' remaining banks of 8 bits or more that load on an enable
-in under 60% of the workload's cycles get gates by the same rules, except
-port registers and skids whose enable comes from a port of the spine or of
-a slice, which keep the logic depth of section 2.3.
+**Spine.** The spine keeps the RTL of release 1.1. Most of its registers
+were gated in release 1.0, and those on the broadcast and merge paths load
+on most cycles of the workload, whose egress carries a beat in about 90%
+of them. Its
+remaining banks of 8 bits or more that load on an enable (the foot's class
+register and op head, the mid station's response heads and order FIFO,
+about 400 bits) could save at most 0.5 mW, and their load duty was not
+measured in this release. With the slices of section 9.5 the top meets its
+budget with more than 40 mW to spare, and the top's clock tree and port
+registers stay as they were closed.
 
 9.4 Budgets
 -----------
 
 The table sets the power budgets of release 1.2 at the workload. Eight
-slices at their budget and the spine at its budget make the top's 190 mW.
-The goals of the sign-off configurations are the specification's 21.0 mW a
+slices and the spine at their budgets make 189.7 mW, within the top's 190
+mW. The sign-off configurations hold the goals of the release, 21.0 mW a
 slice and 190 mW at the top. The slice's figure comes from slice 0, whose
 netlist the slice's sign-off run simulates, and the top counts every slice
 at that figure. Slice 6 carries the most frames, and its lanes' duty of
@@ -788,9 +793,9 @@ about 40% would add about 1.3 mW to its SRAMs.
 =================== =========== ========== ============================
 Level               Release 1.1 Budget     Planned
 =================== =========== ========== ============================
-slice               30.41 mW    20.75 mW   about 15 mW
-spine               24.0 mW     24.0 mW    24.0 mW or less
-top (eight slices)  267.3 mW    190 mW     about 145 mW
+slice               30.41 mW    20.7 mW    15.4 mW (run 46)
+spine               24.03 mW    24.1 mW    24.03 mW
+top (eight slices)  267.3 mW    190 mW     about 147 mW
 =================== =========== ========== ============================
 
 9.5 Clock gates

@@ -65,6 +65,11 @@ The table lists the runs in the order they were made.
    42, galatea_pre, "as 41, larger hold buffer at the ring inputs", "routed, extracted", +55.6, 0, +6.3, passes, 0, n/a, "Top level: port registers at the foot"
    43, galatea_pre, "leaf clusters 24 sinks and 40 um; handshake in kit cells, allocator's slot gate", "routed, extracted", +34.9, 0, +5.0, passes, 0, n/a, "Top level: leaf clusters, handshake depth, release"
    44, pre_slice, "LENGTH ECO on run 18's routed slice: cones copied, released cells locked", "routed, extracted", +11.4, 0, +8.9, passes, 0, "7,894", "Functional ECO: LENGTH rule (release 1.1)"
+   45, pre_slice, "release 1.2: SRAM lanes' clock gates alone", "routed, extracted", +15.2, 0, +5.4, passes, 0, "7,879", "Release 1.2: power recovery"
+   46a, pre_slice, "every slice gate, chains by location, SRAM gates at the leaf input", clock tree, +4.6, 0, +9.3, n/a, n/a, n/a, "Release 1.2: power recovery"
+   46b, pre_slice, "as 46a, chains grouped by clock gate", clock tree, +3.4, 0, +10.0, n/a, n/a, n/a, "Release 1.2: power recovery"
+   46, pre_slice, "as 46b, SRAM gates two levels above the leaf input", "routed, extracted", +15.3, 0, +9.6, passes, 0, "7,544", "Release 1.2: power recovery"
+   47, galatea_pre, "run 46's slice views, spine of release 1.1", "routed, extracted", +40.1, 0, +5.1, passes, 0, n/a, "Release 1.2: power recovery"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold
