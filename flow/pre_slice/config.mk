@@ -121,6 +121,7 @@ export CTS_MAX_SKEW             = 50
 export SETUP_SLACK_MARGIN       = 0
 export HOLD_SLACK_MARGIN        = 10
 export HOLD_MAX_BUFFER_PERCENT  = 8
+export ROUTE_SLEW_MARGIN        = 20
 
 # ----------------------------------------------------------------------------
 # Routing

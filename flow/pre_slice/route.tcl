@@ -42,6 +42,16 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+
+# scan_en and test_mode are constants under the functional constraints, so
+# repair passes over their trees, and sign-off judges their slew in both
+# modes. The release 1.2 gates put 46 more test pins on scan_en, and its tree
+# came out with an INVx2 driving 18 INVx4 at 354 ps against a 320 ps limit.
+# Their case analysis is lifted for one more repair, with a margin of a
+# fifth, and set again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
