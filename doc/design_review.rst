@@ -217,8 +217,8 @@ P1   the plan gave 3.03 mW of SRAM clock once     critical   section 9.1 gives e
 P2   an op that reads only its touched lanes      critical   none needed: the LSU takes the second  ``test=hazards``,
      leaves the LSU's second lane stale, which a  (not a     lane only when the access spans, a     ``test=workload`` (the
      tracker entry could forward to a later       fault)     store writes it only then, and the     program's 4-byte stores
-     access of the next lane                                 tracker forwards an entry's second     at 8 and 12); section 9.3
-                                                             lane only when the entry spans
+     access of the next lane                                 tracker forwards an entry's second     at 8 and 12); the slice
+                                                             lane only when the entry spans         bench's ``test=forward``
 P3   a crossed adjust released from the side      critical   none needed: an adjust writes its      ``test=hazards`` (crossed
      register after another slot's op issued      (not a     pointers when it issues; the side      adjusts), sign-off equiv
      misses the slot's pointer gate               fault)     register holds only its response;      and rtl

@@ -771,13 +771,17 @@ threshold voltage has nothing to gain.
 **Spine.** The spine keeps the RTL of release 1.1. Most of its registers
 were gated in release 1.0, and those on the broadcast and merge paths load
 on most cycles of the workload, whose egress carries a beat in about 90%
-of them. Its
-remaining banks of 8 bits or more that load on an enable (the foot's class
-register and op head, the mid station's response heads and order FIFO,
-about 400 bits) could save at most 0.5 mW, and their load duty was not
-measured in this release. With the slices of section 9.5 the top meets its
-budget with more than 40 mW to spare, and the top's clock tree and port
-registers stay as they were closed.
+of them. A trial in a working copy measured the load share of the
+stations' other banks at the workload and gated those under 60%: the
+foot's op head (97 bits, 44.7%), the mid station's response heads (4 x 72
+bits, 11.2%) and order FIFO (64 bits, 7.5%) and the row banks' order
+FIFOs (4 x 8 bits, 3.7%). The testbench passed on it, and the estimated
+saving is 0.45 mW. The row banks' slice registers, which load on every
+edge, would save about 1.4 mW gated on their valid bits, and their
+response heads about 0.65 mW with a slice port in the gate's enable. None
+of this is in release 1.2: the top meets its budget with more than 40 mW
+to spare, and the top's clock tree and port registers stay as they were
+closed.
 
 9.4 Budgets
 -----------

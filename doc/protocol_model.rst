@@ -164,7 +164,7 @@ seconds).
 4.1 Release 1.1
 ---------------
 
-The ECO's testbench patch adds the LENGTH rule to both models. In the op
+Release 1.1 adds the LENGTH rule to both models. In the op
 protocol model a frame in either slice may be short, as the source chooses
 at its start beat. An ACCESS of a READY slot stands for a resize that leaves
 the frame short or makes it long enough to send, as the core chooses when it
@@ -195,16 +195,17 @@ single flag, so the bound of 60 bytes and the difference of ``end`` and
 faulted adjust is not shown to leave the length as it was. Neither model
 checks that a faulted TRANSMIT returns ``rsp_rdata`` of 0.
 
-``make eco-model`` runs the patched models with the same script and eight
-threads, and gave the results below (5.6 minutes in all). With eight
+``make model`` runs the models with eight threads and the three LENGTH
+variants, and gave the results below (5.6 minutes in all, as ``make
+eco-model`` on the patched copy of release 1.1). With eight
 threads the search order varies, so the states before a counterexample
 differ from run to run.
 
 The op protocol run took 215 s there, and 251 s on the idle machine of a
 later session (same states, 6.8 minutes in all), against the script's
 limit of 300 s. A run beside sign-off's could therefore fail on time
-alone. ``make eco-model`` now gives the script a limit of 900 s
-(``MODEL_LIMIT``; the release's ``make model`` keeps 300 s). A run past the
+alone. ``make model`` gives the script a limit of 900 s
+(``MODEL_LIMIT``). A run past the
 limit still fails: with ``MODEL_LIMIT=5`` the script reported
 ``TIMEOUT after 5 s`` for the models and exited with status 1.
 

@@ -90,6 +90,15 @@ from   = ["u_ring_node.control_sent"]
 to     = ["u_ring_node.control_clk"]
 reason = "CONTROL held in ring_clk and loaded into clk on the synchronized request toggle"
 
+# A slice-level bench from the interface specification, for what the top's
+# bench does not reach: forwarding from a store's second lane, a full
+# response queue behind rsp_ready, and a full op queue
+[[extra_bench]]
+top       = "pre_slice_extra_tb"
+files     = ["tests/bench/pre_slice_extra_tb.sv"]
+plusargs  = ["+test=forward", "+test=response", "+test=queue"]
+timescale = "1ns/1ps"
+
 # Power at the workload (implementation specification, section 9.4): the
 # slice's goal of release 1.2, against 30.41 mW in release 1.1
 [[goal]]
