@@ -797,7 +797,7 @@ about 40% would add about 1.3 mW to its SRAMs.
 =================== =========== ========== ============================
 Level               Release 1.1 Budget     Planned
 =================== =========== ========== ============================
-slice               30.41 mW    20.7 mW    15.4 mW (run 46)
+slice               30.41 mW    20.7 mW    15.31 mW (run 48)
 spine               24.03 mW    24.1 mW    24.03 mW
 top (eight slices)  267.3 mW    190 mW     about 147 mW
 =================== =========== ========== ============================

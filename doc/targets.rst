@@ -103,6 +103,30 @@ own worst drop (0.51% on VDD, 0.53% on VSS); the top's own worst VSS drop,
 2.43% in the foot strip, lies away from the slices. The slice core is 92.8 x
 148.8 um.
 
+Release 1.2 was measured the same way on the routed slice of run 48 and
+the routed top of run 49, with the IR drop of both levels' whole sign-off
+runs. The table gives the figures.
+
+====================================== ============ ==========================
+Target                                 Limit        Runs 48 and 49
+====================================== ============ ==========================
+insertion delay at SS                  595 ps       slice 225.3 ps (230), top
+                                                    509.6 ps
+skew in the slice, worst of SS and FF  80 ps        71.9 ps (SS)
+skew between levels, worst corner      100 ps       76.1 ps (SS)
+H-tree tap spread, SS and FF           20 ps        5.4 ps (SS late)
+row bank to slices at SS               15 ps        8 of 8 within, 8.2 ps
+hold buffers                           8%, 10%      slice 1.57%, top 3.06%
+SLVT share of cells                    25%          slice 2.44%, top 7.73%
+slice utilization and aspect           53%, 1.6     54.0%, 1.60
+channels between slice rows            10 um        8.05 um
+IR drop of both levels                 2.5%         0.93% (VDD)
+====================================== ============ ==========================
+
+Flat timing of runs 48 and 49 met every session: func +15.0 ps of setup and
++33.3 ps of hold at SS, +234.1 ps and +5.0 ps at FF; shift +3872.1 and
++33.3 ps at SS, +4400.2 and +5.0 ps at FF.
+
 3 Flat timing
 =============
 

@@ -70,6 +70,8 @@ The table lists the runs in the order they were made.
    46b, pre_slice, "as 46a, chains grouped by clock gate", clock tree, +3.4, 0, +10.0, n/a, n/a, n/a, "Release 1.2: power recovery"
    46, pre_slice, "as 46b, SRAM gates two levels above the leaf input", "routed, extracted", +15.3, 0, +9.6, passes, 0, "7,544", "Release 1.2: power recovery"
    47, galatea_pre, "run 46's slice views, spine of release 1.1", "routed, extracted", +40.1, 0, +5.1, passes, 0, n/a, "Release 1.2: power recovery"
+   48, pre_slice, "as 46 in release 1.0's outline, scan_en tree repaired without its case analysis", "routed, extracted", +15.1, 0, +5.7, passes, 0, "7,532", "Release 1.2: power recovery"
+   49, galatea_pre, "run 48's slice views, spine of release 1.1", "routed, extracted", +27.0, 0, +5.0, passes, 0, "123,178 (die)", "Release 1.2: power recovery"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold

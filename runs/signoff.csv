@@ -34,19 +34,19 @@ galatea_pre_length_check,wire_length_um,914251
 pre_slice,bench_cycles,2652
 pre_slice,bench_in_ready_share,1
 pre_slice,bench_throughput_gbps,256.5
-pre_slice,cell_area_um2,4984.09
-pre_slice,core_area_um2,13809.7
-pre_slice,die_area_um2,14626
+pre_slice,cell_area_um2,4656.82
+pre_slice,core_area_um2,13817.8
+pre_slice,die_area_um2,14634.2
 pre_slice,excepted_endpoints,400
 pre_slice,exceptions,12
-pre_slice,hold_slack_ns,0.008045
+pre_slice,hold_slack_ns,0.005541
 pre_slice,max_delays_ns,2.889
 pre_slice,period_ns,0.889
-pre_slice,power_mw,30.4001
-pre_slice,setup_slack_ns,0.024975
-pre_slice,synth_cells,25616
-pre_slice,timed_endpoints,30166
-pre_slice,wire_length_um,234186
+pre_slice,power_mw,15.313
+pre_slice,setup_slack_ns,0.025467
+pre_slice,synth_cells,23190
+pre_slice,timed_endpoints,30264
+pre_slice,wire_length_um,237579
 pre_slice_length_check,bench_cycles,2652
 pre_slice_length_check,bench_in_ready_share,1
 pre_slice_length_check,bench_throughput_gbps,256.5
