@@ -165,8 +165,13 @@ coverage 99.70% of lines and 99.64% of branches, mutants 27 of 30 and 19 of
 outside a release run, so a run with ``--release`` would find the slice's
 mutants at 25 of 30 with the locked bench alone, under its bar of 26.
 
-The top's whole run had passed 26 checks, every one but the sampled DRC,
-which was still running when this was written. Its figures:
+The top's whole run ended::
+
+    PASS  drc          3 of 3 items passed, 4901 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS galatea_pre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures:
 146.3 mW at the workload (eight slices at 15.31 mW and the spine's 23.83 mW),
 setup +38.1 ps and hold +2.2 ps, the top's own IR drop 1.19% on VDD and
 1.49% on VSS, mutants 26 of 30 and 17 of 20, with two more proved to change

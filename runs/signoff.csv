@@ -2,19 +2,19 @@ name,figure,value
 galatea_pre,bench_cycles,2652
 galatea_pre,bench_in_ready_share,1
 galatea_pre,bench_throughput_gbps,256.5
-galatea_pre,cell_area_um2,5970.93
-galatea_pre,core_area_um2,152020
-galatea_pre,die_area_um2,152020
+galatea_pre,cell_area_um2,5921.05
+galatea_pre,core_area_um2,152091
+galatea_pre,die_area_um2,152091
 galatea_pre,excepted_endpoints,2102
 galatea_pre,exceptions,18
-galatea_pre,hold_slack_ns,0.002423
+galatea_pre,hold_slack_ns,0.002161
 galatea_pre,max_delays_ns,15.889
 galatea_pre,period_ns,0.889
-galatea_pre,power_mw,267.239
-galatea_pre,setup_slack_ns,0.046551
-galatea_pre,synth_cells,27399
+galatea_pre,power_mw,146.332
+galatea_pre,setup_slack_ns,0.03814
+galatea_pre,synth_cells,27174
 galatea_pre,timed_endpoints,45125
-galatea_pre,wire_length_um,914251
+galatea_pre,wire_length_um,916106
 galatea_pre_length_check,bench_cycles,2652
 galatea_pre_length_check,bench_in_ready_share,1
 galatea_pre_length_check,bench_throughput_gbps,256.5
