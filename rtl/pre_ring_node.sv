@@ -128,6 +128,11 @@ module pre_ring_node (
   // follows within three cycles of its own clock, well inside the minimum
   // reset length, so the loop restarts cleanly. request_armed keeps the ring
   // side from copying holding before the clk side has answered once.
+  //
+  // Neither data register loads while its own side is in reset. The reset
+  // clears the synchronized toggle at once but the echo only at the next
+  // edge, so without that term holding would load again in a clk reset while
+  // the ring side may be copying it.
 
   logic        request;
   logic        request_armed;
@@ -188,7 +193,7 @@ module pre_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (request_clk != acknowledge) begin
+    if (rst_n && request_clk != acknowledge) begin
       holding <= {status, count4, count3, count2, count1, count0};
     end
   end
