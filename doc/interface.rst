@@ -49,16 +49,15 @@ Reset          Minimum assertion      Ports open again
 ============== ====================== ========================================
 ``rst_n``      16 cycles of ``clk``   ``in_ready`` and ``op_ready`` rise at
                                       most 16 ``clk`` cycles after release
-``ring_rst_n`` 4 cycles of            a byte presented at the 4th rising edge
-               ``ring_clk``           of ``ring_clk`` after release, or later,
-                                      is accepted
+``ring_rst_n`` 4 cycles of            the ring opens at the 4th rising edge
+               ``ring_clk``           of ``ring_clk`` after release
 ============== ====================== ========================================
 
 A reset of the ``clk`` domain alone does the following:
 
 * Every slot becomes FREE and every pointer returns to zero. Frames in the
-  buffer are lost. SRAM contents are not cleared and are never read before
-  they are written again.
+  buffer are lost. SRAM contents are not cleared, so bytes that an adjust
+  brings into a frame can be bytes of a frame from before the reset.
 * Ops in flight are dropped without a response. Ingress and egress beats in
   flight are dropped. A frame that was being sent stops without its end beat.
 * ``in_ready``, ``op_ready``, ``eg_valid`` and ``rsp_valid`` are low from the
@@ -75,8 +74,8 @@ A reset of the ``ring_clk`` domain alone does the following:
   the ``clk`` domain loads the reset value of CONTROL within 16 ``clk``
   cycles plus 8 ``ring_clk`` cycles of the release.
 * Ring bytes in flight are dropped, and ``ring_out_valid`` is low until a new
-  frame leaves the ring. Bytes presented before the ring opens again are
-  ignored.
+  frame leaves the ring. The ring opens at the 4th rising edge, and bytes
+  presented at the first three are ignored.
 * Nothing in the ``clk`` domain changes. Frames, ops and egress go on.
 
 Both resets together do both lists.
@@ -210,10 +209,10 @@ A frame is a start beat (``in_sop``), any number of middle beats and an end
 beat (``in_eop``). One beat can be both. Every beat but the end beat carries
 32 bytes. ``in_bytes`` is read on the end beat only, and 0 or a value above
 32 there counts as 32. Beat *k* of a frame is written to bytes 256 + 32k to
-256 + 32k + 31 of its slot. A frame of more than 1,792 bytes keeps its first
-1,792 bytes, its end counts as accepted with its 56th beat, and the beats
-beyond are accepted and discarded. A beat that
-arrives without a start beat before it is accepted and discarded. A start
+256 + 32k + 31 of its slot. The 56th beat ends a frame whether or not it
+carries ``in_eop``. Its end counts as accepted with that beat, and the beats
+that follow, up to the next start beat, are accepted and discarded. A beat
+that arrives without a start beat before it is accepted and discarded. A start
 beat that arrives inside a frame ends the previous frame at the last beat
 accepted, as if that beat had carried ``in_eop`` with 32 bytes, and the
 previous frame counts as having its end beat accepted at the edge that
@@ -359,8 +358,8 @@ reorder responses; the tag matches them. Contention is any of the following:
   would read at that second cycle waits one cycle.
 * An ingress or egress request of the slice that has waited 8 cycles, which
   takes the port for one cycle ahead of ops.
-* An adjust that waits for an unretired store (section 5.3), and the ops to
-  its slot behind it.
+* The ops to the slot of an adjust that waits for an unretired store
+  (section 5.3). The adjust's own response may leave at the normal latency.
 * An adjust that finds the side register holding another adjust while a
   store to its own slot is in flight, and the ops to its slot behind it.
 * An op to the same slot right behind an adjust that waits, which is sent
@@ -401,8 +400,10 @@ An adjust crosses a store when the store is to the same slot, holds a
 tracker entry, and one of its bytes lies between the moved pointer's old and
 new values. Such an adjust, if its rules pass, waits in a one-entry side
 register of the pointer and bounds unit until no crossed store holds an
-entry, and only then changes the pointers. Ops to other slots pass it. Ops to
-its slot wait behind it and keep their order. This is the only case in which
+entry. An adjust writes its pointers when it issues in the slice, also when
+it then waits for a crossed store, and only its response waits in the side
+register. Ops to other slots pass it. Ops to its slot wait behind it and
+keep their order. This is the only case in which
 an op waits for the hazard tracker.
 
 5.4 Ingress, egress and ops on one buffer port
@@ -446,8 +447,9 @@ slice reports the slot free, and set when the slice reports the end row
 written. Each op is classified at the edge that accepts it, from the state
 of its slot before that edge. An op to a slot whose end beat was accepted at
 an earlier edge goes to the slice, once the slot's ready bit is set, and is
-held at the foot until then. Any other op is sent to the slice marked as
-rejected, and the slice answers it with STATE at the normal latency. An op
+held at the foot until then. Any other op with a defined opcode is sent to
+the slice marked as rejected, and the slice answers it with STATE at the
+normal latency. An op
 accepted at the same edge as its slot's end beat is therefore rejected, and
 so is an op whose slot receives its end beat while the op waits at the
 foot. A rejected TRANSMIT still yields a skip marker and counts toward the
@@ -494,8 +496,9 @@ ignored, and the frame still returns with its flag set.
 Reg  Name        Access Reset     Content
 ==== =========== ====== ========= ===========================================
 0    SCRATCH     RW     0x0000    no effect
-1    CONTROL     RW     0x0001    bit 0 counters run, bit 1 counters held at
-                                  zero; bits 15 to 2 read as 0
+1    CONTROL     RW     0x0001    bit 0 counters run, bit 1 clears the
+                                  counters and holds them at zero; bits 15
+                                  to 2 read as 0
 2    COUNT0      RO     0x0000    see below
 3    COUNT1      RO     0x0000    see below
 4    COUNT2      RO     0x0000    see below
@@ -505,18 +508,19 @@ Reg  Name        Access Reset     Content
 ==== =========== ====== ========= ===========================================
 
 The counters are 16 bits wide and wrap. They count in the ``clk`` domain
-while CONTROL bit 0 is 1 and bit 1 is 0, and read as zero while bit 1 is 1.
-The spine's counters count an event at the edge after the transfer.
+while CONTROL bit 0 is 1 and bit 1 is 0. The spine's counters count an event
+at the edge after the transfer.
 
 ========= ====================================== =============================
 Register  Slice                                  Spine
 ========= ====================================== =============================
-COUNT0    ops issued                             ops accepted at ``op_*``
+COUNT0    ops issued, rejected ones included     ops accepted at ``op_*``
 COUNT1    fault responses                        cycles in which the op at
                                                  the head of the foot cannot
                                                  be dispatched
-COUNT2    cycles an adjust waited in the side    end beats accepted at
-          register                               ``in_*``
+COUNT2    cycles an adjust waited in the side    beats accepted at ``in_*``
+          register                               with ``in_eop`` set,
+                                                 discarded ones included
 COUNT3    frames whose end row was written       frames sent at ``eg_*``
 COUNT4    frames read for egress                 skip markers consumed
 STATUS    bits 7 to 0: state of local slots 3    bits 5 to 0: free slots, the
@@ -525,9 +529,17 @@ STATUS    bits 7 to 0: state of local slots 3    bits 5 to 0: free slots, the
           tracker entries in use                 slots with the ready bit set
 ========= ====================================== =============================
 
+A frame cut by a start beat or at its 56th beat adds nothing of its own to
+the spine's COUNT2. The spine's COUNT1 and the slice's COUNT2 count internal
+waits that the ports do not show, so their exact values depend on internal
+timing. The spine's COUNT1 stays at zero while no op is held at the foot,
+and the slice's COUNT2 while no adjust waits.
+
 The read-only values cross into ``ring_clk`` as one snapshot through a
 request and acknowledge handshake. A read returns a snapshot at most 16
-``ring_clk`` cycles old. A CONTROL write reaches the ``clk`` domain within 8
+``ring_clk`` cycles old. Until the first snapshot after power-up completes,
+within 8 ``ring_clk`` cycles of the later release, a read returns the Reset
+column's value. A CONTROL write reaches the ``clk`` domain within 8
 ``ring_clk`` cycles plus 4 ``clk`` cycles.
 
 7 Test ports
@@ -546,6 +558,8 @@ Chain *k* (0 to 7) runs on ``clk`` through part of the spine and the four
 ``clk`` chains of slice *k*. Chain 8 runs on ``ring_clk`` through the spine's
 ring registers and the ring chain of every slice. In functional mode
 ``test_mode`` and ``scan_en`` must be 0, and ``scan_out`` is undefined.
+Ops, frames and ring traffic are carried only in functional mode. With
+``test_mode`` = 1 only the reset behaviour above is defined.
 
 8 Slice ports
 =============
@@ -578,6 +592,7 @@ Port                Dir Width Meaning
 ``op_size``         in  2     size code
 ``op_wdata``        in  64    store data
 ``op_reject``       in  1     slot not visible at the foot: answer STATE
+                              (an undefined opcode still gets OPCODE)
 ``op_credit``       out 1     one op queue entry freed
 ``rsp_valid``       out 1     response valid
 ``rsp_ready``       in  1     row bank can take a response
@@ -611,7 +626,8 @@ The row bank dispatches ingress beats and ops against credits: 8 ingress
 FIFO entries and 8 op queue entries per slice. ``ig_credit`` and
 ``op_credit`` pulse once for each entry freed. ``rsp_ready`` and
 ``eg_ready`` are driven from row bank registers, and the slice may present a
-new response or token in any cycle. A skip marker is one transfer with
+new response or token in any cycle. The slice holds a presented response or
+token unchanged until it is taken. A skip marker is one transfer with
 ``eg_skip`` and ``eg_eop`` set.
 
 Inside the slice an op takes the stages below, counted from the edge at which

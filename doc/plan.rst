@@ -860,9 +860,10 @@ enable is timed for setup at SS and for hold at FF like any other path, and
 its hold repairs count in the slice's hold buffers.
 
 A pointer of a slot changes only when an op to that slot issues or the slot
-becomes ready. An adjust writes its pointers when it issues, also when it
-then waits in the side register for a crossed store, which holds only its
-response, so the pointer gates need no term for the side register.
+becomes ready. An adjust writes its pointers when it issues in the slice,
+also when it then waits for a crossed store, and only its response waits in
+the side register. The pointer gates therefore need no term for the side
+register.
 
 Each SRAM's gate is placed beside the macro's clock pin and swapped for
 the kit's ICGx4 (SLVT), since it drives the pin's 25 fF alone. The gate and
