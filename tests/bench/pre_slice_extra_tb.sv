@@ -1,5 +1,5 @@
 // ============================================================================
-// pre_slice_extra_tb.sv : slice forwarding, response and op queue checks
+// pre_slice_extra_tb.sv : slice forwarding, queue and snapshot checks
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -87,6 +87,8 @@ module pre_slice_extra_tb;
   logic [1:0]   rdy_slot;
   logic         free_valid;
   logic [1:0]   free_slot;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data  = '0;
   logic         ring_out_valid;
   logic [7:0]   ring_out_data;
   logic [4:0]   scan_out;
@@ -130,8 +132,8 @@ module pre_slice_extra_tb;
     .rdy_slot       (rdy_slot),
     .free_valid     (free_valid),
     .free_slot      (free_slot),
-    .ring_in_valid  (1'b0),
-    .ring_in_data   (8'd0),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
@@ -289,6 +291,114 @@ module pre_slice_extra_tb;
     end
   end
 
+`ifdef PRE_RTL_HIERARCHY
+  // ---------------------------------------------------------------------------
+  // Snapshot handshake monitor
+  // ---------------------------------------------------------------------------
+
+  // The snapshot test reads the ring node inside the design, which the benches
+  // of the sign-off command must not, so it is built only with
+  // PRE_RTL_HIERARCHY, as the top-level testbench's RTL checks are.
+  //
+  // The clk side answers a request by loading holding, and holding must then
+  // stay put until the ring side has copied it into snapshot. A read over the
+  // ring must return part of a value that the clk side answered with.
+
+  localparam logic [3:0] RING_NODE       = 4'd3;
+  localparam realtime    SNAPSHOT_AGE_NS = 16 * 5.0;
+  localparam int         REPORTED        = 2;
+
+  typedef struct {
+    realtime     time_ns;
+    logic [95:0] value;
+  } answer_entry;
+
+  answer_entry answers [$];
+  logic [95:0] answer_value;
+  logic [95:0] earlier_value;
+  realtime     answer_time    = -1.0;
+  bit          loading        = 1'b0;
+  bit          uncopied       = 1'b0;
+  bit          copying        = 1'b0;
+  logic [95:0] copy_value;
+  int          copies         = 0;
+  int          reads          = 0;
+  int          holding_faults = 0;
+  int          copy_faults    = 0;
+  int          read_faults    = 0;
+
+  function automatic logic [95:0] clk_side_value();
+    return {dut.u_ring_node.status, dut.u_ring_node.count4, dut.u_ring_node.count3,
+            dut.u_ring_node.count2, dut.u_ring_node.count1, dut.u_ring_node.count0};
+  endfunction
+
+  task automatic snapshot_fault(inout int count, input string message);
+    count++;
+    if (count <= REPORTED) fail({"snapshot: ", message});
+  endtask
+
+  // Answers
+  always @(posedge clk) begin
+    if (rst_n && (dut.u_ring_node.request_clk != dut.u_ring_node.acknowledge)) begin
+      earlier_value = answer_value;
+      answer_value  = clk_side_value();
+      answer_time   = $realtime;
+      answers.push_back('{answer_time, answer_value});
+      if (answers.size() > 64) void'(answers.pop_front());
+      loading  = 1'b1;
+      uncopied = 1'b1;
+    end
+  end
+
+  // Holding from the answer to the copy
+  always @(negedge clk) begin
+    if (loading) begin
+      loading = 1'b0;
+      if (dut.u_ring_node.holding !== answer_value) begin
+        snapshot_fault(holding_faults, $sformatf("holding %h after an answer of %h",
+                                                 dut.u_ring_node.holding, answer_value));
+      end
+    end else if (uncopied && (dut.u_ring_node.holding !== answer_value)) begin
+      uncopied = 1'b0;
+      snapshot_fault(holding_faults, $sformatf("holding changed from %h to %h before the ring side copied it",
+                                               answer_value, dut.u_ring_node.holding));
+    end
+  end
+
+  // Copies into snapshot
+  // An answer at the same instant as the copying edge is not part of that copy.
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && dut.u_ring_node.request_armed &&
+        (dut.u_ring_node.acknowledge_ring == dut.u_ring_node.request)) begin
+      copying    = 1'b1;
+      copy_value = (answer_time < $realtime) ? answer_value : earlier_value;
+      if (answer_time < $realtime) uncopied = 1'b0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (copying) begin
+      copying = 1'b0;
+      copies++;
+      if (dut.u_ring_node.snapshot !== copy_value) begin
+        snapshot_fault(copy_faults, $sformatf("snapshot copied as %h, the last answer was %h",
+                                              dut.u_ring_node.snapshot, copy_value));
+      end
+    end
+  end
+
+  // Field of an answer at most 16 ring_clk cycles old
+  function automatic bit answered(input int field, input logic [15:0] value, input realtime sampled);
+    for (int index = answers.size() - 1; index >= 0; index--) begin
+      if (answers[index].time_ns >= sampled) continue;
+      if (answers[index].value[16*field +: 16] === value) return 1'b1;
+      if (answers[index].time_ns <= sampled - SNAPSHOT_AGE_NS) return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
+`endif
+
   // ---------------------------------------------------------------------------
   // Drivers
   // ---------------------------------------------------------------------------
@@ -383,7 +493,11 @@ module pre_slice_extra_tb;
     ring_rst_n <= 1'b1;
     repeat (4) @(negedge clk);
     checking = 1'b1;
+    fill_slots();
+  endtask
 
+  task automatic fill_slots();
+    slot_ready = '{default: 1'b0};
     for (int slot = 0; slot < 4; slot++) load_frame(slot);
     for (int cycle = 0; !(slot_ready[0] && slot_ready[1] && slot_ready[2] && slot_ready[3]); cycle++) begin
       if (cycle == 500) begin
@@ -569,6 +683,185 @@ module pre_slice_extra_tb;
     end
   endtask
 
+`ifdef PRE_RTL_HIERARCHY
+  // ---------------------------------------------------------------------------
+  // Snapshot through a clk reset
+  // ---------------------------------------------------------------------------
+
+  // The clk reset starts in each clk cycle after a rising request in turn.
+  // Two handshakes (30 ns) take 34 clk cycles, so the sweep meets the answers
+  // to both directions of the toggle. Undefined opcodes stream in meanwhile
+  // and move COUNT0 and COUNT1, so a reload of holding inside a reset would
+  // change its value.
+
+  localparam int SWEEP_CYCLES = 36;
+  localparam int RESET_CYCLES = 16;
+
+  bit sweep_done = 1'b0;
+
+  // Undefined opcodes against the op credits
+  task automatic stream_ops();
+    int credits = OP_CREDITS;
+    int settled = 0;
+    int tag     = 0;
+
+    while (!sweep_done) begin
+      @(negedge clk);
+      op_valid <= 1'b0;
+      if (!rst_n) begin
+        credits = OP_CREDITS;
+        settled = 0;
+      end else begin
+        settled++;
+        if (settled > 4 && credits > 0) begin
+          op_valid  <= 1'b1;
+          op_code   <= 4'($urandom_range(8, 15));
+          op_tag    <= 5'(tag);
+          op_slot   <= 2'($urandom_range(3));
+          op_offset <= '0;
+          op_size   <= '0;
+          op_wdata  <= '0;
+          tag++;
+          credits--;
+        end
+      end
+      #(period_ns / 4.0);
+      if (rst_n && (op_credit === 1'b1) && (credits < OP_CREDITS)) credits++;
+    end
+    @(negedge clk);
+    op_valid <= 1'b0;
+  endtask
+
+  // ring frame: header, flags, then the two data bytes
+  task automatic read_ring(input logic [2:0] register, output logic [15:0] value, output bit carried,
+                           output realtime sampled);
+    logic [7:0] frame    [4];
+    logic [7:0] returned [4];
+    bit         valid = 1'b1;
+
+    frame = '{{1'b0, RING_NODE, register}, 8'h00, 8'h00, 8'h00};
+    for (int index = 0; index <= 4; index++) begin
+      @(negedge ring_clk);
+      if (index > 0) begin
+        returned[index - 1] = ring_out_data;
+        valid &= (ring_out_valid === 1'b1);
+      end
+      ring_in_valid <= (index < 4);
+      ring_in_data  <= frame[index % 4];
+
+      // the node reads the register at the edge that takes byte 2
+      if (index == 2) sampled = $realtime + 2.5;
+    end
+    value   = {returned[2], returned[3]};
+    carried = valid && (returned[0] === frame[0]) && (returned[1][0] === 1'b1);
+  endtask
+
+  // COUNT0 and COUNT1 read in turn
+  task automatic watch_ring();
+    while (!sweep_done) begin
+      logic [2:0]  register;
+      logic [15:0] value;
+      bit          carried;
+      realtime     sampled;
+
+      register = 3'(2 + reads % 2);
+      read_ring(register, value, carried, sampled);
+      reads++;
+      if (!carried) begin
+        snapshot_fault(read_faults, $sformatf("ring read of register %0d came back unserved", register));
+      end else if (!answered(int'(register) - 2, value, sampled)) begin
+        snapshot_fault(read_faults, $sformatf("ring read of register %0d returned %h, part of no answer",
+                                              register, value));
+      end
+    end
+  endtask
+
+  // Copies since the call
+  task automatic wait_copies(input int count);
+    int start = copies;
+    for (int cycle = 0; copies < start + count; cycle++) begin
+      if (cycle == 200) begin
+        fail("snapshot: the handshake did not resume after a clk reset");
+        break;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_snapshot();
+    int resets      = 0;
+    int moved       = 0;
+    int first_copy;
+    int first_read;
+
+    drain();
+    idle(4);
+    checking   = 1'b0;
+    sweep_done = 1'b0;
+    first_copy = copies;
+    first_read = reads;
+
+    fork
+      stream_ops();
+      watch_ring();
+      begin
+        for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+          bit          previous;
+          logic [95:0] current;
+
+          wait_copies(2);
+
+          // a rising request
+          previous = dut.u_ring_node.request;
+          for (int cycle = 0; ; cycle++) begin
+            @(negedge clk);
+            if (dut.u_ring_node.request && !previous) break;
+            previous = dut.u_ring_node.request;
+            if (cycle == 100) begin
+              fail("snapshot: request stopped toggling");
+              break;
+            end
+          end
+          repeat (offset) @(negedge clk);
+
+          current = clk_side_value();
+          if (current[79:0] == '0) fail($sformatf("snapshot: counters at zero before reset %0d", offset));
+          if (current != answer_value) moved++;
+          rst_n <= 1'b0;
+          repeat (RESET_CYCLES + offset % 4) @(negedge clk);
+          rst_n <= 1'b1;
+          resets++;
+        end
+        wait_copies(2);
+        sweep_done = 1'b1;
+      end
+    join
+    idle(50);
+
+    $display("snapshot: %0d clk resets swept, %0d with the counters moved since the last answer", resets, moved);
+    $display("snapshot: %0d copies checked, %0d ring reads checked", copies - first_copy, reads - first_read);
+    $display("snapshot: %0d changes of holding before a copy, %0d copies unlike the answer, %0d reads unlike any answer",
+             holding_faults, copy_faults, read_faults);
+    if (holding_faults + copy_faults + read_faults != 0) begin
+      fail("snapshot: the snapshot did not hold through a clk reset");
+    end
+    if ((resets < SWEEP_CYCLES) || (copies - first_copy < 2*SWEEP_CYCLES) || (reads - first_read < SWEEP_CYCLES)) begin
+      fail("snapshot: fewer resets, copies or ring reads than the sweep gives");
+    end
+
+    // frames again for a last look at the ops
+    ingress_credits = 0;
+    checking        = 1'b1;
+    fill_slots();
+    for (int slot = 0; slot < 4; slot++) begin
+      send_op(OP_READ_POINTERS, slot, 0);
+      send_op(OP_LOAD, slot, 8 * $urandom_range(0, 4*FRAME_BEATS - 1), 2'd3);
+    end
+    drain();
+  endtask
+
+`endif
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
@@ -598,6 +891,13 @@ module pre_slice_extra_tb;
       test_queue();
       $display("queue: %0d responses", responses);
     end
+`ifdef PRE_RTL_HIERARCHY
+    if (tests == "snapshot" || tests == "all") begin
+      test_snapshot();
+    end
+`else
+    if (tests == "snapshot") fail("snapshot: the test reads the ring node and is built with PRE_RTL_HIERARCHY only");
+`endif
 
     drain();
     $display("%0d ops, %0d responses", ops_sent, responses);
