@@ -10,12 +10,6 @@ run_timer = $(LAYOUT) --no-guess $(if $(strip $(3)),--allow $(subst $(space),$(c
 
 TIMER_THREADS ?= 3
 
-# The same through the stage hook, which names the checks that end the run
-# $(call run_timer_checks,SCRIPT,LOG,ALLOWED,CHECKS)
-run_timer_checks = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(4)" STAGE_ALLOW="$(strip $(3))" \
-                   $(LAYOUT) --no-guess --run-record $(2:.log=.json) -exit -no_init -no_splash \
-                   -threads $(TIMER_THREADS) -log $(2) tools/hooks/stage.tcl
-
 # The slices' slice_id pins are tied at the top on purpose.
 TIMER_TOP_ALLOWED := STA-3793
 
@@ -24,14 +18,9 @@ TIMER_TOP_ALLOWED := STA-3793
 # time as in the slice's own session, and the cause was not found.
 TIMER_FLAT_ALLOWED := STA-3280 $(TIMER_TOP_ALLOWED)
 
-# In shift mode the first stage of each reset pipeline takes its raw reset
-# through the synchronizer's test bypass, bounded by set_max_delay, and the
-# constraints take hold off resets; the timer then counts these two ends
-# (slice_ring_rst_n and the foot's mid_reset_n) as unconstrained and untimed.
-# Shift sessions therefore end by the clock, setup, hold and limit checks
-# without the check that every end is timed.
-TIMER_SHIFT_ALLOWED := STA-9764
-TIMER_SHIFT_CHECKS  := clocked setup hold limits
+# The timer's message for an end that no constraint times. The flat-timing
+# self-test requires it in a shift session whose reset has no input delay.
+TIMER_UNTIMED_MESSAGE := STA-9764
 
 # A top that is only placed has estimated parasitics, which leave out some
 # of its buffer nets and do not join the top's part of a slice port net to

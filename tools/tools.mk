@@ -9,6 +9,7 @@ SIMULATOR   := poppy
 
 # Testbench runs: the whole list, or the runs given as arguments
 SIMULATOR_BENCH := tools/poppy_bench.sh
+SIMULATOR_EXTRA_BENCH := tools/extra_bench.sh
 
 TOOL_VERSIONS = $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version)
 
