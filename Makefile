@@ -263,7 +263,7 @@ ci-lane-top:
 	$(MAKE) -j1 ci-function-top
 
 ci-lane-rest:
-	$(MAKE) -j1 model-test ci-function-slice ci-slice ci-top-early CI_CORES=$(CI_REST_CORES)
+	$(MAKE) -j1 model-test extra-bench extra-bench-selftest ci-function-slice ci-slice ci-top-early CI_CORES=$(CI_REST_CORES)
 
 ci:
 	$(MAKE) -j2 -Orecurse ci-lane-top ci-lane-rest
@@ -309,11 +309,14 @@ SIGNOFF_STEPS = "signoff run signoff/pre_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF
                 "$(MAKE) scan-shift-top TOP_SCAN_NETLIST=$(TOP_FINAL)/galatea_pre.v" \
                 "$(MAKE) xcheck" \
                 "$(MAKE) flat-timing" \
+                "$(MAKE) flat-timing-selftest" \
                 "python3 scripts/flat_timing_check.py build/flat/galatea_pre" \
                 "$(MAKE) targets TARGETS_LEVEL=pre_slice" \
                 "$(MAKE) targets TARGETS_LEVEL=galatea_pre" \
                 "$(MAKE) model" \
-                "$(MAKE) bench-faults"
+                "$(MAKE) bench-faults" \
+                "$(MAKE) extra-bench" \
+                "$(MAKE) extra-bench-selftest"
 
 signoff: layout
 	@failed=""; \
@@ -422,6 +425,24 @@ bench-faults-selftest:
 	SIMULATOR_BENCH=$(SIMULATOR_BENCH) scripts/bench_faults.sh tests/faults/selftest/compile_error.patch \
 	  > build/bench_faults_selftest.txt || true
 	grep "^FAIL compile_error: test=ops: the testbench did not start" build/bench_faults_selftest.txt
+
+# The slice extra bench's own runs, the snapshot test among them, which
+# reads the ring node and so stays out of the sign-off runs. The self-test
+# puts back the ring node's holding load without its reset term.
+.PHONY: extra-bench extra-bench-selftest
+
+EXTRA_FAULT := build/tb/extra_fault
+
+extra-bench:
+	$(SIMULATOR_EXTRA_BENCH) snapshot forward response queue
+
+extra-bench-selftest:
+	rm -rf $(EXTRA_FAULT)
+	mkdir -p $(EXTRA_FAULT)/source
+	cp -r rtl tb tests $(EXTRA_FAULT)/source/
+	patch -s -d $(EXTRA_FAULT)/source -p1 < tests/bench/faults/holding_in_reset.patch
+	! BENCH_SOURCE=$(EXTRA_FAULT)/source BENCH_BUILD=$(EXTRA_FAULT) $(SIMULATOR_EXTRA_BENCH) snapshot
+	grep -m1 "snapshot: holding changed from" $(EXTRA_FAULT)/snapshot.log
 
 # ============================================================================
 # Own measurements of the layout targets

@@ -80,10 +80,14 @@ set_output_delay {*}$ring_outside -min 0            [get_ports {ring_out_valid r
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 # With test_mode high the resets bypass their synchronizers and drive the
-# reset pipelines directly. The tester holds them steady while shifting, so
-# each is bounded to one period and its hold is cut.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n]      $clk_period
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_clk_period
+# first register of each reset pipeline directly. The tester sets them from
+# its clocks like the other inputs, so each takes the port budget of its own
+# clock and every register it reaches is timed. It holds them steady while
+# shifting, so their hold is cut.
+set_input_delay  {*}$clk_outside  -max $port_budget [get_ports rst_n]
+set_input_delay  {*}$clk_outside  -min 0            [get_ports rst_n]
+set_input_delay  {*}$ring_outside -max $port_budget [get_ports ring_rst_n]
+set_input_delay  {*}$ring_outside -min 0            [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -173,12 +173,28 @@ $(FLAT_REPORTS): $(FLAT_DIR)/%.rpt: FORCE $(if $(and $(TARGET_TOP_DB),$(filter g
 flat-timing: $(FLAT_REPORTS)
 	@for run in $(FLAT_RUNS); do sed -n 's/^\(worst\|setup\|hold\)/'"$$run"'  &/p' $(FLAT_DIR)/$$run.rpt; done
 
-# $(call flat_session,MODE,CORNER)
-flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt SDC_FILE=constraints/$(FLAT_LEVEL)_$(1).sdc \
+# $(call flat_session,MODE,CORNER[,SDC])
+flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt \
+               SDC_FILE=$(if $(3),$(3),constraints/$(FLAT_LEVEL)_$(1).sdc) \
                LIB_FILES="$(flat_libs_$(2))" $(flat_design) \
-               $(if $(filter shift,$(1)),\
-                 $(call run_timer_checks,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed) $(TIMER_SHIFT_ALLOWED),$(TIMER_SHIFT_CHECKS)),\
-                 $(call run_timer,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed))) || { $(timer_finished); }
+               $(call run_timer,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed)) || { $(timer_finished); }
+
+# A shift session whose rst_n has no input delay must stop on the registers
+# that the raw reset reaches through the synchronizers' test bypass.
+.PHONY: flat-timing-selftest
+
+FLAT_SELFTEST_DIR := build/flat/selftest
+
+flat-timing-selftest: $(if $(and $(TARGET_TOP_DB),$(filter galatea_pre,$(FLAT_LEVEL))),$(FLAT_DIR)/estimated.v)
+	@mkdir -p $(FLAT_SELFTEST_DIR)
+	grep -v 'get_ports rst_n\]$$' constraints/$(FLAT_LEVEL)_shift.sdc > $(FLAT_SELFTEST_DIR)/untimed_reset.sdc
+	test $$(grep -c 'get_ports rst_n\]$$' constraints/$(FLAT_LEVEL)_shift.sdc) -eq 2
+	! $(MAKE) --no-print-directory FLAT_DIR=$(FLAT_SELFTEST_DIR) flat-timing-selftest-session > $(FLAT_SELFTEST_DIR)/session.out 2>&1
+	grep -q '$(TIMER_UNTIMED_MESSAGE)' $(FLAT_SELFTEST_DIR)/shift_ss.log
+	@echo "flat-timing-selftest: the shift session stopped on the untimed reset ends"
+
+flat-timing-selftest-session:
+	$(call flat_session,shift,ss,$(FLAT_DIR)/untimed_reset.sdc)
 
 # ============================================================================
 # Generated document tables
