@@ -93,6 +93,12 @@ reason = "CONTROL held in ring_clk and loaded into clk on the synchronized reque
 # A slice-level bench from the interface specification, for what the top's
 # bench does not reach: forwarding from a store's second lane, a full
 # response queue behind rsp_ready, and a full op queue
+# The slice keeps release 1.0's outline, pins and pin order, so that the
+# top's floorplan and every slice port stay as they were
+[frozen]
+start = "tests/cases/slice_outline_release_1_0.def"
+keep  = ["pins", "pin_order", "outline"]
+
 [[extra_bench]]
 top       = "pre_slice_extra_tb"
 files     = ["tests/bench/pre_slice_extra_tb.sv"]

@@ -75,9 +75,10 @@ export SYNTH_KEEP_MODULES = pre_sync
 export CORE_UTILIZATION   = 53
 export CORE_ASPECT_RATIO  = 1.6
 # Release 1.0's core, which the utilization above gave for the netlist of
-# RTL freeze. The clock gates of release 1.2 took out about 2,600 enable
-# multiplexers, and the outline is kept so that the top stays as it is.
-export CORE_WIDTH         = 92.88
+# RTL freeze (1,719 sites by 551 rows, die 96.906 x 150.93 um). The clock
+# gates of release 1.2 took out about 2,600 enable multiplexers, and the
+# outline is kept so that the top stays as it is.
+export CORE_WIDTH         = 92.826
 export CORE_HEIGHT        = 148.77
 export CORE_MARGIN        = 1.08
 export PIN_BAND           = 3.0
