@@ -18,9 +18,10 @@ TIMER_TOP_ALLOWED := STA-3793
 # time as in the slice's own session, and the cause was not found.
 TIMER_FLAT_ALLOWED := STA-3280 $(TIMER_TOP_ALLOWED)
 
-# The timer's message for an end that no constraint times. The flat-timing
-# self-test requires it in a shift session whose reset has no input delay.
-TIMER_UNTIMED_MESSAGE := STA-9764
+# The timer's message for an input that no delay times. The flat-timing
+# self-test requires it, naming a reset, in a shift session whose resets are
+# not held.
+TIMER_UNTIMED_INPUT := STA-9760
 
 # A top that is only placed has estimated parasitics, which leave out some
 # of its buffer nets and do not join the top's part of a slice port net to
