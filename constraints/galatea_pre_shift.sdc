@@ -77,18 +77,13 @@ set_output_delay {*}$ring_outside -max $port_budget [get_ports {ring_out_valid r
 set_output_delay {*}$ring_outside -min 0            [get_ports {ring_out_valid ring_out_data[*]}]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------------
-# With test_mode high the resets bypass their synchronizers and drive the
-# first register of each reset pipeline directly. The tester sets them from
-# its clocks like the other inputs, so each takes the port budget of its own
-# clock and every register it reaches is timed. It holds them steady while
-# shifting, so their hold is cut.
-set_input_delay  {*}$clk_outside  -max $port_budget [get_ports rst_n]
-set_input_delay  {*}$clk_outside  -min 0            [get_ports rst_n]
-set_input_delay  {*}$ring_outside -max $port_budget [get_ports ring_rst_n]
-set_input_delay  {*}$ring_outside -min 0            [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# The tester holds both resets inactive while shifting. With test_mode high
+# they bypass the synchronizers and reach the first register of each reset
+# pipeline directly, so they are held at 1 here like the mode's controls,
+# which leaves no reset path of this mode untimed.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk

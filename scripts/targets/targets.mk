@@ -179,19 +179,20 @@ flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(FLAT_DIR)/$(1)_$(2).rpt \
                LIB_FILES="$(flat_libs_$(2))" $(flat_design) \
                $(call run_timer,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(flat_allowed)) || { $(timer_finished); }
 
-# A shift session whose rst_n has no input delay must stop on the registers
-# that the raw reset reaches through the synchronizers' test bypass.
+# A shift session whose resets are not held must stop on the registers that
+# the raw resets reach through the synchronizers' test bypass.
 .PHONY: flat-timing-selftest
 
 FLAT_SELFTEST_DIR := build/flat/selftest
 
 flat-timing-selftest: $(if $(and $(TARGET_TOP_DB),$(filter galatea_pre,$(FLAT_LEVEL))),$(FLAT_DIR)/estimated.v)
 	@mkdir -p $(FLAT_SELFTEST_DIR)
-	grep -v 'get_ports rst_n\]$$' constraints/$(FLAT_LEVEL)_shift.sdc > $(FLAT_SELFTEST_DIR)/untimed_reset.sdc
-	test $$(grep -c 'get_ports rst_n\]$$' constraints/$(FLAT_LEVEL)_shift.sdc) -eq 2
+	grep -v '^set_case_analysis 1 \[get_ports {rst_n ring_rst_n}\]$$' constraints/$(FLAT_LEVEL)_shift.sdc \
+	  > $(FLAT_SELFTEST_DIR)/untimed_reset.sdc
+	test $$(grep -c '^set_case_analysis 1 \[get_ports {rst_n ring_rst_n}\]$$' constraints/$(FLAT_LEVEL)_shift.sdc) -eq 1
 	! $(MAKE) --no-print-directory FLAT_DIR=$(FLAT_SELFTEST_DIR) flat-timing-selftest-session > $(FLAT_SELFTEST_DIR)/session.out 2>&1
-	grep -q '$(TIMER_UNTIMED_MESSAGE)' $(FLAT_SELFTEST_DIR)/shift_ss.log
-	@echo "flat-timing-selftest: the shift session stopped on the untimed reset ends"
+	grep '$(TIMER_UNTIMED_INPUT).*rst_n' $(FLAT_SELFTEST_DIR)/shift_ss.log
+	@echo "flat-timing-selftest: the shift session stopped on the untimed resets"
 
 flat-timing-selftest-session:
 	$(call flat_session,shift,ss,$(FLAT_DIR)/untimed_reset.sdc)
