@@ -94,22 +94,47 @@ chip integration.
 =============================== ============================================
 File                            Release 1.2 against release 1.1
 =============================== ============================================
-``pre_slice.lef``               same outline, pins, pin layers and pin
-                                order; obstructions follow the new routing
+``pre_slice.lef``               die one site (54 nm) wider, 96.96 um, so
+                                every pin lies 54 nm further east; pin
+                                layers and order equal
 ``pre_slice_*.lib``             new arcs, from the gated slice
 ``pre_slice.gds``, ``.v``,      new layout, with 55 clock gates
 ``.spef``
 ``galatea_pre.*``               new layout of the top, with the spine's RTL
-                                and floorplan of release 1.1
+                                of release 1.1, die 233.93 um wide
 constraints, ``htree.tcl``      equal
 =============================== ============================================
 
 The slice's ports keep their budgets (section 6.1 of the implementation
-specification), and the top places the slices as before. Scan shift now
-needs ``scan_en`` = 1 as well as ``test_mode`` = 1 to open every gate of
-the slice (section 5).
+specification). Scan shift now needs ``scan_en`` = 1 as well as
+``test_mode`` = 1 to open every gate of the slice (section 5).
 
-1.4 Parasitics and corners
+1.4 Release 1.3
+---------------
+
+Release 1.3 has the function of release 1.2, with the ring node's snapshot
+kept whole through a reset of the ``clk`` domain alone (*Galatea-PRE
+interface specification*, section 1.2). The ring node sits in the spine and
+in every slice, so both levels were laid out again from the RTL. The table
+lists what changed for chip integration.
+
+=============================== ============================================
+File                            Release 1.3 against release 1.2
+=============================== ============================================
+``pre_slice.lef``               release 1.0's outline, pins, pin layers and
+                                pin order again (die 96.906 x 150.93 um);
+                                obstructions follow the new routing
+``pre_slice_*.lib``, ``.gds``,  new layout
+``.v``, ``.spef``
+``galatea_pre.*``               new layout, die 233.82 x 650.16 um as in
+                                releases 1.0 and 1.1
+``galatea_pre_shift.sdc``       ``rst_n`` and ``ring_rst_n`` held high
+                                (section 5)
+other constraints,               equal
+``htree.tcl``
+=============================== ============================================
+
+1.5 Parasitics and corners
 --------------------------
 
 The kit's extraction rules hold a single RC model, with no process corner
@@ -184,11 +209,6 @@ slice pin to sinks  133.7     211.9    86.7      135.4
 
 .. generated clock-arrivals end
 
-In the same sessions the latest sink of the block is a register of row bank
-0 at 644.0 ps at SS, over the 595 ps limit, and the taps of rows 0 and 1
-arrive about 22 ps after those of rows 2 and 3 (*Galatea-PRE layout target
-measurements*, section 2).
-
 4 Resets and bring-up
 =====================
 
@@ -241,6 +261,10 @@ top        chain 8                       the spine's ring registers, then the ri
 
 Each slice chain input enters through an AND with ``scan_en``, so that it
 holds 0 outside shift. In functional mode ``scan_out`` is undefined.
+
+With ``test_mode`` = 1, ``rst_n`` and ``ring_rst_n`` reach the first
+register of each reset pipeline directly. The tester must hold both high
+while shifting, as the shift constraints assume.
 
 6 Timing at the boundary
 ========================
@@ -563,9 +587,8 @@ VSS   0.8%   0.53%  1.7%   1.25%  0.86% (``u_slice_2``)  2.5%   1.38%
 
 .. generated ir-drop end
 
-The top's VSS drop of 2.43% lies in the foot strip, away from the slices,
-and is open in the top's sign-off. The sum of both levels adds two worst
-cases that need not lie under the same slice pin.
+The sum of both levels adds two worst cases that need not lie under the
+same slice pin.
 
 9 SRAM model
 ============
@@ -585,19 +608,18 @@ estimates:
 10 What sign-off did not check
 ==============================
 
-The last whole sign-off runs end in SIGNOFF PASS for the slice and in
-SIGNOFF OPEN for the top, on the top's setup at SS, slew on static nets
-after routing and the VSS drop in the foot strip. The checks below passed
-with limits that integration must know.
+.. generated signoff-verdicts begin
+
+.. generated signoff-verdicts end
+
+The checks below passed with limits that integration must know.
 
 =========================== ===============================================
 Check                       What was left out
 =========================== ===============================================
-DRC                         The rule deck ran on 36 of the slice die's 160
-                            windows and on 317 of the top die's 1,584.
-                            Markers in the rules that stock blocks break
-                            too (13 rules at the slice, 15 at the top) are
-                            not judged.
+DRC                         The rule deck ran on the sampled windows of the
+                            table above, and markers in the rules that
+                            stock blocks break too were not judged.
 LVS                         The kit has no LVS deck. Metal and vias of the
                             GDS were traced to the cells' pins and no
                             device was extracted. At the top the slices

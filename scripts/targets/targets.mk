@@ -205,7 +205,7 @@ flat-timing-selftest-session:
 # names the runs in the documents.
 .PHONY: doc-tables port-tables
 
-DOC_RUN          ?= run 43 of both levels
+DOC_RUN          ?= runs 52 and 53
 DOC_TABLES       := scripts/doc_tables
 DOC_PORT_CSV     := build/doc_tables/pre_slice_port_slack.csv
 DOC_SLICE_SYNTH  ?= build/pre_slice/synth/pre_slice.v
@@ -223,4 +223,6 @@ doc-tables: port-tables
 	python3 $(DOC_TABLES)/slice_utilization.py --floorplan $(DOC_SLICE_FLOORPLAN) --final $(TARGET_SLICE_DEF) \
 	  --lef $(TARGET_KIT_LEFS) --run "run 18" --readme README.rst
 	python3 $(DOC_TABLES)/clock_ir.py --targets $(TARGETS_ROOT) --limits signoff/pre_slice.limits.toml signoff/galatea_pre.limits.toml \
+	  --run "$(DOC_RUN)" --integration doc/integration.rst
+	python3 $(DOC_TABLES)/signoff_notes.py --reports build/signoff/pre_slice/report.json build/signoff/galatea_pre/report.json \
 	  --run "$(DOC_RUN)" --integration doc/integration.rst
