@@ -2,19 +2,19 @@ name,figure,value
 galatea_pre,bench_cycles,2652
 galatea_pre,bench_in_ready_share,1
 galatea_pre,bench_throughput_gbps,256.5
-galatea_pre,cell_area_um2,5921.05
-galatea_pre,core_area_um2,152091
-galatea_pre,die_area_um2,152091
-galatea_pre,excepted_endpoints,2102
-galatea_pre,exceptions,18
-galatea_pre,hold_slack_ns,0.002161
+galatea_pre,cell_area_um2,5882.05
+galatea_pre,core_area_um2,152020
+galatea_pre,die_area_um2,152020
+galatea_pre,excepted_endpoints,412
+galatea_pre,exceptions,16
+galatea_pre,hold_slack_ns,0.004332
 galatea_pre,max_delays_ns,15.889
 galatea_pre,period_ns,0.889
-galatea_pre,power_mw,146.332
-galatea_pre,setup_slack_ns,0.03814
-galatea_pre,synth_cells,27174
-galatea_pre,timed_endpoints,45125
-galatea_pre,wire_length_um,916106
+galatea_pre,power_mw,146.284
+galatea_pre,setup_slack_ns,0.034179
+galatea_pre,synth_cells,27170
+galatea_pre,timed_endpoints,45116
+galatea_pre,wire_length_um,914973
 galatea_pre_length_check,bench_cycles,2652
 galatea_pre_length_check,bench_in_ready_share,1
 galatea_pre_length_check,bench_throughput_gbps,256.5
@@ -34,19 +34,19 @@ galatea_pre_length_check,wire_length_um,914251
 pre_slice,bench_cycles,2652
 pre_slice,bench_in_ready_share,1
 pre_slice,bench_throughput_gbps,256.5
-pre_slice,cell_area_um2,4656.82
-pre_slice,core_area_um2,13817.8
-pre_slice,die_area_um2,14634.2
+pre_slice,cell_area_um2,4641.6
+pre_slice,core_area_um2,13809.7
+pre_slice,die_area_um2,14626
 pre_slice,excepted_endpoints,400
 pre_slice,exceptions,12
-pre_slice,hold_slack_ns,0.005541
+pre_slice,hold_slack_ns,0.008184
 pre_slice,max_delays_ns,2.889
 pre_slice,period_ns,0.889
-pre_slice,power_mw,15.313
-pre_slice,setup_slack_ns,0.025467
-pre_slice,synth_cells,23190
+pre_slice,power_mw,15.3117
+pre_slice,setup_slack_ns,0.024672
+pre_slice,synth_cells,22992
 pre_slice,timed_endpoints,30264
-pre_slice,wire_length_um,237579
+pre_slice,wire_length_um,238193
 pre_slice_length_check,bench_cycles,2652
 pre_slice_length_check,bench_in_ready_share,1
 pre_slice_length_check,bench_throughput_gbps,256.5

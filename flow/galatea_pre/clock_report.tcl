@@ -102,9 +102,37 @@ proc mean_arrival {pins scene} {
 
 # Late arrival at the slice registers of a row: tap arrival plus the
 # slice's own tree
+# Mean late arrival at SS of the slice's port registers from its clock pin,
+# from the routed slice's own clock arrival session. The timing view's tree
+# latency is its first table entry, about 14 ps short of these registers.
+proc slice_port_latency {scene} {
+    if {$scene ne "ss" || ![info exists ::env(SLICE_PORT_ARRIVALS)]} {
+        return [slice_tree_latency $scene]
+    }
+    set file [open $::env(SLICE_PORT_ARRIVALS)]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {[lindex $lines 1] ne "pin\tkind\tgroup\tgated\tpeers\tearly\tlate"} {
+        error "$::env(SLICE_PORT_ARRIVALS): not a clock arrival table"
+    }
+    set sum 0.0
+    set count 0
+    foreach line [lrange $lines 2 end] {
+        lassign [split $line \t] pin kind group gated peers early late
+        if {$kind in {register macro} && "ports" in [split $peers ,]} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "$::env(SLICE_PORT_ARRIVALS): no port register"
+    }
+    expr {$sum / $count}
+}
+
 proc row_register_arrival {row scene} {
     set taps [list u_slice_[expr {2 * $row}]/clk u_slice_[expr {2 * $row + 1}]/clk]
-    expr {[mean_arrival $taps $scene] + [slice_tree_latency $scene]}
+    expr {[mean_arrival $taps $scene] + [slice_port_latency $scene]}
 }
 
 proc station_row {station} {

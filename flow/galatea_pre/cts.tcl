@@ -25,14 +25,54 @@ set reports $::env(REPORTS_DIR)
 # H-tree
 # ----------------------------------------------------------------------------
 source flow/galatea_pre/htree.tcl
+
+# The buffers that drive a level of matched legs are fixed on the site
+# nearest their centre points before legalizing, so that the cells there,
+# the station roots and single legs that share a point with them among them,
+# make room. Moved by the legalizer instead, a pair buffer and a row buffer
+# landed 1 um west of their twins, and their legs differed by 3 um after
+# routing.
+proc snap_to_row {inst} {
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach row [$block getRows] {
+        if {[[$row getSite] getName] ne $::env(PLACE_SITE)} {
+            continue
+        }
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no row under [$inst getName]"
+    }
+    lassign [$best getOrigin] row_x row_y
+    set step [[$best getSite] getWidth]
+    $inst setOrient [$best getOrient]
+    $inst setLocation [expr {$row_x + round(double($x - $row_x) / $step) * $step}] $row_y
+}
+
+foreach inst $htree_buffers {
+    if {[regexp {^htree_(pair|row|tap)_} [$inst getName]]} {
+        snap_to_row $inst
+        $inst setPlacementStatus FIRM
+    }
+}
 detailed_placement
+foreach inst $htree_buffers {
+    $inst setPlacementStatus FIRM
+}
 
 create_ndr -name $htree_rule -width $htree_width -spacing $htree_spacing
 foreach net $htree_nets {
     assign_ndr -ndr $htree_rule -net [$net getName]
-}
-foreach inst $htree_buffers {
-    $inst setPlacementStatus FIRM
 }
 set_dont_touch [lmap net $htree_nets {get_nets [$net getName]}]
 set_dont_touch [lmap inst $htree_buffers {get_cells [$inst getName]}]

@@ -147,11 +147,15 @@ TOP_CTS_SCRIPTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage_settings.tcl $(TOP
                    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/clock_report.tcl \
                    $(TOP_FLOW)/groups.tcl
 
-$(TOP_RESULTS)/cts.md5: FORCE $(TOP_RESULTS)/3_place.odb
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CTS_SCRIPTS) tools/hooks/stage.tcl,$(TOP_CTS_CHECKS))
+# The row banks are padded to the slices' port registers as the routed
+# slice's own clock arrival session gives them.
+TOP_SLICE_ARRIVALS := build/targets/pre_slice/slice_ss.tsv
+
+$(TOP_RESULTS)/cts.md5: FORCE $(TOP_RESULTS)/3_place.odb $(TOP_SLICE_ARRIVALS)
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_ARRIVALS) $(TOP_CTS_SCRIPTS) tools/hooks/stage.tcl,$(TOP_CTS_CHECKS))
 
 $(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/cts.md5 $(TOP_RESULTS)/3_place.def
-	$(top_env) $(top_corner_env) \
+	$(top_env) $(top_corner_env) SLICE_PORT_ARRIVALS=$(TOP_SLICE_ARRIVALS) \
 	  $(call run_layout,$(TOP_FLOW)/cts.tcl,$(TOP_LOGS)/4_cts.log,$(TOP_CTS_CHECKS),$(TOP_REPAIR_ALLOWED))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_cts.def
