@@ -205,12 +205,11 @@ flat-timing-selftest-session:
 # names the runs in the documents.
 .PHONY: doc-tables port-tables
 
-DOC_RUN          ?= runs 52 and 53
+DOC_RUN          ?= runs 52 and 56
 DOC_TABLES       := scripts/doc_tables
 DOC_PORT_CSV     := build/doc_tables/pre_slice_port_slack.csv
 DOC_SLICE_SYNTH  ?= build/pre_slice/synth/pre_slice.v
 DOC_TOP_SYNTH    ?= build/galatea_pre/synth/galatea_pre.v
-DOC_SLICE_FLOORPLAN ?= build/pre_slice/floorplan/pre_slice.def
 
 port-tables: flat-timing
 	python3 $(DOC_TABLES)/port_tables.py --sdc constraints/pre_slice_func.sdc constraints/pre_slice_shift.sdc \
@@ -220,8 +219,6 @@ port-tables: flat-timing
 doc-tables: port-tables
 	python3 $(DOC_TABLES)/spine_cells.py --top $(DOC_TOP_SYNTH) --slice $(DOC_SLICE_SYNTH) --rtl rtl \
 	  --run "$(DOC_RUN)" --plan doc/plan.rst
-	python3 $(DOC_TABLES)/slice_utilization.py --floorplan $(DOC_SLICE_FLOORPLAN) --final $(TARGET_SLICE_DEF) \
-	  --lef $(TARGET_KIT_LEFS) --run "run 18" --readme README.rst
 	python3 $(DOC_TABLES)/clock_ir.py --targets $(TARGETS_ROOT) --limits signoff/pre_slice.limits.toml signoff/galatea_pre.limits.toml \
 	  --run "$(DOC_RUN)" --integration doc/integration.rst
 	python3 $(DOC_TABLES)/signoff_notes.py --reports build/signoff/pre_slice/report.json build/signoff/galatea_pre/report.json \
