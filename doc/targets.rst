@@ -103,29 +103,36 @@ own worst drop (0.51% on VDD, 0.53% on VSS); the top's own worst VSS drop,
 2.43% in the foot strip, lies away from the slices. The slice core is 92.8 x
 148.8 um.
 
-Release 1.2 was measured the same way on the routed slice of run 48 and
-the routed top of run 49, with the IR drop of both levels' whole sign-off
+Release 1.3 was measured the same way on the routed slice of run 52 and
+the routed top of run 56, with the IR drop of both levels' whole sign-off
 runs. The table gives the figures.
 
 ====================================== ============ ==========================
-Target                                 Limit        Runs 48 and 49
+Target                                 Limit        Runs 52 and 56
 ====================================== ============ ==========================
-insertion delay at SS                  595 ps       slice 225.3 ps (230), top
-                                                    509.6 ps
-skew in the slice, worst of SS and FF  80 ps        71.9 ps (SS)
-skew between levels, worst corner      100 ps       76.1 ps (SS)
-H-tree tap spread, SS and FF           20 ps        5.4 ps (SS late)
-row bank to slices at SS               15 ps        8 of 8 within, 8.2 ps
-hold buffers                           8%, 10%      slice 1.57%, top 3.06%
-SLVT share of cells                    25%          slice 2.44%, top 7.73%
+insertion delay at SS                  595 ps       slice 218.3 ps (230), top
+                                                    508.0 ps
+skew in the slice, worst of SS and FF  80 ps        53.6 ps (SS)
+skew between levels, worst corner      100 ps       67.0 ps (SS)
+H-tree tap spread, SS and FF           20 ps        4.2 ps (SS late)
+H-tree legs on their layers, equal     95%, 2 um    95.8% on its layer; levels
+length                                              within 4.2 um (pair 1),
+                                                    fails
+row bank to slices at SS               15 ps        8 of 8 within, 7.7 ps
+hold buffers                           8%, 10%      slice 1.43%, top 3.00%
+SLVT share of cells                    25%          slice 3.34%, top 7.40%
 slice utilization and aspect           53%, 1.6     54.0%, 1.60
 channels between slice rows            10 um        8.05 um
-IR drop of both levels                 2.5%         0.93% (VDD)
+IR drop of both levels                 2.5%         0.85% (VDD)
 ====================================== ============ ==========================
 
-Flat timing of runs 48 and 49 met every session: func +15.0 ps of setup and
-+33.3 ps of hold at SS, +234.1 ps and +5.0 ps at FF; shift +3872.1 and
-+33.3 ps at SS, +4400.2 and +5.0 ps at FF.
+The legs of pair level 1 differ because pair 0's leg up to row 1 turns
+aside on M6 around the mid station's M7 wires at the spine's centre, while
+pair 1's leg runs straight (165.5 um against 161.3 um).
+
+Flat timing of runs 52 and 56 met every session: func +15.0 ps of setup and
++34.2 ps of hold at SS, +230.7 ps and +6.9 ps at FF; shift +3854.4 and
++34.2 ps at SS, +4407.1 and +6.9 ps at FF.
 
 3 Flat timing
 =============
@@ -135,7 +142,10 @@ beneath every slice instance, reads the top's SPEF and the slice's SPEF
 beneath each copy (``read_spef -path u_slice_N``), and reports worst setup
 and hold, the worst endpoints and the worst paths. ``make flat-timing``
 runs one session for each mode and corner, from the constraints in
-``constraints/``. ``FLAT_LEVEL=pre_slice`` times the slice alone. A top that
+``constraints/``. Every session ends by every check of the timer's run
+record, the check that every end is timed among them, and the shift
+constraints hold both resets at 1, as the tester does while shifting.
+``FLAT_LEVEL=pre_slice`` times the slice alone. A top that
 is only placed (``TARGET_TOP_DB``) is first written out as a netlist with
 parasitics estimated from its placement (``scripts/estimated_parasitics.tcl``).
 
@@ -187,12 +197,16 @@ build folders and may be set to another run's files.
    make targets TARGETS_LEVEL=galatea_pre TARGETS_RUN="name of the run"
    make targets TARGETS_LEVEL=galatea_pre TARGET_TOP_DB=PLACED.odb TARGET_TOP_DEF=PLACED.def
    make flat-timing FLAT_LEVEL=galatea_pre
+   make flat-timing-selftest
    make targets-selftest
 
 ``make targets-selftest`` runs each script on the case files in
 ``tests/cases/targets/``, where it must pass, and on a copy altered in one
 place, where it must fail. It also gives the arrivals session a netlist that
-does not exist, and the table a missing result.
+does not exist, and the table a missing result. ``make
+flat-timing-selftest`` drops the case analysis of the resets from a copy of
+the top's shift constraints and requires the shift session to stop on the
+inputs without delay.
 
 5 Limits of the measurements
 ============================

@@ -72,6 +72,16 @@ The table lists the runs in the order they were made.
    47, galatea_pre, "run 46's slice views, spine of release 1.1", "routed, extracted", +40.1, 0, +5.1, passes, 0, n/a, "Release 1.2: power recovery"
    48, pre_slice, "as 46 in release 1.0's outline, scan_en tree repaired without its case analysis", "routed, extracted", +15.1, 0, +5.7, passes, 0, "7,532", "Release 1.2: power recovery"
    49, galatea_pre, "run 48's slice views, spine of release 1.1", "routed, extracted", +27.0, 0, +5.0, passes, 0, "123,178 (die)", "Release 1.2: power recovery"
+   50, pre_slice, "release 1.3: ring node's holding loaded only out of reset", "routed, extracted", +15.9, 0, +9.7, passes, 0, "7,529", "Release 1.3: ring node snapshot through a clk reset"
+   51, galatea_pre, "run 50's slice views", "routed, extracted", +26.0, 0, +5.2, passes, 0, "123,164 (die)", "Release 1.3: ring node snapshot through a clk reset"
+   52, pre_slice, "as 50 in release 1.0's core of 1,719 sites", "routed, extracted", +15.0, 0, +7.3, passes, 0, "7,517", "Release 1.3: ring node snapshot through a clk reset"
+   53, galatea_pre, "run 52's slice views", "routed, extracted", +29.8, 0, +5.6, passes, 0, "123,074 (die)", "Release 1.3: ring node snapshot through a clk reset"
+   54, galatea_pre, "as 53, row banks padded to the slices' port registers", "routed, extracted", +27.5, 0, +5.2, passes, 0, n/a, "Release 1.3: ring node snapshot through a clk reset"
+   55, galatea_pre, "as 54, every H-tree buffer fixed on its site", clock tree, n/a, n/a, n/a, n/a, n/a, n/a, "Release 1.3: ring node snapshot through a clk reset"
+   56, galatea_pre, "as 54, pair, row and tap buffers fixed on their sites", "routed, extracted", +28.3, 0, +7.0, passes, 0, "123,098 (die)", "Release 1.3: ring node snapshot through a clk reset"
+   57, galatea_pre, "as 56, matched legs bounded in length", "routed, extracted", +28.3, 0, +7.0, passes, 0, n/a, "Release 1.3: ring node snapshot through a clk reset"
+   58, galatea_pre, "as 56, short legs lengthened by ECO", "routed, extracted", +28.3, 0, +7.0, passes, 0, n/a, "Release 1.3: ring node snapshot through a clk reset"
+   59, galatea_pre, "as 56, long leg bounded and routed again with the trunk by ECO", "routed, extracted", +28.3, 0, +7.0, passes, 0, n/a, "Release 1.3: ring node snapshot through a clk reset"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold

@@ -104,10 +104,12 @@ abstract with release 1.0's then showed a smaller slice, 95.61 x 148.77 um
 against 96.96 x 150.93 um, because the floorplan sizes the core from the
 synthesized cells at 53%, and the gates had taken out about 2,600 enable
 multiplexers (3,767 um2 of cells against 3,979). The slice's settings now
-give release 1.0's core, 92.88 x 148.77 um, so the floorplan's utilization
-is 51.4%, and the routed slice of run 48 has release 1.0's outline and
-every pin's layer, shape and place, checked pin by pin against release
-1.0's abstract. Run 47 was dropped.
+give a core of 92.88 x 148.77 um, taken to be release 1.0's, so the
+floorplan's utilization is 51.4%. That core is one site wider than release
+1.0's 92.826 um, so run 48's die is 96.96 um wide against 96.906 um and
+every pin lies 54 nm east of release 1.0's, with the same layer, shape and
+order (record *Release 1.3: ring node snapshot through a clk reset*,
+section 3). Run 47 was dropped.
 
 The whole sign-off run of the slice then failed its slew check::
 
