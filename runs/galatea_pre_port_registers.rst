@@ -33,20 +33,20 @@ plan's store pipeline edges follow the new latency.
 
 The table compares the two RTL versions.
 
-=================================== ================ ================
-Figure                              Run 40           Run 42
-=================================== ================ ================
-load latency                        11 cycles        12 cycles
-spine cells (synthesis)             26,277           27,343
-spine registers                     9,181            9,564
-``op_*`` depth to first register    8 cells          0
-``in_*`` data depth                 4 cells          0
-``in_valid``, ``in_sop``, ``in_eop`` 9 cells         8 cells (limit 3)
-``eg_ready`` depth                  11 cells         3
-``ring_in_*`` depth                 5 cells          0
-sustained workload                  256.5 Gbit/s     256.5 Gbit/s
-flow setup / hold after the ECO     +16.5 / +5.2 ps  +55.6 / +6.3 ps
-=================================== ================ ================
+==================================== ================ ================
+Figure                               Run 40           Run 42
+==================================== ================ ================
+load latency                         11 cycles        12 cycles
+spine cells (synthesis)              26,277           27,343
+spine registers                      9,181            9,564
+``op_*`` depth to first register     8 cells          0
+``in_*`` data depth                  4 cells          0
+``in_valid``, ``in_sop``, ``in_eop`` 9 cells          8 cells (limit 3)
+``eg_ready`` depth                   11 cells         3
+``ring_in_*`` depth                  5 cells          0
+sustained workload                   256.5 Gbit/s     256.5 Gbit/s
+flow setup / hold after the ECO      +16.5 / +5.2 ps  +55.6 / +6.3 ps
+==================================== ================ ================
 
 Depths are those of the port depth script on the synthesized netlist. The
 ingress handshake is still eight cells deep, against the plan's three,
