@@ -201,7 +201,9 @@ by ``make pictures``.
 * The snapshot test counts for no sign-off check, since it reads inside
   the design. Its self-test puts back the one fault that it was written
   for; no other fault of the handshake was tried.
-* ``.ci/run`` was not timed from a clean clone with an empty HOME.
+* ``.ci/run`` from a clean clone of commit 45e576a with an empty HOME
+  passed in 817 s. Two earlier tries in one folder were spoiled by a run
+  left going from the first, and are not counted.
 * The Debian package rumur was missing on this machine at first, and the
   model step of the first two ``make signoff`` runs failed on it; it was
   installed before the runs above.
