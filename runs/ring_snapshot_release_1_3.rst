@@ -75,9 +75,8 @@ no reset edge comes while shifting. The tester holds both resets high while
 shifting, so the shift constraints now hold them at 1 by case analysis, as
 they hold ``scan_en`` and ``test_mode``. Every flat session, in both modes,
 now ends by every end-of-run check, and ``make flat-timing-selftest`` drops
-the case analysis and requires the shift session to stop::
-
-    [ERROR STA-9760] 2 input(s) have no delay, first ring_rst_n.
+the case analysis and requires the shift session to stop on the two resets
+as inputs without delay (the timer's message is kept in ``tools/``).
 
 3 Slice outline
 ===============
