@@ -104,35 +104,33 @@ own worst drop (0.51% on VDD, 0.53% on VSS); the top's own worst VSS drop,
 148.8 um.
 
 Release 1.3 was measured the same way on the routed slice of run 52 and
-the routed top of run 56, with the IR drop of both levels' whole sign-off
+the routed top of run 60, with the IR drop of both levels' whole sign-off
 runs. The table gives the figures.
 
 ====================================== ============ ==========================
-Target                                 Limit        Runs 52 and 56
+Target                                 Limit        Runs 52 and 60
 ====================================== ============ ==========================
 insertion delay at SS                  595 ps       slice 218.3 ps (230), top
-                                                    508.0 ps
+                                                    501.6 ps
 skew in the slice, worst of SS and FF  80 ps        53.6 ps (SS)
-skew between levels, worst corner      100 ps       67.0 ps (SS)
-H-tree tap spread, SS and FF           20 ps        4.2 ps (SS late)
-H-tree legs on their layers, equal     95%, 2 um    95.8% on its layer; levels
-length                                              within 4.2 um (pair 1),
-                                                    fails
-row bank to slices at SS               15 ps        8 of 8 within, 7.7 ps
-hold buffers                           8%, 10%      slice 1.43%, top 3.00%
-SLVT share of cells                    25%          slice 3.34%, top 7.40%
+skew between levels, worst corner      100 ps       66.6 ps (SS)
+H-tree tap spread, SS and FF           20 ps        2.5 ps (SS late)
+H-tree legs on their layers, equal     95%, 2 um    97.1% on its layer; levels
+length                                              within 1.3 um (tap 1)
+row bank to slices at SS               15 ps        8 of 8 within, 6.0 ps
+hold buffers                           8%, 10%      slice 1.43%, top 2.99%
+SLVT share of cells                    25%          slice 3.34%, top 7.41%
 slice utilization and aspect           53%, 1.6     54.0%, 1.60
 channels between slice rows            10 um        8.05 um
 IR drop of both levels                 2.5%         0.85% (VDD)
 ====================================== ============ ==========================
 
-The legs of pair level 1 differ because pair 0's leg up to row 1 turns
-aside on M6 around the mid station's M7 wires at the spine's centre, while
-pair 1's leg runs straight (165.5 um against 161.3 um).
+The legs of pair level 1 are 161.0 and 160.7 um long, and the tap legs,
+short stubs into the slices' clock pins, 2.8 to 4.1 um.
 
-Flat timing of runs 52 and 56 met every session: func +15.0 ps of setup and
-+34.2 ps of hold at SS, +230.7 ps and +6.9 ps at FF; shift +3854.4 and
-+34.2 ps at SS, +4407.1 and +6.9 ps at FF.
+Flat timing of runs 52 and 60 met every session: func +15.0 ps of setup and
++35.6 ps of hold at SS, +232.7 ps and +6.4 ps at FF; shift +3865.7 and
++35.6 ps at SS, +4405.0 and +6.4 ps at FF.
 
 3 Flat timing
 =============

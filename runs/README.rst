@@ -82,6 +82,7 @@ The table lists the runs in the order they were made.
    57, galatea_pre, "as 56, matched legs bounded in length", "routed, extracted", +28.3, 0, +7.0, passes, 0, n/a, "Release 1.3: ring node snapshot through a clk reset"
    58, galatea_pre, "as 56, short legs lengthened by ECO", "routed, extracted", +28.3, 0, +7.0, passes, 0, n/a, "Release 1.3: ring node snapshot through a clk reset"
    59, galatea_pre, "as 56, long leg bounded and routed again with the trunk by ECO", "routed, extracted", +28.3, 0, +7.0, passes, 0, n/a, "Release 1.3: ring node snapshot through a clk reset"
+   60, galatea_pre, "as 56, H-tree legs routed first, every other net round them", "routed, extracted", +32.1, 0, +6.4, passes, 0, "123,097 (die)", "Top level: H-tree legs routed first"
 
 Overflow and DRC are n/a until global and detailed routing are run; DRC
 here counts the router's markers. Hold

@@ -192,7 +192,8 @@ by ``make pictures``.
 6 Not run or open
 =================
 
-* The H-tree leg target fails at pair level 1 (4.2 um against 2 um).
+* The H-tree leg target fails at pair level 1 (4.2 um against 2 um) in
+  run 56. Run 60 meets it (record *Top level: H-tree legs routed first*).
 * No sign-off run with ``--release`` was made. The slice's mutants by the
   locked bench alone were 26 of 30 in one whole run and 25 of 30 in
   another on the same RTL, so such a run may fail the slice's mutants

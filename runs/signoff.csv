@@ -2,19 +2,19 @@ name,figure,value
 galatea_pre,bench_cycles,2652
 galatea_pre,bench_in_ready_share,1
 galatea_pre,bench_throughput_gbps,256.5
-galatea_pre,cell_area_um2,5905.45
+galatea_pre,cell_area_um2,5904.43
 galatea_pre,core_area_um2,152020
 galatea_pre,die_area_um2,152020
 galatea_pre,excepted_endpoints,412
 galatea_pre,exceptions,16
-galatea_pre,hold_slack_ns,0.006618
+galatea_pre,hold_slack_ns,0.00513
 galatea_pre,max_delays_ns,15.889
 galatea_pre,period_ns,0.889
-galatea_pre,power_mw,146.375
-galatea_pre,setup_slack_ns,0.03415
+galatea_pre,power_mw,146.333
+galatea_pre,setup_slack_ns,0.042898
 galatea_pre,synth_cells,27170
 galatea_pre,timed_endpoints,45116
-galatea_pre,wire_length_um,917136
+galatea_pre,wire_length_um,916767
 galatea_pre_length_check,bench_cycles,2652
 galatea_pre_length_check,bench_in_ready_share,1
 galatea_pre_length_check,bench_throughput_gbps,256.5

@@ -205,7 +205,7 @@ flat-timing-selftest-session:
 # names the runs in the documents.
 .PHONY: doc-tables port-tables
 
-DOC_RUN          ?= runs 52 and 56
+DOC_RUN          ?= runs 52 and 60
 DOC_TABLES       := scripts/doc_tables
 DOC_PORT_CSV     := build/doc_tables/pre_slice_port_slack.csv
 DOC_SLICE_SYNTH  ?= build/pre_slice/synth/pre_slice.v
