@@ -144,6 +144,9 @@ slice's five chains and the top's nine, the four-state check, flat timing
 models (op protocol 207 s), the 13 deliberate faults, and the extra bench
 with its self-test.
 
+``.ci/run`` from a clean clone of commit 03d3e24, which records these
+runs, with an empty HOME and no other run on the machine, passed in 779 s.
+
 The integration notes' generated tables were written again from runs 52
 and 60 by the steps of ``make doc-tables``, and the top's picture by ``make
 pictures``.
